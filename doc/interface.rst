@@ -1,0 +1,760 @@
+Gacrux-EC interface
+===================
+
+Gacrux-EC cancels the echo and the near-end crosstalk (NEXT) of the eight
+receive pairs of two 2.5GBASE-T ports. The top level ``gacrux_ec`` holds eight
+copies of the partition ``ec_pair``, one for each receive pair, and the logic
+that they share. This page gives everything that you can see at the ports and
+registers of both levels. The floorplan, clocking and derived budgets are in
+the plan.
+
+Pair p is 4 x port + pair within the port, so pairs 0 to 3 belong to port 0.
+Pair p uses bits [12p+11:12p] of ``afe_sample``, [14p+13:14p] of
+``ec_sample``, [10p+9:10p] of ``err_sample`` and [4p+3:4p] of ``tx_symbol``.
+Each valid bit belongs to one port.
+
+Clocks and cycles
+-----------------
+
+``clk`` runs at 1.2 GHz (833.333 ps), six times the 200 MBd symbol rate.
+``tck`` runs at up to 25 MHz and is asynchronous to ``clk``. Every flip-flop
+has a synchronous reset or none.
+
+In this page a cycle is a period of ``clk``. A signal "in cycle c" is the value
+that the edge at the end of cycle c samples. Cycle numbers in the latency
+tables count from the cycle in which a transmit symbol is at the east pins
+(cycle 0).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - transmit symbol
+     - 4-bit PAM16 code. Bit 3 is the sign (1 is negative) and bits [2:0] are
+       the magnitude m, so the level is +(2m+1) or -(2m+1), one of +-1, +-3
+       up to +-15. There is no zero level.
+   * - AFE sample a
+     - 12-bit two's complement
+   * - slicer error e
+     - 10-bit two's complement
+   * - coefficient c
+     - 16-bit two's complement
+   * - cancelled sample y
+     - 14-bit two's complement, in units of a quarter of the AFE's LSB
+
+Canceller function
+------------------
+
+Each partition keeps a history of its own pair's symbols (144 taps at
+``BANKS`` = 3) and of the other three pairs of its port (32 taps each). A tap
+holds a symbol code and a valid bit. An invalid tap has level 0 in every
+formula below.
+
+Symbol x(n) is the n-th symbol of a pair's port. For the sample of symbol n,
+the estimate is::
+
+    E(n) = sum over active segments k, taps j of  q_k(c_k,j) * v_k,j(n)
+
+where v_k,j(n) is the level of the history tap that segment k's tap j covers
+(``x_own(n - t)`` for an echo tap t, ``x_pair(n - t)`` for a NEXT tap), and
+q_k holds the low coefficient bits at zero as the segment's precision says.
+The cancelled sample is::
+
+    y(n) = saturate14( 4 * a(n) - floor((E(n) + 128) / 256) )
+
+saturate14 limits the result to -8192 and 8191. E(n) fits in 28 bits.
+
+The coefficient c_k,j used in E(n) is the value in the coefficient store
+when the frame of symbol n reads it. An update that the LMS or a
+configuration write makes is seen from the second frame after the frame
+that read the row for it (see "Frame schedule").
+
+Segments
+~~~~~~~~
+
+The coefficients sit in ``BANKS`` single-port SRAMs of 64 rows by 256 bits.
+Rows 0 to 4 of each bank hold one segment each, 16 taps of 16-bit
+coefficients, with tap j in bits [16j+15:16j]. Rows 5 to 63 are not used by
+the filter and are tested by BIST.
+
+Segment k lies in bank ``k mod BANKS``, row ``4 - floor(k / BANKS)``. The
+rows that hold tap 0 of a history come first, so they are read last in the
+frame, once the new symbol is in the history.
+
+.. list-table:: Segments at ``BANKS`` = 3
+   :header-rows: 1
+
+   * - segment
+     - bank, row
+     - taps
+   * - 0
+     - 0, 4
+     - echo 0 to 15
+   * - 1, 2, 3
+     - 1, 4 / 2, 4 / 0, 3
+     - NEXT of pair +1, +2, +3, taps 0 to 15
+   * - 4 to 11
+     - 1, 3 / 2, 3 / 0, 2 / 1, 2 / 2, 2 / 0, 1 / 1, 1 / 2, 1
+     - echo 16 to 143, 16 taps each in order
+   * - 12, 13, 14
+     - 0, 0 / 1, 0 / 2, 0
+     - NEXT of pair +1, +2, +3, taps 16 to 31
+
+Pair +i is pair (own + i) mod 4 of the same port. In general there are
+5 x ``BANKS`` segments: segment 0 is echo taps 0 to 15, segments 1 to 3 the
+first NEXT segments, then 5 x ``BANKS`` - 7 echo segments, then the three
+second NEXT segments.
+
+Each segment has a mode: gated, 8 bits, 12 bits or 16 bits (full). At 12 and
+8 bits, q_k clears the low 4 or 8 bits of each coefficient. A gated segment
+contributes nothing, issues no SRAM read for the filter and is not adapted.
+Its stored coefficients are kept.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+A frame is six cycles. A frame counter runs freely in each partition and
+``tx_valid`` only sets its phase. Frame m of a port is the frame in which
+symbol x(m) is at the east pins in its cycle 0, so that cycle 0 to 5 of the
+frame are cycle 0 to 5 of the latency table. A quiet port keeps the phase of
+its last symbol.
+
+A frame is used when ``tx_valid`` is high at the east pins in its cycle 0 and
+the phase did not change. The partition sets a new phase when ``tx_valid``
+arrives in another cycle of the counter. The frame that starts there is not
+used, because the older rows were read against the old phase. No sample is
+given for a frame that is not used (``ec_valid`` stays low), and the LMS
+makes no update in it. The symbol still enters the history.
+
+At cycle 0 of a frame without ``tx_valid`` every tap of the history and of
+the sign history becomes invalid. After ``rst_n`` every tap is invalid.
+
+In each bank, the five rows are read at cycles 0 to 4 of the frame (row 0
+first) and the write slot is at cycle 5. A row read at cycle 3 or 4 can't be
+updated by cycle 5 of the same frame, so every write, from the LMS or from a
+configuration access, goes to the write slot of the frame after the one that
+read the row. The filter reads of that next frame still see the old row.
+
+Echo latency
+~~~~~~~~~~~~
+
+.. list-table:: Transmit symbol at the east pins to its cancelled sample
+   :header-rows: 1
+
+   * - cycle
+     - register that holds the newest symbol's contribution
+   * - 1
+     - east input register
+   * - 2
+     - spine register
+   * - 3
+     - partition input, which is history tap 0
+   * - 4
+     - lane operands of the first of the two newest read cycles
+   * - 5, 6
+     - products, then adder tree
+   * - 7, 8
+     - tree sums of the two newest read cycles
+   * - 9
+     - fold accumulator, which then holds E(n)
+   * - 10
+     - subtraction, rounding and saturation
+   * - 11
+     - partition output
+   * - 12
+     - spine register
+   * - 13
+     - west output register, driving ``ec_sample`` and ``ec_valid``
+
+The latency is 13 cycles for every pair, in steady traffic and on the first
+symbol after a port turns active in its old phase. The AFE sample a(n) that
+holds the echo of x(n) must be at the west pins with ``afe_valid`` in one of
+cycles 1 to 6. A sample there in cycle 6 is the latest that still meets the
+subtraction at cycle 10. The partition holds the last sample that arrived,
+so an AFE that delivers outside this window gives a(n) of another symbol.
+
+One cancelled sample leaves each pair every six cycles (200 MS/s).
+
+LMS update
+~~~~~~~~~~
+
+The update is sign-sign LMS. With adaptation enabled (``ADAPT_EN``), each
+used frame m processes row u of every bank, for the segments there that are
+not gated. The row counter u starts at 0 after reset and steps 0, 1, 2, 3, 4,
+0 after every frame that processed a row.
+
+The error of the sample of symbol n is used in frame m = n + 4 + k, where k
+is ``ERR_DELAY`` (0 to 15). It must be at the west pins with ``err_valid`` in
+one of cycles 6k + 15 to 6k + 20 after x(n) was at the east pins, so 2 to 7
+cycles (k = 0) up to 92 to 97 cycles (k = 15) after ``ec_sample`` for that
+symbol left the west pins. A frame without a fresh error in that window makes
+no coefficient change but still counts its row and measures its energy. If
+two errors arrive in one window, the later is used.
+
+For each coefficient c_k,j of a processed segment::
+
+    c := saturate16( c + sgn(e(n)) * sgn(x(n - t)) * 2^s )
+
+where t is the tap that c_k,j covers, sgn of an invalid tap or of a zero
+error is 0, s is ``LMS_SHIFT`` (0 to 7) and saturate16 limits to -32768 and
+32767. The row read in frame m is written in the write slot of frame m + 1.
+
+Significance monitor
+~~~~~~~~~~~~~~~~~~~~
+
+The coefficient energy of segment k is::
+
+    ENERGY[k] = sum over j of  min(|c_k,j|, 32767) >> 7, squared
+
+taken from the row as frame m read it, before its update, in every frame
+that processes the row. A gated segment keeps its last energy.
+
+Every ``err_valid`` adds e(n) squared to the running error power. After 8192
+errors the window ends. The sum moves to ``ERR_POWER``, ``WINDOW_COUNT``
+increments, ``csr_window`` pulses and a new window starts at zero.
+
+Guard
+~~~~~
+
+The window is 3 dB wide, from ``ERR_FLOOR`` at its bottom to 2 x
+``ERR_FLOOR`` at its top. When the running error power of the current window
+exceeds the top, the guard sets. While it is set every segment's control
+register says full precision, whatever its mode register says. It stays set
+until a write of 1 to ``GUARD`` bit 0 clears it. The guard is an output of
+the partition and a status bit of the top.
+
+.. list-table:: Error crossing to all segments on
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 0
+     - error that crosses the top, at the west pins
+   * - 1, 2
+     - west input register, spine register
+   * - 3
+     - partition input
+   * - 4
+     - square
+   * - 5
+     - running window sum
+   * - 6
+     - compare, into the guard register
+   * - 7
+     - segment control registers, all full
+
+The crossing takes 7 cycles.
+
+Policy
+~~~~~~
+
+The top's policy unit adapts the segment modes of each pair whose bit in
+``POLICY_EN`` is set. It acts once per window of that pair, after
+``csr_window``, in this order:
+
+1. If the guard is set, the policy writes full precision into every mode
+   register, records the number of steps in force when the guard set (the
+   step that caused the event), and clears the guard.
+2. Otherwise, if ``ERR_POWER`` is below ``ERR_FLOOR``, it takes one step:
+   among the segments that are not gated, it picks the one with the lowest
+   ``ENERGY[k] / COST[mode]`` (ties go to the lower segment number) and
+   lowers its mode by one level, full to 12 bits to 8 bits to gated.
+3. Otherwise it holds.
+
+The number of steps in force is the sum over segments of the levels below
+full (gated counts 3). With a record r, the policy takes a step only while
+the steps in force stay at most r - 1, so it walks back down to the setting
+before the step that tripped the guard and holds there. Writing 1 to a
+pair's bit of ``POLICY_RECORD`` clears its record.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the ``tck`` domain. Both
+are active low and synchronous: each is sampled by a two-flop synchronizer in
+its own domain, so it takes effect on the third edge of its clock after it
+falls and releases on the third edge after it rises. The partitions get
+``rst_n`` two cycles later through the reset pipeline.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Every ``clk`` register returns to its reset value: histories invalid,
+       frame phase and row counter cleared, modes full, guard clear, policy
+       records cleared, BIST stopped with its flags clear. The SRAMs keep
+       their contents. ``cfg_in_ready``, ``cfg_out_valid`` and ``ec_valid``
+       are low. The decoder drops input words up to the next last word and
+       then replies with one error. The ``tck`` domain runs on, and reads of
+       BIST status through the TAP return reset values.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST
+       request clears. This never starts BIST. A BIST run already started
+       goes on to its end. Traffic, configuration and the policy are not
+       affected.
+
+``trst_n`` acts on ``tck`` edges, unlike the asynchronous TRST of IEEE
+1149.1, because every flip-flop in the block has a synchronous reset. Hold
+``trst_n`` low for at least three ``tck`` edges, or hold TMS high for five.
+
+After ``rst_n`` the coefficients are not defined until you write them or run
+BIST, which leaves every row at zero.
+
+Top-level ports
+---------------
+
+Input delays are at the pins against the mean clock arrival at the
+registers, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock, budget
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 1.2 GHz clock, entering on the north edge
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - synchronous reset of the clk domain, active low
+   * - ``tx_symbol``
+     - in
+     - 32
+     - clk, 375
+     - transmit symbols, 4 bits a pair
+   * - ``tx_valid``
+     - in
+     - 2
+     - clk, 375
+     - one bit a port, high in cycle 0 of each frame of an active port
+   * - ``afe_sample``
+     - in
+     - 96
+     - clk, 300
+     - AFE samples, 12 bits a pair
+   * - ``afe_valid``
+     - in
+     - 2
+     - clk, 300
+     - one bit a port, high once a frame with a sample
+   * - ``err_sample``
+     - in
+     - 80
+     - clk, 440
+     - slicer errors, 10 bits a pair
+   * - ``err_valid``
+     - in
+     - 2
+     - clk, 440
+     - one bit a port, high once a frame with an error
+   * - ``ec_sample``
+     - out
+     - 112
+     - clk, 330
+     - cancelled samples, 14 bits a pair, held between samples, 0 after reset
+   * - ``ec_valid``
+     - out
+     - 2
+     - clk, 330
+     - one bit a port, high for one cycle with each sample
+   * - ``cfg_in_data``, ``cfg_in_last``, ``cfg_in_valid``
+     - in
+     - 32, 1, 1
+     - clk, 450
+     - configuration stream in
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - clk, 450
+     - the decoder takes a word when valid and ready are both high
+   * - ``cfg_out_data``, ``cfg_out_last``, ``cfg_out_valid``
+     - out
+     - 32, 1, 1
+     - clk, 450
+     - reply stream
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - clk, 450
+     - the management engine takes a reply word when valid and ready are high
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1 each
+     - tck
+     - 1149.1 test access port
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - changes on the falling edge of ``tck``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - clk
+     - scan shift enable, test mode (clock gates open)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 34 each
+     - clk
+     - scan chains: bits 4p to 4p+3 pass through partition p, bits 32 and
+       33 are the top's own (bit 33 is the ``tck`` chain)
+
+All four pairs of a port share the port's valid bits and phase, so
+``ec_valid`` of a port comes from that port's first partition.
+
+Configuration stream
+--------------------
+
+The management engine sends packets on ``cfg_in`` and gets one reply packet
+for each on ``cfg_out``. Both streams are 32-bit valid/ready streams with a
+last-word flag. A packet starts with a header word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:28]
+     - operation: 1 read, 2 write, others invalid
+   * - [27:24]
+     - target: 0 to 7 pair p, 8 every pair (write only), 9 the top's
+       registers, others invalid
+   * - [23:16]
+     - count, the number of data words, 1 to 255 (0 is invalid)
+   * - [15:0]
+     - first register address; word i of the packet goes to address + i
+
+A write packet is the header and ``count`` data words, with the last flag on
+the last data word. A read packet is the header alone, with the last flag on
+it. The reply starts with a status word, the header with bits [31:28]
+replaced by the status (0 done, 1 error), and for a successful read goes on
+with ``count`` data words. The last flag marks its final word. A write's reply
+follows the last register write; a read's data words follow one another as
+the registers answer.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - invalid operation, target or count, broadcast read, address outside
+       the map
+     - the words of the packet are dropped up to its last word; one error
+       reply
+   * - last flag earlier than the count says (too short)
+     - the data words that came are written; one error reply; the word after
+       the last flag is a header
+   * - no last flag when the count runs out (too long)
+     - the counted words are written; the words after them are dropped up to
+       and including the next last word; then one error reply
+   * - the first packet after ``rst_n``
+     - dropped up to its last word; one error reply, since the decoder can't
+       know whether ``rst_n`` cut a packet in two
+   * - coefficient access while BIST runs
+     - that word's access is not made, and the reply is an error
+   * - write of ``SEG_MODE`` while the policy owns the pair
+     - that word's access is not made, and the reply is an error
+
+An error reply is the status word alone. A read that fails part-way stops
+there: the data words already sent stay, and the final word of the reply is
+an error status word with the last flag. Broadcast writes go to every pair
+in turn. ``cfg_in_ready`` may be low for any number of cycles, and the
+decoder holds a reply word until ``cfg_out_ready`` is high.
+
+Reply time
+~~~~~~~~~~
+
+A register access at a partition is answered within 4 cycles and a
+coefficient access within 24 cycles of its request at the partition. The
+decoder adds its own pipeline of at most 8 cycles, so the reply to a
+single-word coefficient read starts at most 32 cycles after the decoder took
+its header, provided ``cfg_out_ready`` is high. A coefficient access makes
+its own SRAM read, issued even for a gated segment, during BIST-free
+operation, on a quiet port, or with adaptation frozen, so it never waits for
+the filter.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - coefficient read against the filter's read of the row
+     - the access reads the row in the row's own read slot; the filter's
+       read in that slot is the same SRAM read, so both see one value
+   * - coefficient write against the LMS
+     - the access reads the row in its read slot of frame m, merges the new
+       coefficient and writes the row in the write slot of frame m + 1. The
+       LMS write due in that slot is dropped, and so is the next LMS write
+       to the same row if the LMS read that row before the coefficient write
+       landed. The written value is kept, and later LMS steps start from it.
+   * - coefficient read against a pending LMS write of the same row
+     - the read returns the row as stored in its read slot; the LMS write may
+       land after it. The order is free.
+   * - two coefficient writes to one row
+     - the decoder starts an access only after the previous one has been
+       answered, and a write is answered after it has landed, so the second
+       read sees the first write
+   * - configuration write of ``SEG_MODE`` against the policy
+     - while a pair's bit of ``POLICY_EN`` is set the policy owns its mode
+       registers, and a configuration write of them is refused with an error.
+       The policy and the decoder reach a partition over one register bus;
+       when both ask in the same cycle the decoder goes first.
+   * - guard against the policy
+     - the guard wins in the control registers. A mode that the policy writes
+       while the guard is set takes effect only when the guard clears.
+   * - BIST against traffic
+     - while BIST runs, the SRAMs belong to BIST, ``ec_valid`` is low,
+       the LMS and coefficient accesses stop (accesses reply with an error),
+       and other registers work. BIST leaves every row at zero.
+   * - access during a reset
+     - the ``cfg_in`` stream is not ready while ``rst_n`` holds the clk
+       domain; TAP accesses of clk-domain status read reset values. A reset of
+       ``tck`` alone doesn't affect a configuration access.
+
+Registers
+---------
+
+Registers are 32 bits wide. A field not listed reads 0 and ignores writes.
+RO is read-only (writes are accepted and ignored), RW read and write, W1C
+clears where you write 1.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pair registers (target 0 to 8)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``PAIR_CTRL``
+     - RW
+     - 0
+     - [0] ``ADAPT_EN``; [11:8] ``ERR_DELAY`` k; [18:16] ``LMS_SHIFT`` s
+   * - 0x001
+     - ``GUARD``
+     - RW, W1C
+     - 0
+     - [0] guard set
+   * - 0x002
+     - ``ERR_FLOOR``
+     - RW
+     - 0xFFFFFFFF
+     - bottom of the 3 dB window; the top is twice this
+   * - 0x003
+     - ``ERR_POWER``
+     - RO
+     - 0
+     - error power of the last complete window
+   * - 0x004
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - [15:0] windows completed, wrapping
+   * - 0x020 + k
+     - ``SEG_MODE[k]``
+     - RW
+     - 3
+     - [1:0] mode: 0 gated, 1 8 bits, 2 12 bits, 3 full
+   * - 0x040 + k
+     - ``SEG_CTRL[k]``
+     - RO
+     - 3
+     - [1:0] mode in force (3 while the guard is set)
+   * - 0x060 + k
+     - ``ENERGY[k]``
+     - RO
+     - 0
+     - [19:0] coefficient energy
+   * - 0x100 + 16k + j
+     - ``COEF[k][j]``
+     - RW
+     - undefined
+     - [15:0] coefficient of segment k, tap j
+
+k runs over the 5 x ``BANKS`` segments. ``SEG_CTRL`` changes in the cycle
+after ``SEG_MODE`` or the guard.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table:: Top registers (target 9)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``TOP_ID``
+     - RO
+     - 0x10EC0001
+     - the same value as the TAP's IDCODE
+   * - 0x01
+     - ``POLICY_EN``
+     - RW
+     - 0
+     - [7:0] policy owns pair p's modes
+   * - 0x02
+     - ``COST``
+     - RW
+     - 0x00040608
+     - [7:0] cost at 8 bits, [15:8] at 12 bits, [23:16] at full
+   * - 0x03
+     - ``POLICY_RECORD``
+     - RO, W1C
+     - 0
+     - [7:0] pair p has a record
+   * - 0x08 + p
+     - ``POLICY_STEP[p]``
+     - RO
+     - 0
+     - [5:0] steps in force at the last window, [13:8] record
+   * - 0x10
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [23:0] fail flag of SRAM 3p + b, [24] done, [25] running
+   * - 0x11
+     - ``GUARD_STATUS``
+     - RO
+     - 0
+     - [7:0] guard of pair p
+
+Memory BIST
+-----------
+
+One sequencer in the top runs March C- over all 24 SRAMs at once, at speed:
+write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
+down; read 1 and write 0 down; read 0 up. Each operation is one cycle, over
+all 64 rows and all 256 bits. A collar in each partition compares every read
+with the expected word and sets the sticky fail flag of that SRAM on a
+mismatch. A run takes 640 operations plus the bus pipeline, under 700
+cycles. Flags clear when a run starts.
+
+BIST starts only on a rising edge of the request from the TAP, after the
+request has crossed into ``clk``. During ``rst_n`` the ``clk`` side loads its
+copy of the request, so a request that was already high when ``rst_n`` ends
+starts nothing.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, except for
+``trst_n`` (see "Resets"). There is no boundary register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x10EC0001; selected after reset
+   * - ``BIST_RUN``
+     - 1000
+     - 1 bit, the request; Update-DR loads it
+   * - ``BIST_STATUS``
+     - 1001
+     - 26 bits as ``BIST_STATUS``, captured in Capture-DR
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+The instruction register captures 0001. Data shifts in at TDI and out at TDO
+least significant bit first.
+
+Partition ports
+---------------
+
+``ec_pair`` registers every input and every output inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock; reset from the reset pipeline, active low
+   * - ``tx_symbol``, ``tx_valid``
+     - in
+     - 16, 1
+     - the port's symbols with the own pair in [3:0] and pair +i in
+       [4i+3:4i]
+   * - ``afe_sample``, ``afe_valid``
+     - in
+     - 12, 1
+     - AFE sample
+   * - ``err_sample``, ``err_valid``
+     - in
+     - 10, 1
+     - slicer error
+   * - ``ec_sample``, ``ec_valid``
+     - out
+     - 14, 1
+     - cancelled sample
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 10, 32
+     - register request, one cycle; the next only after the answer
+   * - ``csr_ack``, ``csr_err``, ``csr_rdata``
+     - out
+     - 1, 1, 32
+     - answer, one cycle
+   * - ``csr_window``
+     - out
+     - 1
+     - one-cycle pulse when an error window ends
+   * - ``bist_sel``
+     - in
+     - 1
+     - BIST owns the SRAMs
+   * - ``bist_op``, ``bist_we``, ``bist_addr``, ``bist_data``
+     - in
+     - 1, 1, 6, 1
+     - one operation to every bank; the word is ``bist_data`` in all bits,
+       and a read expects it
+   * - ``bist_clear``
+     - in
+     - 1
+     - clears the fail flags
+   * - ``bist_fail``
+     - out
+     - ``BANKS``
+     - sticky fail flag of each bank
+   * - ``guard``
+     - out
+     - 1
+     - the guard
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan; ``test_mode`` opens every clock gate
