@@ -1,0 +1,331 @@
+// Segment precision policy
+
+module gacrux_ec_policy (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic [7:0]  window,
+  input  logic [7:0]  policy_enable,
+  input  logic [23:0] cost,
+  input  logic [7:0]  record_clear,
+  output logic [7:0]  record_valid,
+  output logic [47:0] record_steps,
+  output logic [47:0] window_steps,
+
+  output logic [7:0]  req,
+  output logic        we,
+  output logic [9:0]  addr,
+  output logic [31:0] wdata,
+  input  logic [7:0]  grant,
+  input  logic        ack,
+  input  logic        err,
+  input  logic [31:0] rdata
+);
+
+  localparam int BANKS = 3;
+  localparam int SEGMENTS = 5 * BANKS;
+  localparam logic [3:0] LAST_SEGMENT = 4'(SEGMENTS - 1);
+
+  localparam logic [9:0] GUARD = 10'h001;
+  localparam logic [9:0] ERR_FLOOR = 10'h002;
+  localparam logic [9:0] ERR_POWER = 10'h003;
+  localparam logic [9:0] SEG_MODE = 10'h020;
+  localparam logic [9:0] ENERGY = 10'h060;
+
+  localparam logic [1:0] MODE_GATED = 2'd0;
+  localparam logic [1:0] MODE_FULL = 2'd3;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    GUARD_READ,
+    MODE_READ,
+    MODE_RESTORE,
+    GUARD_CLEAR,
+    POWER_READ,
+    FLOOR_READ,
+    SCAN,
+    ENERGY_READ,
+    MULTIPLY,
+    COMPARE,
+    DECIDE,
+    MODE_STEP
+  } state_t;
+
+  logic                     policy_clk;
+  logic                     enable;
+  logic [7:0]               pending;
+  logic [7:0]               eligible;
+  logic [7:0]               start;
+  logic [2:0]               first_pair;
+
+  state_t                   state;
+  logic [2:0]               pair;
+  logic [7:0]               pair_select;
+  logic [3:0]               segment;
+  logic [SEGMENTS-1:0][1:0] modes;
+  logic [5:0]               steps;
+  logic [5:0]               steps_next;
+  logic                     guard_set;
+  logic [31:0]              power;
+  logic                     step_allowed;
+
+  logic [19:0]              energy;
+  logic [1:0]               mode;
+  logic                     have_best;
+  logic [3:0]               best_segment;
+  logic [19:0]              best_energy;
+  logic [1:0]               best_mode;
+  logic [27:0]              candidate_product;
+  logic [27:0]              best_product;
+  logic [7:0]               candidate_cost;
+  logic [7:0]               best_cost;
+
+  // Remember a window of every pair that the policy owns
+  assign eligible = pending & policy_enable;
+
+  always_comb begin
+    first_pair = 3'd0;
+    for (int p = 7; p >= 0; p--) begin
+      if (eligible[p]) begin
+        first_pair = 3'(p);
+      end
+    end
+  end
+
+  assign start = (state == IDLE && |eligible) ? (8'd1 << first_pair) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= (pending | window) & policy_enable & ~start;
+    end
+  end
+
+  // Stop the unit's clock between windows
+  assign enable = state != IDLE || |eligible || |record_clear || !rst_n;
+
+  ec_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (policy_clk)
+  );
+
+  // Look up the cost of a mode
+  function automatic logic [7:0] cost_of(input logic [1:0] level);
+    case (level)
+      2'd1: cost_of = cost[7:0];
+      2'd2: cost_of = cost[15:8];
+      2'd3: cost_of = cost[23:16];
+      default: cost_of = 8'd0;
+    endcase
+  endfunction
+
+  assign candidate_cost = cost_of(mode);
+  assign best_cost = cost_of(best_mode);
+
+  assign pair_select = 8'd1 << pair;
+  assign steps_next = steps + 6'(MODE_FULL - rdata[1:0]);
+  assign step_allowed = !record_valid[pair] || {1'b0, steps} + 7'd1 < {1'b0, record_steps[6*pair +: 6]};
+
+  // Walk one window of one pair
+  always_ff @(posedge policy_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      req <= '0;
+      record_valid <= '0;
+      record_steps <= '0;
+      window_steps <= '0;
+    end else begin
+      if (|(req & grant)) begin
+        req <= '0;
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        if (record_clear[p]) begin
+          record_valid[p] <= 1'b0;
+          record_steps[6*p +: 6] <= '0;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (|eligible) begin
+            pair <= first_pair;
+            req <= 8'd1 << first_pair;
+            we <= 1'b0;
+            addr <= GUARD;
+            state <= GUARD_READ;
+          end
+        end
+
+        GUARD_READ: begin
+          if (ack && err) begin
+            state <= IDLE;
+          end else if (ack) begin
+            guard_set <= rdata[0];
+            segment <= '0;
+            steps <= '0;
+            req <= pair_select;
+            addr <= SEG_MODE;
+            state <= MODE_READ;
+          end
+        end
+
+        MODE_READ: begin
+          if (ack) begin
+            modes[segment] <= rdata[1:0];
+            steps <= steps_next;
+            if (err) begin
+              state <= IDLE;
+            end else if (segment != LAST_SEGMENT) begin
+              segment <= segment + 4'd1;
+              req <= pair_select;
+              addr <= addr + 10'd1;
+            end else if (guard_set) begin
+              record_valid[pair] <= 1'b1;
+              record_steps[6*pair +: 6] <= steps_next;
+              segment <= '0;
+              req <= pair_select;
+              we <= 1'b1;
+              addr <= SEG_MODE;
+              wdata <= 32'(MODE_FULL);
+              state <= MODE_RESTORE;
+            end else begin
+              req <= pair_select;
+              addr <= ERR_POWER;
+              state <= POWER_READ;
+            end
+          end
+        end
+
+        MODE_RESTORE: begin
+          if (ack) begin
+            req <= pair_select;
+            if (segment != LAST_SEGMENT) begin
+              segment <= segment + 4'd1;
+              addr <= addr + 10'd1;
+            end else begin
+              addr <= GUARD;
+              wdata <= 32'd1;
+              state <= GUARD_CLEAR;
+            end
+          end
+        end
+
+        GUARD_CLEAR: begin
+          if (ack) begin
+            window_steps[6*pair +: 6] <= '0;
+            state <= IDLE;
+          end
+        end
+
+        POWER_READ: begin
+          if (ack && err) begin
+            state <= IDLE;
+          end else if (ack) begin
+            power <= rdata;
+            req <= pair_select;
+            addr <= ERR_FLOOR;
+            state <= FLOOR_READ;
+          end
+        end
+
+        FLOOR_READ: begin
+          if (ack) begin
+            segment <= '0;
+            have_best <= 1'b0;
+            if (!err && power < rdata && step_allowed) begin
+              state <= SCAN;
+            end else begin
+              window_steps[6*pair +: 6] <= steps;
+              state <= IDLE;
+            end
+          end
+        end
+
+        // Rank the segments that are on by energy over cost
+        SCAN: begin
+          if (modes[segment] != MODE_GATED) begin
+            mode <= modes[segment];
+            we <= 1'b0;
+            addr <= ENERGY + 10'(segment);
+            req <= pair_select;
+            state <= ENERGY_READ;
+          end else if (segment != LAST_SEGMENT) begin
+            segment <= segment + 4'd1;
+          end else begin
+            state <= DECIDE;
+          end
+        end
+
+        ENERGY_READ: begin
+          if (ack) begin
+            energy <= rdata[19:0];
+            if (err) begin
+              state <= IDLE;
+            end else if (!have_best) begin
+              have_best <= 1'b1;
+              best_segment <= segment;
+              best_energy <= rdata[19:0];
+              best_mode <= mode;
+              best_product <= '0;
+              state <= COMPARE;
+            end else begin
+              state <= MULTIPLY;
+            end
+          end
+        end
+
+        MULTIPLY: begin
+          candidate_product <= energy * best_cost;
+          best_product <= best_energy * candidate_cost;
+          state <= COMPARE;
+        end
+
+        COMPARE: begin
+          if (candidate_product < best_product) begin
+            best_segment <= segment;
+            best_energy <= energy;
+            best_mode <= mode;
+          end
+          if (segment != LAST_SEGMENT) begin
+            segment <= segment + 4'd1;
+            state <= SCAN;
+          end else begin
+            state <= DECIDE;
+          end
+        end
+
+        DECIDE: begin
+          if (have_best) begin
+            req <= pair_select;
+            we <= 1'b1;
+            addr <= SEG_MODE + 10'(best_segment);
+            wdata <= 32'(best_mode - 2'd1);
+            state <= MODE_STEP;
+          end else begin
+            window_steps[6*pair +: 6] <= steps;
+            state <= IDLE;
+          end
+        end
+
+        MODE_STEP: begin
+          if (ack) begin
+            if (!err) begin
+              window_steps[6*pair +: 6] <= steps + 6'd1;
+            end
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
