@@ -80,6 +80,10 @@ module gacrux_ec_policy (
   logic [27:0]              best_product;
   logic [7:0]               candidate_cost;
   logic [7:0]               best_cost;
+  logic [1:0]               segment_mode;
+  logic [2:0]               cost_bit;
+  logic [20:0]              candidate_sum;
+  logic [20:0]              best_sum;
 
   // Remember a window of every pair that the policy owns
   assign eligible = pending & policy_enable;
@@ -114,17 +118,21 @@ module gacrux_ec_policy (
   );
 
   // Look up the cost of a mode
-  function automatic logic [7:0] cost_of(input logic [1:0] level);
+  function automatic logic [7:0] cost_of(input logic [23:0] costs, input logic [1:0] level);
     case (level)
-      2'd1: cost_of = cost[7:0];
-      2'd2: cost_of = cost[15:8];
-      2'd3: cost_of = cost[23:16];
+      2'd1: cost_of = costs[7:0];
+      2'd2: cost_of = costs[15:8];
+      2'd3: cost_of = costs[23:16];
       default: cost_of = 8'd0;
     endcase
   endfunction
 
-  assign candidate_cost = cost_of(mode);
-  assign best_cost = cost_of(best_mode);
+  assign segment_mode = segment > LAST_SEGMENT ? MODE_GATED : modes[segment];
+
+  // Multiply one cost bit a cycle
+  // The cost sits in the low bits of the product and shifts out as the sum shifts in.
+  assign candidate_sum = {1'b0, candidate_product[27:8]} + (candidate_product[0] ? {1'b0, energy} : 21'd0);
+  assign best_sum = {1'b0, best_product[27:8]} + (best_product[0] ? {1'b0, best_energy} : 21'd0);
 
   assign pair_select = 8'd1 << pair;
   assign steps_next = steps + 6'(MODE_FULL - rdata[1:0]);
@@ -248,8 +256,9 @@ module gacrux_ec_policy (
 
         // Rank the segments that are on by energy over cost
         SCAN: begin
-          if (modes[segment] != MODE_GATED) begin
-            mode <= modes[segment];
+          if (segment_mode != MODE_GATED) begin
+            mode <= segment_mode;
+            candidate_cost <= cost_of(cost, segment_mode);
             we <= 1'b0;
             addr <= ENERGY + 10'(segment);
             req <= pair_select;
@@ -271,18 +280,25 @@ module gacrux_ec_policy (
               best_segment <= segment;
               best_energy <= rdata[19:0];
               best_mode <= mode;
+              best_cost <= candidate_cost;
               best_product <= '0;
               state <= COMPARE;
             end else begin
+              candidate_product <= {20'd0, best_cost};
+              best_product <= {20'd0, candidate_cost};
+              cost_bit <= 3'd7;
               state <= MULTIPLY;
             end
           end
         end
 
         MULTIPLY: begin
-          candidate_product <= energy * best_cost;
-          best_product <= best_energy * candidate_cost;
-          state <= COMPARE;
+          candidate_product <= {candidate_sum, candidate_product[7:1]};
+          best_product <= {best_sum, best_product[7:1]};
+          cost_bit <= cost_bit - 3'd1;
+          if (cost_bit == 3'd0) begin
+            state <= COMPARE;
+          end
         end
 
         COMPARE: begin
@@ -290,6 +306,7 @@ module gacrux_ec_policy (
             best_segment <= segment;
             best_energy <= energy;
             best_mode <= mode;
+            best_cost <= candidate_cost;
           end
           if (segment != LAST_SEGMENT) begin
             segment <= segment + 4'd1;
