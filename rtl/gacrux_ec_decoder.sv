@@ -66,7 +66,6 @@ module gacrux_ec_decoder (
   logic        in_last;
   logic        accept;
   logic        take;
-  logic        in_full_next;
 
   logic        first_packet;
   logic [27:0] header;
@@ -93,23 +92,24 @@ module gacrux_ec_decoder (
   logic        out_free;
 
   // Stage the input word
-  // Ready comes from a register, so a word is taken at most every second cycle.
+  // Ready is high for one cycle at a time and never depends on cfg_in_valid, so the pins see only a register.
   assign accept = cfg_in_valid && cfg_in_ready;
   assign take = in_full && (state == HEADER || state == DROP || state == WRITE_DATA);
-  assign in_full_next = accept || (in_full && !take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_full <= 1'b0;
       cfg_in_ready <= 1'b0;
     end else begin
-      in_full <= in_full_next;
-      cfg_in_ready <= pairs_released && !in_full_next;
+      in_full <= accept || (in_full && !take);
+      cfg_in_ready <= pairs_released && !cfg_in_ready && (!in_full || take);
     end
   end
 
+  // Follow the pins while empty
+  // Ready is high only with the stage empty, so this loads the word that is taken.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!in_full) begin
       in_data <= cfg_in_data;
       in_last <= cfg_in_last;
     end
