@@ -55,7 +55,13 @@ module gacrux_ec_bist (
     request_seen <= request_sync;
   end
 
-  assign start = rst_n && !running && request_sync && !request_seen;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= !running && !start && request_sync && !request_seen;
+    end
+  end
 
   // Stop the sequencer clock when idle
   ec_clock_gate u_gate_sequencer (
