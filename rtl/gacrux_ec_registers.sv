@@ -65,7 +65,14 @@ module gacrux_ec_registers (
     end
   end
 
-  assign record_clear = (req && we && addr == 10'h003) ? wdata[7:0] : 8'h00;
+  // Register the record clear so that it can open the policy's clock gate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_clear <= '0;
+    end else begin
+      record_clear <= (req && we && addr == 10'h003) ? wdata[7:0] : 8'h00;
+    end
+  end
 
   // Answer in the next cycle
   always_ff @(posedge clk) begin
