@@ -1,0 +1,63 @@
+# gacrux_ec top-level sign-off
+include = "signoff/gacrux_ec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gacrux_ec/synth.v"
+def = "build/gacrux_ec/final.def"
+gds = "build/gacrux_ec/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gacrux_ec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gacrux_ec_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/gacrux_ec_bist.sdc"]
+
+# Coefficient SRAM, inside every partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_fault_pkg.sv", "sim/fakeram7_64x256.sv"]   # the kit ships an empty stub
+
+# Partition, one view per corner
+[[macro]]
+name = "ec_pair"
+lef = "build/ec_pair/ec_pair.lef"
+gds = "build/ec_pair/final.gds"
+lib = { SS = "build/ec_pair/ec_pair_SS.lib", TT = "build/ec_pair/ec_pair_TT.lib", FF = "build/ec_pair/ec_pair_FF.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the clk domain's reset pin is sampled by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "the tck domain's reset pin is sampled by its own two-flop synchronizer"
+
+# BIST request and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request*"]
+reason = "the TAP's BIST request is a level, and the sequencer starts on its synchronized rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.running*", "u_bist.done*", "bist_fail*"]
+to = ["u_tap.g_status*"]
+reason = "each BIST status bit is sticky or changes once a run, and has its own synchronizer into tck"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's two chains are stitched by location after the first placement, and the partitions' chains pass through"
