@@ -1,0 +1,164 @@
+Gacrux-EC design review
+=======================
+
+The plan was reviewed by working concrete cases through it, and each fault
+below was shown with a failing case. Rows R1 to R12 come from the plan's
+review and rows S1 to S3 from a second review of the plan. The plan and the
+specification now carry every fix. The last column records the result of the
+test or run that covers the row, and it says "not yet run" until that run has
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 16 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R1
+     - serious
+     - A coefficient read to a gated segment, or on a quiet port, waits for
+       a filter read that is never issued. The reply never comes, and the
+       single configuration stream stalls for every pair. A write hangs the
+       same way, because it needs the row first.
+     - A coefficient access makes its own SRAM read in the row's read slot,
+       even for a gated segment or a quiet port, and a write lands in the
+       write slot. The reply time is bounded (Gacrux-EC interface, section
+       Reply time).
+     - ``+test=config``, reads and writes to a gated segment and to a quiet
+       port, each reply within the bound
+     - not yet run
+   * - R2
+     - serious
+     - With ``tck`` and ``trst_n`` held low on the board, the TAP powers up
+       in a random state, and a random BIST request crosses into ``clk``
+       after ``rst_n`` and overwrites every SRAM during traffic.
+     - BIST select and the sequencer are reset by ``rst_n``. BIST starts
+       only on a rising edge of the synchronized request, whose ``clk``-side
+       copy is loaded during ``rst_n``.
+     - ``+test=bist`` and ``+test=reset`` with ``tck`` stopped, and netlist
+       runs from random and all-ones start states
+     - not yet run
+   * - R3
+     - serious
+     - After a quiet period the history still holds the symbols sent before
+       it, so every refresh burst subtracts echoes that the line no longer
+       carries. A PAM16 code has no level for silence.
+     - Each tap has a valid bit, and an invalid tap counts as zero. Taps are
+       invalid after reset and after a frame without ``tx_valid``. The
+       partition's input registers stay on the free clock.
+     - ``+test=idle``, every sample of each refresh burst against the model
+     - not yet run
+   * - R4
+     - moderate
+     - The tap-0 row must be addressed before the partition sees
+       ``tx_valid``, so a frame started by ``tx_valid`` gives 17 cycles of
+       echo latency, not 13.
+     - The frame counter runs freely and ``tx_valid`` only sets its phase.
+       The first frame after a change of phase is not used.
+     - ``+test=latency``, steady traffic and the first symbol after a port
+       turns active
+     - not yet run
+   * - R5
+     - moderate
+     - At ``BANKS`` = 4 the echo segments cover more taps than the history
+       holds, and four SRAMs do not fit the outline. At ``BANKS`` = 2 part
+       of the history feeds nothing.
+     - The history depth, the sign history, the SRAM column, the outline and
+       the BIST flags all follow ``BANKS``.
+     - synthesis at the chosen ``BANKS`` with its cell count in runs/, and
+       elaboration at 2, 3 and 4 in CI
+     - not yet run
+   * - R6
+     - moderate
+     - The policy takes a step that adds more than 3 dB, the guard sets, all
+       segments return to full, and the policy walks the same steps again,
+       tripping the guard every few windows.
+     - After a guard event the policy records the step that caused it and
+       walks down only to the setting before that step.
+     - ``+test=policy``, one guard event and then a stable setting
+     - not yet run
+   * - R7
+     - moderate
+     - ``rst_n`` in the middle of a packet, with the management engine not
+       reset, makes the next data word a header, so any data can become a
+       write to every pair. A packet whose length disagrees with its count
+       shifts every later packet.
+     - Both streams carry a last-word flag. After a reset or a length
+       mismatch the decoder drops words up to the next last word and replies
+       with an error.
+     - ``+test=reset``, ``rst_n`` alone in mid-packet and an access in the
+       first cycle after, and ``+test=config`` short and long packets
+     - not yet run
+   * - R8
+     - moderate
+     - BIST select was a constant in both ``func`` and ``bist``, so the
+       collar paths and the switching of BIST select were timed in no mode.
+     - ``func`` leaves BIST select free, and only ``bist`` holds it.
+     - sign-off timing in ``func``, which must list the collar paths among
+       its timed endpoints
+     - not yet run
+   * - R9
+     - moderate
+     - The partition was fed at whole M6 pins and the top saw it only at
+       those pins, so the drop along M6 between two M7 stitches was counted
+       at neither level.
+     - The plan fixes the stitch pitch at 10.24 um, and the partition's
+       sign-off feeds its supply at the stitch points.
+     - partition sign-off ``ir`` with the stitch points as sources
+     - not yet run
+   * - R10
+     - minor
+     - The timer books the switching of the SRAM's read-data wires to the
+       SRAM, about 0.5 mW above the 6 mW that is counted for each SRAM.
+     - No change. The extra current errs toward a larger drop, and the power
+       is real.
+     - none needed
+     - not applicable
+   * - R11
+     - minor
+     - Column 0 could be built without spine registers, which would give
+       its pairs other latencies than the rest.
+     - Every pair has exactly one spine register each way.
+     - ``+test=latency``, equal latency for all eight pairs
+     - not yet run
+   * - R12
+     - minor
+     - The monitor measured coefficient magnitude while the policy ranks by
+       energy over cost.
+     - The monitor sums the squares of the coefficients of each segment.
+     - ``+test=policy``, ranking against the model
+     - not yet run
+   * - S1
+     - serious
+     - The LMS reads a row, a configuration write to that row lands before
+       the LMS write, and the LMS write then puts back the old value a frame
+       later, so an acknowledged write is lost.
+     - The LMS write in the configuration write's slot is dropped, and so is
+       the next LMS write to that row if its read came before the
+       configuration write landed. The decoder starts an access only after
+       the previous one is answered, and a write is answered after it lands
+       (Gacrux-EC interface, section Where requests meet).
+     - ``+test=config``, a write that collides with the LMS on one row
+     - not yet run
+   * - S2
+     - serious
+     - The top's IR-drop check had no stated load for the eight partitions,
+       so its figure could leave out most of the die's current.
+     - The top's sign-off loads each ``ec_pair`` with its measured peak
+       power at SS, with 6 mW for each SRAM, drawn at its M6 stitch points
+       in the proportions of the partition's own analysis.
+     - top sign-off ``ir``
+     - not built yet, the top's sign-off configuration will carry it
+   * - S3
+     - moderate
+     - A packet that ends early makes the decoder drop words up to the next
+       last word, so the next good packet is lost.
+     - Words are dropped only when the count runs out without a last word.
+       A last word that comes early gets an error reply, and the next word
+       is a header (Gacrux-EC interface, section Errors).
+     - ``+test=config``, a short packet followed by a good packet
+     - not yet run
