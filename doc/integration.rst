@@ -1,0 +1,124 @@
+Gacrux-EC integration
+=====================
+
+``gacrux_ec`` is a hard block of 454.200 x 325.44 um that serves two ports of
+the PHY. The chip carries four of them. Its pins are on three sides: the
+receive DSP on the west, the PCS on the east, and the management engine,
+clock, reset and test on the north. The south edge has no pins. The block
+routes signals up to M7 and uses M8 and M9 for its supply only. The
+floorplan, the clocking and the grid are derived in Gacrux-EC plan.
+
+Clock and reset
+---------------
+
+You must supply ``clk`` at 1.2 GHz from the line PLL and ``tck`` at up to
+25 MHz, asynchronous to ``clk``. Both enter on the north edge. The block's
+tree is balanced from the ``clk`` pin, so you need no latency at the pin
+beyond what your own timing assumes at the port budgets (Gacrux-EC
+interface, section Top-level ports).
+
+``rst_n`` and ``trst_n`` are active low and synchronous, and each is
+synchronized inside the block. While the ``clk`` domain is in reset, ``cfg_in_ready`` is low and no
+valid output is asserted. A reset of one domain leaves the other running
+(Gacrux-EC interface, section Resets).
+
+Supply
+------
+
+The block takes its supply from the chip's bump array at 50 um pitch, with
+the bump at (25 + 50i, 25 + 50j) um from the block's lower-left corner being
+VDD where i + j is even and VSS where it is odd. Over this block that is 27
+VDD and 27 VSS bumps, each landing on the block's M9 straps under a 20 um
+pad. The chip's package and bump design must keep this origin and pitch,
+because the block's M9 straps are placed under these bump columns.
+
+The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
+it is used up inside the block. The chip must therefore hold the bumps at
+the nominal supply, or count any drop outside the block against its own
+budget. The peak power is estimated at about 280 mW at SS and is replaced by
+the sign-off figure once the top is signed off.
+
+Neighbour timing
+----------------
+
+Every data port is registered next to its pin. The budgets at the pins are
+given in Gacrux-EC interface, section Top-level ports, for a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+The receive DSP must meet two windows that are fixed in cycles, not only in
+ps.
+
+* The AFE sample that holds the echo of a transmit symbol must reach the
+  west pins with ``afe_valid`` within the window of Gacrux-EC interface,
+  section Echo latency. A sample outside it is subtracted from the wrong
+  symbol's estimate.
+* The slicer error must reach the west pins with ``err_valid`` within the
+  window of Gacrux-EC interface, section LMS update, for the programmed
+  ``ERR_DELAY``. An error outside it causes no coefficient change for that
+  frame.
+
+The cancelled sample leaves the west pins 13 cycles after its transmit
+symbol was at the east pins, for every pair.
+
+Configuration
+-------------
+
+The management engine reaches the block through the packet protocol of
+Gacrux-EC interface, section Configuration stream. Note these points:
+
+* The first packet after ``rst_n`` is always answered with an error, so send
+  a harmless packet (for example a read of ``TOP_ID``) first.
+* Only one access is in flight at a time, and a coefficient access is
+  answered within the bound of Gacrux-EC interface, section Reply time.
+* While a pair's bit of ``POLICY_EN`` is set, writes of its ``SEG_MODE``
+  registers are refused.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with one deviation. ``trst_n`` is synchronous
+and acts only on ``tck`` edges, so a TAP reset needs ``trst_n`` low for at
+least three ``tck`` edges, or TMS high for five. With ``tck`` stopped the TAP
+cannot be reset, and this is safe because BIST can only start on a rising
+edge of its request after ``rst_n``. The block has no boundary register, so
+the chip's boundary scan must bypass it.
+
+The 34 scan chains are brought to ``scan_in`` and ``scan_out``, and bit 33
+is shifted by ``tck``. ``test_mode`` opens every clock gate and must be high
+for scan.
+
+Memory BIST
+-----------
+
+BIST is started from the TAP with ``BIST_RUN`` and runs March C- over all 24
+SRAMs at once, in under 700 cycles. While it runs, ``ec_valid`` is low and
+coefficient accesses are refused. Read the result with ``BIST_STATUS`` from
+the TAP or from the top registers.
+
+BIST leaves every coefficient at zero. After a run the canceller has no echo
+model, so you must write the coefficients again, or let the LMS adapt from
+zero, before you rely on the cancelled samples.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of the top and the eight partitions
+   * - LEF
+     - the block's abstract with pins, obstructions and M9 supply straps
+   * - Liberty
+     - one timing view for each corner, SS and FF
+   * - netlist
+     - the final Verilog netlist of the top, with ``ec_pair`` as a cell
+   * - SPEF
+     - the top's extracted parasitics, for each corner
+   * - SDC
+     - the constraints of each mode, ``func``, ``bist`` and ``shift``
+
+The make target that builds these views is pending. Until it is in place,
+the list above is the hand-off contents.
