@@ -1,0 +1,132 @@
+// Coefficient access sequencer
+
+module ec_pair_coef #(
+  parameter int BANKS = 3
+) (
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           start,
+  input  logic [4:0]                     segment,
+  input  logic [3:0]                     lane,
+  input  logic                           write,
+  input  logic [15:0]                    data,
+  input  logic                           bist_sel,
+  input  logic                           decide_read,
+  input  logic [2:0]                     decide_row,
+  input  logic                           parity,
+  input  logic [BANKS-1:0]               config_captured,
+  input  logic [BANKS-1:0]               config_landing,
+  input  logic [BANKS-1:0][15:0][15:0]   operand_coefficient,
+  output logic [BANKS-1:0]               read_config,
+  output logic                           config_write,
+  output logic [3:0]                     config_lane,
+  output logic [15:0]                    config_data,
+  output logic                           config_parity,
+  output logic                           busy,
+  output logic                           answer,
+  output logic                           answer_error,
+  output logic [15:0]                    answer_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_SLOT,
+    READ,
+    LAND
+  } state_t;
+
+  state_t                    state;
+  logic [$clog2(BANKS)-1:0]  bank;
+  logic [2:0]                row;
+  logic [$clog2(BANKS)-1:0]  start_bank;
+  logic [2:0]                start_row;
+  logic                      slot;
+
+  // Locate the segment
+  always_comb begin
+    start_bank = '0;
+    start_row = '0;
+    for (int index = 0; index < 5 * BANKS; index++) begin
+      if (segment == 5'(index)) begin
+        start_bank = ($clog2(BANKS))'(index % BANKS);
+        start_row = 3'(4 - index / BANKS);
+      end
+    end
+  end
+
+  // Force the read in the row's slot
+  assign slot = (state == WAIT_SLOT) & decide_read & (decide_row == row);
+
+  always_comb begin
+    read_config = '0;
+    read_config[bank] = slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      answer <= 1'b0;
+      answer_error <= 1'b0;
+    end else begin
+      answer <= 1'b0;
+      answer_error <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= WAIT_SLOT;
+          end
+        end
+        WAIT_SLOT: begin
+          if (bist_sel) begin
+            state <= IDLE;
+            answer <= 1'b1;
+            answer_error <= 1'b1;
+          end else if (slot) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (bist_sel) begin
+            state <= IDLE;
+            answer <= 1'b1;
+            answer_error <= 1'b1;
+          end else if (config_captured[bank]) begin
+            state <= config_write ? LAND : IDLE;
+            answer <= ~config_write;
+          end
+        end
+        LAND: begin
+          if (bist_sel) begin
+            state <= IDLE;
+            answer <= 1'b1;
+            answer_error <= 1'b1;
+          end else if (config_landing[bank]) begin
+            state <= IDLE;
+            answer <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hold the request
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      bank <= start_bank;
+      row <= start_row;
+      config_write <= write;
+      config_lane <= lane;
+      config_data <= data;
+    end
+    if (slot) begin
+      config_parity <= parity ^ (row < 3'd2);
+    end
+    answer_data <= operand_coefficient[bank][config_lane];
+  end
+
+  assign busy = (state != IDLE);
+
+endmodule
