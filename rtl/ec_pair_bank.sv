@@ -93,11 +93,8 @@ module ec_pair_bank (
   logic [2:0]          operand_row;
   logic                pipeline_clk;
   logic [15:0][19:0]   product;
-  logic [15:0]         negate;
-  logic [15:0][19:0]   product_stage;
-  logic [15:0]         negate_stage;
+  logic [3:0][21:0]    group_sum;
   logic                product_live;
-  logic [23:0]         bank_sum_next;
 
   // Update path
   logic [15:0]         step;
@@ -277,31 +274,22 @@ module ec_pair_bank (
       .mode         (operand_mode),
       .symbol       (operand_tap[lane][3:0]),
       .symbol_valid (operand_tap[lane][4]),
-      .product      (product[lane]),
-      .negate       (negate[lane])
+      .product      (product[lane])
     );
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    product_stage <= product;
-    negate_stage <= negate;
+  // Add the products in groups of four
+  for (genvar group = 0; group < 4; group++) begin : groups
+    always_ff @(posedge pipeline_clk) begin
+      group_sum[group] <= 22'($signed(product[4 * group])) + 22'($signed(product[4 * group + 1]))
+                        + 22'($signed(product[4 * group + 2])) + 22'($signed(product[4 * group + 3]));
+    end
   end
 
   // Sum the bank
-  always_comb begin
-    logic [23:0] sum;
-    sum = 24'(negate_stage[0]);
-    for (int lane = 0; lane < 16; lane++) begin
-      sum = sum + {{4{product_stage[lane][19]}}, product_stage[lane]};
-    end
-    for (int lane = 1; lane < 16; lane++) begin
-      sum = sum + 24'(negate_stage[lane]);
-    end
-    bank_sum_next = sum;
-  end
-
   always_ff @(posedge pipeline_clk) begin
-    bank_sum <= bank_sum_next;
+    bank_sum <= 24'($signed(group_sum[0])) + 24'($signed(group_sum[1]))
+              + 24'($signed(group_sum[2])) + 24'($signed(group_sum[3]));
   end
 
   // Load the update directions

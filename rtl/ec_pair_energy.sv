@@ -12,14 +12,14 @@ module ec_pair_energy (
 );
 
   logic [15:0][7:0]  magnitude;
-  logic [15:0][7:0]  magnitude_stage;
-  logic [3:0][17:0]  partial;
-  logic [19:0]       total;
-  logic              magnitude_valid;
-  logic              partial_valid;
+  logic [7:0][7:0]   current_half;
+  logic [7:0][7:0]   waiting_half;
+  logic [19:0]       accumulated;
+  logic [19:0]       accumulated_next;
+  logic              first_half;
+  logic              second_half;
   logic              total_valid;
   logic [2:0]        magnitude_row;
-  logic [2:0]        partial_row;
   logic [2:0]        total_row;
 
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
@@ -29,55 +29,45 @@ module ec_pair_energy (
     );
   end
 
-  // Track the rows through the stages
+  // Track the row through the two halves
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      magnitude_valid <= 1'b0;
-      partial_valid <= 1'b0;
+      first_half <= 1'b0;
+      second_half <= 1'b0;
       total_valid <= 1'b0;
     end else begin
-      magnitude_valid <= load;
-      partial_valid <= magnitude_valid;
-      total_valid <= partial_valid;
+      first_half <= load;
+      second_half <= first_half;
+      total_valid <= second_half;
     end
   end
 
-  always_ff @(posedge clk) begin
-    magnitude_row <= row;
-    partial_row <= magnitude_row;
-    total_row <= partial_row;
-  end
-
-  // Register the magnitudes
+  // Square the low lanes first, then move the high lanes down
   always_ff @(posedge clk) begin
     if (load) begin
-      magnitude_stage <= magnitude;
+      current_half <= magnitude[7:0];
+      waiting_half <= magnitude[15:8];
+      magnitude_row <= row;
+    end else if (first_half) begin
+      current_half <= waiting_half;
+    end
+    if (second_half) begin
+      total_row <= magnitude_row;
     end
   end
 
-  // Sum squares in groups of four
-  for (genvar group = 0; group < 4; group++) begin : groups
-    logic [15:0] square0;
-    logic [15:0] square1;
-    logic [15:0] square2;
-    logic [15:0] square3;
-
-    assign square0 = magnitude_stage[4 * group] * magnitude_stage[4 * group];
-    assign square1 = magnitude_stage[4 * group + 1] * magnitude_stage[4 * group + 1];
-    assign square2 = magnitude_stage[4 * group + 2] * magnitude_stage[4 * group + 2];
-    assign square3 = magnitude_stage[4 * group + 3] * magnitude_stage[4 * group + 3];
-
-    always_ff @(posedge clk) begin
-      if (magnitude_valid) begin
-        partial[group] <= 18'(square0) + 18'(square1) + 18'(square2) + 18'(square3);
-      end
+  // Square eight lanes a cycle
+  // Rows of one bank come at least two cycles apart, so two halves keep up.
+  always_comb begin
+    accumulated_next = second_half ? accumulated : 20'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      accumulated_next = accumulated_next + 20'(current_half[lane] * current_half[lane]);
     end
   end
 
-  // Add the groups
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      total <= 20'(partial[0]) + 20'(partial[1]) + 20'(partial[2]) + 20'(partial[3]);
+    if (first_half || second_half) begin
+      accumulated <= accumulated_next;
     end
   end
 
@@ -86,10 +76,10 @@ module ec_pair_energy (
     if (!reset_n) begin
       energy <= '0;
     end else if (total_valid && commit) begin
-      energy[total_row] <= total;
+      energy[total_row] <= accumulated;
     end
   end
 
-  assign busy = magnitude_valid | partial_valid | total_valid;
+  assign busy = first_half | second_half | total_valid;
 
 endmodule
