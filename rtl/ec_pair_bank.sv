@@ -93,8 +93,9 @@ module ec_pair_bank (
   logic [2:0]          operand_row;
   logic                pipeline_clk;
   logic [15:0][19:0]   product;
-  logic [3:0][21:0]    group_sum;
+  logic [7:0][20:0]    pair_sum;
   logic                product_live;
+  logic [23:0]         bank_sum_next;
 
   // Update path
   logic [15:0]         step;
@@ -278,18 +279,23 @@ module ec_pair_bank (
     );
   end
 
-  // Add the products in groups of four
-  for (genvar group = 0; group < 4; group++) begin : groups
+  // Add the products in pairs
+  for (genvar pair = 0; pair < 8; pair++) begin : pairs
     always_ff @(posedge pipeline_clk) begin
-      group_sum[group] <= 22'($signed(product[4 * group])) + 22'($signed(product[4 * group + 1]))
-                        + 22'($signed(product[4 * group + 2])) + 22'($signed(product[4 * group + 3]));
+      pair_sum[pair] <= 21'($signed(product[2 * pair])) + 21'($signed(product[2 * pair + 1]));
     end
   end
 
   // Sum the bank
+  always_comb begin
+    bank_sum_next = '0;
+    for (int pair = 0; pair < 8; pair++) begin
+      bank_sum_next = bank_sum_next + 24'($signed(pair_sum[pair]));
+    end
+  end
+
   always_ff @(posedge pipeline_clk) begin
-    bank_sum <= 24'($signed(group_sum[0])) + 24'($signed(group_sum[1]))
-              + 24'($signed(group_sum[2])) + 24'($signed(group_sum[3]));
+    bank_sum <= bank_sum_next;
   end
 
   // Load the update directions

@@ -14,8 +14,10 @@ module ec_pair_energy (
   logic [15:0][7:0]  magnitude;
   logic [7:0][7:0]   current_half;
   logic [7:0][7:0]   waiting_half;
-  logic [19:0]       accumulated;
-  logic [19:0]       accumulated_next;
+  logic [18:0]       low_sum;
+  logic [18:0]       high_sum;
+  logic [18:0]       low_sum_next;
+  logic [18:0]       high_sum_next;
   logic              first_half;
   logic              second_half;
   logic              total_valid;
@@ -58,16 +60,20 @@ module ec_pair_energy (
 
   // Square eight lanes a cycle
   // Rows of one bank come at least two cycles apart, so two halves keep up.
+  // Keep two sums of four to keep the adder trees shallow
   always_comb begin
-    accumulated_next = second_half ? accumulated : 20'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      accumulated_next = accumulated_next + 20'(current_half[lane] * current_half[lane]);
+    low_sum_next = second_half ? low_sum : 19'd0;
+    high_sum_next = second_half ? high_sum : 19'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      low_sum_next = low_sum_next + 19'(current_half[lane] * current_half[lane]);
+      high_sum_next = high_sum_next + 19'(current_half[lane + 4] * current_half[lane + 4]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_half || second_half) begin
-      accumulated <= accumulated_next;
+      low_sum <= low_sum_next;
+      high_sum <= high_sum_next;
     end
   end
 
@@ -76,7 +82,7 @@ module ec_pair_energy (
     if (!reset_n) begin
       energy <= '0;
     end else if (total_valid && commit) begin
-      energy[total_row] <= accumulated;
+      energy[total_row] <= 20'(low_sum) + 20'(high_sum);
     end
   end
 
