@@ -1,0 +1,48 @@
+# ec_pair settings
+
+# Libraries
+set sram_master fakeram7_64x256
+set extra_lefs [list $platform/lef/$sram_master.lef]
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+set extra_libs [dict create SS $sram_lib TT $sram_lib FF $sram_lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Synthesis
+set synth_vts {RVT LVT}
+set synth_extra_libs [list $sram_lib]
+set synth_blackboxes {}
+
+# Floorplan
+set utilization 0.54
+set core_margin 1.08
+set sram_orient MY
+set sram_halo 1.08
+set sram_pin_keepout 2.16
+set sram_band_width 6.0
+set sram_band_density 50
+set tap_distance 25
+set pin_layer M5
+set pin_pitch 0.48
+set pin_order {
+  afe_sample* afe_valid err_sample* err_valid ec_sample* ec_valid
+  rst_n csr_* bist_* guard scan_en test_mode scan_in* scan_out*
+  tx_symbol* tx_valid
+}
+
+# Power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set m5_strap {0.12 2.16 0.54}
+set m6_strap {0.288 4.32 1.08}
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.62
+
+# Scan
+set scan_chains {clk {0 1 2 3}}
+set sync_first_stage {}
+set scan_bin 10.0
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24

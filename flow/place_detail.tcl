@@ -1,0 +1,31 @@
+# Detailed placement
+
+set stage_input scan_stitch
+source flow/setup.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Repair slew, load and setup on the placed wires
+step "repair design"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+step "repair timing"
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report placed timing, with ideal clocks
+step "placed timing"
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {fanout} > $build/place_detail_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $build/place_detail_hold.rpt
+write_summary place_detail
+
+write_db $build/place_detail.odb
+write_def $build/place_detail.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place_detail.v
+step "wrote $build/place_detail.odb"

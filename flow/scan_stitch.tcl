@@ -1,0 +1,203 @@
+# Scan stitching by location
+
+set stage_input place_global
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+# Follow a clock net back through gates and buffers to its port
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Position along a serpentine through rows of bins, so neighbours in a chain sit close
+proc serpentine {inst} {
+  lassign [$inst getLocation] x y
+  set row [expr {int(($y - [$::core yMin]) / ($::scan_bin * 1000))}]
+  if {$row % 2} {
+    set x [expr {[$::core xMax] - $x}]
+  }
+  return [expr {$row * 1e7 + $x}]
+}
+
+# Place a new cell where it is needed; detailed placement makes it legal
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Collect the scan flops of each clock root
+step "collect scan flops"
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend flops [clock_root $clock_net] [list $edge [serpentine $inst] $inst [$clock_net getName]]
+}
+dict for {root records} $flops {
+  puts "  $root: [llength $records] flops"
+  if {![dict exists $scan_chains $root]} {
+    error "scan stitch: no chain takes the flops of clock $root"
+  }
+}
+
+# Order and stitch each chain
+set lockups 0
+dict for {root chains} $scan_chains {
+  step "stitch chains [join $chains ,] of $root"
+  set records [dict get $flops $root]
+
+  # Take falling-edge flops first, then each clock branch whole, branches in serpentine order
+  set ordered {}
+  foreach edge {L H} {
+    set branches [dict create]
+    foreach record [lsearch -all -inline -index 0 $records $edge] {
+      dict lappend branches [lindex $record 3] $record
+    }
+    set centres {}
+    dict for {branch members} $branches {
+      set sum 0.0
+      foreach record $members {
+        set sum [expr {$sum + [lindex $record 1]}]
+      }
+      lappend centres [list [expr {$sum / [llength $members]}] $branch]
+    }
+    foreach centre [lsort -real -index 0 $centres] {
+      foreach record [lsort -real -index 1 [dict get $branches [lindex $centre 1]]] {
+        lappend ordered [lindex $record 2]
+      }
+    }
+  }
+
+  set count [llength $chains]
+  set total [llength $ordered]
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set chain [lindex $chains $k]
+    set length [expr {($total - $start) / ($count - $k)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    set start [expr {$start + $length}]
+
+    # Keep a synchronizer's first stage off the chain's end
+    while {$sync_first_stage ne "" && [string match $sync_first_stage [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_inst ""
+    foreach inst $members {
+      set clock_net [[$inst findITerm CLK] getNet]
+
+      # Hold the bit for half a cycle where the chain changes clock branch
+      if {$previous_inst ne ""} {
+        set previous_clock [[$previous_inst findITerm CLK] getNet]
+        if {$previous_clock ne $clock_net} {
+          set latch_master [expr {[string match SDFL* [[$previous_inst getMaster] getName]] ? "DHLx1_ASAP7_75t_R" : "DLLx1_ASAP7_75t_R"}]
+          set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_${chain}_$lockups"]
+          set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+          [$latch findITerm D] connect $previous_net
+          [$latch findITerm CLK] connect $previous_clock
+          [$latch findITerm Q] connect $latch_net
+          place_at $latch {*}[$previous_inst getLocation]
+          set previous_net $latch_net
+          incr lockups
+        }
+      }
+
+      [$inst findITerm SI] connect $previous_net
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+      }
+      set previous_net [$output getNet]
+      set previous_inst $inst
+    }
+
+    # Drive the scan output from the chain's last flop, in place of its tie
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $previous_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    puts "  chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+  }
+}
+puts "lockup latches: $lockups"
+
+# Split the loads of a net among buffers placed at their centre, nearest loads together
+proc buffer_loads {net prefix} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [serpentine [$iterm getInst]] $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set buffers 0
+  for {set first 0} {$first < [llength $loads]} {incr first $::scan_fanout} {
+    set group [lrange $loads $first [expr {$first + $::scan_fanout - 1}]]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] "${prefix}_$buffers"]
+    set buffer_net [odb::dbNet_create $::block "${prefix}_${buffers}_net"]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $buffer_net
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    place_at $buffer $x $y
+    incr buffers
+  }
+  return $buffers
+}
+
+# Buffer scan_en level by level until the port drives few loads
+step "scan enable tree"
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tree_level 0
+while {[llength [$scan_enable getITerms]] > $scan_fanout} {
+  set buffers [buffer_loads $scan_enable scan_en_tree_$tree_level]
+  puts "  level $tree_level: $buffers buffers"
+  incr tree_level
+}
+
+global_connect
+write_db $build/scan_stitch.odb
+step "wrote $build/scan_stitch.odb"
