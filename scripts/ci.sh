@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it and count it
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Function checks of both levels
+step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_pair"
+step top_function signoff run signoff/gacrux_ec.toml --only "${TOP_CHECKS:-lock,design,bench}" --out "$out/signoff_top"
+
+# Elaboration at every legal bank count
+step elaborate make elaborate
+
+# Error crossing to all segments on
+step crossing make crossing
+
+# Partition flow through global placement, with its equivalence proof
+step pair_flow make ci-flow
+
+# Floorplan and scan targets of the placed partition
+step floorplan_check make check-floorplan
+
+# Constraints and taps before routing, every level
+step pair_early make early-pair
+step top_early make early-top
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
