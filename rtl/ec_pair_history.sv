@@ -12,43 +12,35 @@ module ec_pair_history #(
   output logic [LENGTH-1:0][1:0]  signs
 );
 
-  logic [1:0] delayed_sign;
-
-  // Pick the sign that lines up with the error
-  // Tap delay+3 before the shift holds x(m-4-k) of the next frame.
-  assign delayed_sign = {taps[32'(delay) + 3][4], taps[32'(delay) + 3][3]};
+  logic [LENGTH-1:1]       tap_valid;
+  logic [LENGTH-1:1][3:0]  tap_code;
+  logic [LENGTH-1:0]       sign_valid;
+  logic [LENGTH-1:0]       sign_negative;
 
   // Shift on a symbol, clear the valid bits otherwise
   always_ff @(posedge clk) begin
     if (!reset_n || !shift) begin
-      for (int tap = 1; tap < LENGTH; tap++) begin
-        taps[tap][4] <= 1'b0;
-      end
-      for (int tap = 0; tap < LENGTH; tap++) begin
-        signs[tap][1] <= 1'b0;
-      end
+      tap_valid <= '0;
+      sign_valid <= '0;
     end else begin
-      taps[1][4] <= 1'b1;
-      for (int tap = 2; tap < LENGTH; tap++) begin
-        taps[tap][4] <= taps[tap - 1][4];
-      end
-      signs[0][1] <= delayed_sign[1];
-      for (int tap = 1; tap < LENGTH; tap++) begin
-        signs[tap][1] <= signs[tap - 1][1];
-      end
+      tap_valid <= {tap_valid[LENGTH-2:1], 1'b1};
+      sign_valid <= {sign_valid[LENGTH-2:0], tap_valid[32'(delay) + 3]};
     end
   end
 
   // Move the codes and signs along
+  // Tap delay+3 before the shift holds the symbol whose sign meets the error of the next frame.
   always_ff @(posedge clk) begin
-    taps[1][3:0] <= symbol;
-    for (int tap = 2; tap < LENGTH; tap++) begin
-      taps[tap][3:0] <= taps[tap - 1][3:0];
-    end
-    signs[0][0] <= delayed_sign[0];
-    for (int tap = 1; tap < LENGTH; tap++) begin
-      signs[tap][0] <= signs[tap - 1][0];
-    end
+    tap_code <= {tap_code[LENGTH-2:1], symbol};
+    sign_negative <= {sign_negative[LENGTH-2:0], tap_code[32'(delay) + 3][3]};
+  end
+
+  for (genvar tap = 1; tap < LENGTH; tap++) begin : outputs
+    assign taps[tap] = {tap_valid[tap], tap_code[tap]};
+  end
+
+  for (genvar tap = 0; tap < LENGTH; tap++) begin : sign_outputs
+    assign signs[tap] = {sign_valid[tap], sign_negative[tap]};
   end
 
 endmodule
