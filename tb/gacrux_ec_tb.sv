@@ -674,13 +674,22 @@ module gacrux_ec_tb;
     endtask
 
     task automatic tap_reset();
-      bit unused;
       @(negedge pins.tck);
       pins.trst_n = 0;
       pins.tms = 1;
       repeat (4) @(posedge pins.tck);
+      tap_release();
+    endtask
+
+    // Raise trst_n and reach Run-Test/Idle on the third edge, where the synchronized reset lets go
+    task automatic tap_release();
+      bit unused;
       @(negedge pins.tck);
       pins.trst_n = 1;
+      pins.tms = 0;
+      pins.tdi = 0;
+      @(posedge pins.tck);
+      tap_step(1, 0, unused);
       tap_step(0, 0, unused);
       tdo_check = 1;
     endtask
@@ -859,25 +868,17 @@ module gacrux_ec_tb;
     task automatic bring_up(bit with_tap);
       logic [31:0] value;
       note($sformatf("test %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns));
+      reset_drive = 0;
       if (with_tap) begin
         tck_running = 1;
         pins.trst_n = 0;
-      end
-      reset_drive = 0;
-      if (with_tap) begin
         repeat (4) @(posedge pins.tck);
-        @(negedge pins.tck);
-        pins.trst_n = 1;
+        tap_release();
       end
       wait_cycles(16);
       @(posedge pins.clk);
       reset_drive = 1;
       wait_cycles(12);
-      if (with_tap) begin
-        bit unused;
-        tap_step(0, 0, unused);
-        tdo_check = 1;
-      end
       note("reset released");
       begin
         logic [31:0] words[$];
@@ -1138,11 +1139,12 @@ module gacrux_ec_tb;
       logic [31:0] value;
       start_up();
       build_channel(8.0, 0.8);
-      energies2 = '{40, 45, 50, 33, 38, 16, 42, 47, 36, 12, 55, 60, 35, 44, 39};
-      energies6 = '{41, 46, 52, 37, 39, 43, 48, 35, 34, 49, 14, 53, 57, 11, 36};
+
+      // Pair 2 ranks by energy alone, pair 6 has segment 10 at 12 bits so its cost decides
+      energies2 = '{40, 45, 50, 33, 38, 36, 42, 47, 36, 12, 55, 60, 35, 44, 39};
+      energies6 = '{41, 46, 52, 37, 39, 43, 48, 35, 34, 49, 14, 53, 57, 12, 36};
       write_energies(2, energies2);
       write_energies(6, energies6);
-      cfg_write1(2, 'h025, 1);
       cfg_write1(6, 'h02A, 2);
       cfg_write1(2, 'h002, 5000);
       cfg_write1(6, 'h002, 5000);
@@ -1152,8 +1154,6 @@ module gacrux_ec_tb;
       cfg_read1(9, 'h01, value);
       afe_offset[0] = 3;
       afe_offset[1] = 4;
-      set_errors(0, ERR_NONE, 0, 15);
-      set_errors(1, ERR_NONE, 0, 15);
       foreach (err_fixed[p]) err_fixed[p] = 0;
       err_every_cycle[0] = 1;
       err_every_cycle[1] = 1;
@@ -1163,14 +1163,17 @@ module gacrux_ec_tb;
       wait_frames(12);
       cfg_read(2, 'h060, SEGMENTS, values);
       cfg_read(6, 'h060, SEGMENTS, values);
+
       wait_window(2);
-      for (int p = 2; p < PAIRS; p += 4)
-        note($sformatf("policy: pair %0d lowered segment %0d", p, model.policy_last_segment[p]));
-      if (model.policy_last_segment[2] != 5 || model.policy_last_segment[6] != 13)
-        fail("the bench's energy table no longer ranks segments 5 and 13 lowest");
+      note($sformatf("policy: pair 2 lowered segment %0d, pair 6 segment %0d",
+                     model.policy_last_segment[2], model.policy_last_segment[6]));
+      if (model.policy_last_segment[2] != 9 || model.policy_last_segment[6] != 10)
+        fail("the bench's energy table no longer ranks segments 9 and 10 lowest");
       check_policy("window 1");
       cfg_read1(2, 'h003, value);
       cfg_read1(2, 'h004, value);
+
+      // Freeze adaptation on a quiet port, so the row counter stays known
       port_active[0] = 0;
       port_active[1] = 0;
       wait_quiet();
@@ -1186,16 +1189,22 @@ module gacrux_ec_tb;
       err_fixed[2] = 0;
       err_fixed[6] = 0;
       wait_cycles(40);
-      cfg_read1(9, 'h11, value);
+      expect_register(9, 'h11, 32'h44, "GUARD_STATUS after the crossing");
       cfg_read(2, 'h040, SEGMENTS, values);
       cfg_read1(6, 'h001, value);
+
       wait_window(2);
       check_policy("window 2");
       wait_window(2);
       check_policy("window 3");
-      for (int p = 2; p < PAIRS; p += 4)
-        if (model.steps_in_force(p) != 0 || model.record[p] != 1 || model.policy_steps_taken[p] != 1)
-          fail($sformatf("pair %0d did not settle after the guard event", p));
+      wait_window(2);
+      check_policy("window 4");
+      if (model.policy_last_segment[2] != -1 || model.policy_last_segment[6] != -1)
+        fail("the policy still took a step in window 4");
+      if (model.steps_in_force(2) != 0 || model.record[2] != 1 || model.policy_steps_taken[2] != 1)
+        fail("pair 2 did not hold at the setting before its guard event");
+      if (model.steps_in_force(6) != 1 || model.record[6] != 2 || model.policy_steps_taken[6] != 2)
+        fail("pair 6 did not walk back to the setting before its guard event");
       cfg_read1(2, 'h003, value);
       cfg_read1(2, 'h004, value);
       cfg_write1(9, 'h03, 32'h04);
@@ -1456,8 +1465,7 @@ module gacrux_ec_tb;
       cfg_write1(6, 'h100 + TAPS * 4 + 9, 32'(-15000));
       check_written(6, 4, 2, 15000, written_at, 16, "after the second write");
       check_written(6, 4, 9, -15000, written_at, 16, "after the second write");
-      port_active[1] = 0;
-      wait_quiet();
+      stop_traffic(1);
       cfg_write1(6, 'h000, pair_ctrl(0, 0, 4));
       set_errors(1, ERR_NONE, 0, 16);
       cfg_read(6, 'h100, TAPS * SEGMENTS, values, 1);
@@ -1484,12 +1492,44 @@ module gacrux_ec_tb;
       build_channel(12.0, 1.0);
       values = '{32'(9000), 32'(-4000), 32'(2500)};
       cfg_write(8, 'h100, values);
-      cfg_write1(8, 'h1F0 - 16, 32'(700));
+      cfg_write1(8, 'h1E0, 32'(700));
       cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
       set_errors(0, ERR_FIXED, 1, 17);
       set_errors(1, ERR_FIXED, 1, 19);
       afe_offset[0] = 2;
       afe_offset[1] = 4;
+      start_traffic(0, 5);
+      start_traffic(1, 0);
+      wait_frames(40);
+      tap_read_bist_status(status);
+      if (status !== {2'b01, 24'h0}) fail($sformatf("BIST_STATUS through the TAP %h before rst_n", status));
+
+      note("reset: rst_n alone in mid-traffic while the TAP reads through it");
+      reset_drive = 0;
+      port_active[0] = 0;
+      port_active[1] = 0;
+      wait_cycles(20);
+      tap_read_bist_status(status);
+      if (status !== 26'h0) fail($sformatf("BIST_STATUS through the TAP %h during rst_n", status));
+      tap_instruction(IR_IDCODE);
+      tap_read_idcode("during rst_n");
+
+      note("reset: a packet offered in the first cycle after rst_n");
+      words = '{header_word(1, 9, 1, 'h00)};
+      lasts = '{1};
+      id = queue_packet(words, lasts, 0);
+      reset_drive = 1;
+      wait_reply(id, reply);
+      if (reply.words.size() != 1 || reply.words[0] !== 32'h1901_0000)
+        fail("packet offered in the first cycle after rst_n was not dropped with one error");
+      cfg_read1(9, 'h00, value);
+      expect_register(9, 'h10, 32'h0, "BIST_STATUS after rst_n with the request high");
+      cfg_read(0, 'h000, 5, values);
+      cfg_read(1, 'h100, 3, values);
+      start_burst(0, 5, 1);
+      start_burst(1, 0, 1);
+      wait_quiet();
+      cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
       start_traffic(0, 5);
       start_traffic(1, 0);
       wait_frames(60);
@@ -1517,53 +1557,12 @@ module gacrux_ec_tb;
       cfg_in_gaps = 0;
       cfg_read(0, 'h020, SEGMENTS, values);
       cfg_read(0, 'h000, 5, values);
-      expect_register(9, 'h10, 32'h0, "BIST_STATUS after rst_n");
-      start_burst(0, 5, 1);
-      start_burst(1, 0, 1);
-      wait_quiet();
-      cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
-      start_traffic(0, 5);
-      start_traffic(1, 0);
-      wait_frames(60);
-
-      note("reset: rst_n alone while the TAP reads through it, an access in the first cycle after");
-      fork
-        begin
-          tap_read_idcode("before rst_n");
-          tap_read_bist_status(status);
-          if (status !== {2'b01, 24'h0}) fail($sformatf("BIST_STATUS through the TAP %h before rst_n", status));
-        end
-      join
-      fork
-        begin
-          wait_cycles(20);
-          tap_read_bist_status(status);
-          if (status !== 26'h0) fail($sformatf("BIST_STATUS through the TAP %h during rst_n", status));
-          tap_instruction(IR_IDCODE);
-          tap_read_idcode("during rst_n");
-        end
-        begin
-          reset_drive = 0;
-          port_active[0] = 0;
-          port_active[1] = 0;
-          wait_cycles(1400);
-          @(negedge pins.clk);
-          words = '{header_word(1, 9, 1, 'h00)};
-          lasts = '{1};
-          id = queue_packet(words, lasts, 0);
-          @(posedge pins.clk);
-          reset_drive = 1;
-          wait_reply(id, reply);
-          if (reply.words.size() != 1 || reply.words[0] !== 32'h1901_0000)
-            fail("packet offered in the first cycle after rst_n was not dropped with one error");
-        end
-      join
-      cfg_read1(9, 'h00, value);
-      expect_register(9, 'h10, 32'h0, "BIST_STATUS after rst_n with the request high");
+      expect_register(9, 'h10, 32'h0, "BIST_STATUS after the second rst_n");
       start_burst(0, 5, 1);
       start_burst(1, 0, 1);
       wait_quiet();
       note("reset: normal operation after the reset");
+      cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
       start_traffic(0, 5);
       start_traffic(1, 0);
       wait_frames(60);
@@ -1606,9 +1605,7 @@ module gacrux_ec_tb;
       @(negedge pins.tck);
       pins.trst_n = 0;
       repeat (3) @(posedge pins.tck);
-      @(negedge pins.tck);
-      pins.trst_n = 1;
-      tap_step(0, 0, unused_bit);
+      tap_release();
       tap_read_idcode("after trst_n");
       cfg_read1(9, 'h10, register_value);
 
@@ -1631,7 +1628,7 @@ module gacrux_ec_tb;
       string path;
       int bank;
       int bit_index;
-      if (!$value$plusargs("stuck_path=%s", path)) path = "u_pair5.g_bank[1]";
+      if (!$value$plusargs("stuck_path=%s", path)) path = "u_pair5.banks[1].";
       if (!$value$plusargs("stuck_bank=%d", bank)) bank = 1;
       bit_index = 37;
 
