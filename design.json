@@ -55,6 +55,7 @@
     "top": "gacrux_ec_tb",
     "files": [
       "tb/ec_model_pkg.sv",
+      "tb/gacrux_ec_pins.sv",
       "tb/gacrux_ec_tb.sv"
     ],
     "inc": [],

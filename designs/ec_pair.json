@@ -43,6 +43,7 @@
       "rtl/gacrux_ec_tap.sv",
       "rtl/gacrux_ec.sv",
       "tb/ec_model_pkg.sv",
+      "tb/gacrux_ec_pins.sv",
       "tb/gacrux_ec_tb.sv"
     ],
     "inc": [],
