@@ -102,6 +102,7 @@ module ec_pair_bank (
   logic [15:0]         down;
   logic [15:0][15:0]   updated;
   logic [15:0][15:0]   next_row;
+  logic                config_merge;
   logic [1:0]          buffer_enable;
   logic [255:0]        buffer_zero;
   logic [255:0]        buffer_one;
@@ -309,23 +310,25 @@ module ec_pair_bank (
   end
 
   // Update the row or merge the written coefficient
+  assign config_merge = config_captured & config_write;
+
   for (genvar lane = 0; lane < 16; lane++) begin : updates
     ec_pair_update update_unit (
       .coefficient (operand_coefficient[lane]),
-      .step        (step[lane] & ~config_captured),
+      .step        (step[lane] & ~config_merge),
       .down        (down[lane]),
       .shift       (lms_shift),
       .updated     (updated[lane])
     );
 
-    assign next_row[lane] = (config_captured && config_lane == 4'(lane)) ? config_data : updated[lane];
+    assign next_row[lane] = (config_merge && config_lane == 4'(lane)) ? config_data : updated[lane];
   end
 
   // Fill the write buffers
   // Two buffers are needed because the row read in frame m waits for the write slot of frame m+1.
   for (genvar index = 0; index < 2; index++) begin : buffers
-    assign buffer_enable[index] = (operand_lms & ~config_captured & (parity == 1'(index)) & ~reserved[index])
-                                | (config_captured & config_write & (config_parity == 1'(index)));
+    assign buffer_enable[index] = (operand_lms & ~config_merge & (parity == 1'(index)) & ~reserved[index])
+                                | (config_merge & (config_parity == 1'(index)));
 
   end
 
@@ -352,6 +355,7 @@ module ec_pair_bank (
   end
 
   // Keep the write jobs
+  // Rows 0 and 1 are decided in the frame before their read, so their buffer is the other one.
   always_ff @(posedge clk) begin
     if (!reset_n || bist_sel) begin
       lms_issued <= 1'b0;
@@ -373,7 +377,7 @@ module ec_pair_bank (
       end
       if (read_config && config_write) begin
         config_issued <= 1'b1;
-        reserved[config_parity] <= 1'b1;
+        reserved[parity ^ (decide_row < 3'd2)] <= 1'b1;
       end
     end
   end
