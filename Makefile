@@ -5,8 +5,8 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
-.PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top FORCE
+.NOTINTERMEDIATE:
+.PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top
 
 BUILD := build
 STAMP := flow/stamp.sh
@@ -18,8 +18,22 @@ RTL_gacrux_ec := $(call json_files,design.json)
 SDC_ec_pair := constraints/ec_pair_func.sdc
 SDC_gacrux_ec := constraints/gacrux_ec_func.sdc
 
-# Inputs that every layout stage of a level reads
-stage_inputs = tools/tools.mk flow/setup.tcl flow/$*.cfg.tcl $(wildcard constraints/$*_*.sdc)
+# Refresh each stage's stamp from the content of its inputs, before make compares dates
+stage_inputs = tools/tools.mk flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1)_*.sdc)
+refresh = $(shell $(STAMP) $(BUILD)/$(1)/$(2).stamp $(3))
+define refresh_level
+$(call refresh,$(1),synth,tools/tools.mk tools/synth.tcl flow/$(1).cfg.tcl $(RTL_$(1)) $(wildcard constraints/$(1)_*.sdc))
+$(call refresh,$(1),floorplan,$(BUILD)/$(1)/synth.stamp $(2) $(call stage_inputs,$(1)) flow/floorplan.tcl)
+$(call refresh,$(1),pdn,$(BUILD)/$(1)/floorplan.stamp $(call stage_inputs,$(1)) flow/pdn.tcl)
+$(call refresh,$(1),scan_swap,$(BUILD)/$(1)/pdn.stamp $(call stage_inputs,$(1)) flow/scan_swap.tcl)
+$(call refresh,$(1),place_global,$(BUILD)/$(1)/scan_swap.stamp $(call stage_inputs,$(1)) flow/place_global.tcl)
+$(call refresh,$(1),scan_stitch,$(BUILD)/$(1)/place_global.stamp $(call stage_inputs,$(1)) flow/scan_stitch.tcl)
+$(call refresh,$(1),place_detail,$(BUILD)/$(1)/scan_stitch.stamp $(call stage_inputs,$(1)) flow/place_detail.tcl)
+$(call refresh,$(1),abstract,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/abstract.tcl)
+$(call refresh,$(1),picture,$(BUILD)/$(1)/place_detail.stamp flow/picture.tcl flow/$(1).cfg.tcl)
+endef
+$(eval $(call refresh_level,ec_pair))
+$(eval $(call refresh_level,gacrux_ec,$(BUILD)/ec_pair/abstract.stamp))
 
 all: pair top pictures
 pair: $(BUILD)/ec_pair/abstract.done
@@ -27,62 +41,55 @@ top: $(BUILD)/gacrux_ec/place_detail.odb
 pictures: doc/pictures/ec_pair.png doc/pictures/gacrux_ec.png
 
 # Synthesis
-$(BUILD)/%/synth.stamp: FORCE
-	@$(STAMP) $@ tools/tools.mk tools/synth.tcl flow/$*.cfg.tcl $(RTL_$*) $(wildcard constraints/$*_*.sdc)
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call synthesize,$*)
+	touch $@
 
 # Floorplan: outline, macros, taps, keep-outs and pins
-$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/floorplan.tcl
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp | $(BUILD)/%/synth.v
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/synth.v
 	$(call pnr,$*,flow/floorplan.tcl,$(BUILD)/$*/floorplan.log)
+	touch $@
 
 # Power grid
-$(BUILD)/%/pdn.stamp: $(BUILD)/%/floorplan.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/pdn.tcl
-$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp | $(BUILD)/%/floorplan.odb
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp $(BUILD)/%/floorplan.odb
 	$(call pnr,$*,flow/pdn.tcl,$(BUILD)/$*/pdn.log)
+	touch $@
 
 # Scan flop swap
-$(BUILD)/%/scan_swap.stamp: $(BUILD)/%/pdn.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/scan_swap.tcl
-$(BUILD)/%/scan_swap.odb: $(BUILD)/%/scan_swap.stamp | $(BUILD)/%/pdn.odb
+$(BUILD)/%/scan_swap.odb: $(BUILD)/%/scan_swap.stamp $(BUILD)/%/pdn.odb
 	$(call pnr,$*,flow/scan_swap.tcl,$(BUILD)/$*/scan_swap.log)
+	touch $@
 
 # Global placement
-$(BUILD)/%/place_global.stamp: $(BUILD)/%/scan_swap.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/place_global.tcl
-$(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.stamp | $(BUILD)/%/scan_swap.odb
+$(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.stamp $(BUILD)/%/scan_swap.odb
 	$(call pnr,$*,flow/place_global.tcl,$(BUILD)/$*/place_global.log)
+	touch $@
 
 # Scan stitching by location
-$(BUILD)/%/scan_stitch.stamp: $(BUILD)/%/place_global.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/scan_stitch.tcl
-$(BUILD)/%/scan_stitch.odb: $(BUILD)/%/scan_stitch.stamp | $(BUILD)/%/place_global.odb
+$(BUILD)/%/scan_stitch.odb: $(BUILD)/%/scan_stitch.stamp $(BUILD)/%/place_global.odb
 	$(call pnr,$*,flow/scan_stitch.tcl,$(BUILD)/$*/scan_stitch.log)
+	touch $@
 
 # Detailed placement and repair
-$(BUILD)/%/place_detail.stamp: $(BUILD)/%/scan_stitch.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/place_detail.tcl
-$(BUILD)/%/place_detail.odb: $(BUILD)/%/place_detail.stamp | $(BUILD)/%/scan_stitch.odb
+$(BUILD)/%/place_detail.odb: $(BUILD)/%/place_detail.stamp $(BUILD)/%/scan_stitch.odb
 	$(call pnr,$*,flow/place_detail.tcl,$(BUILD)/$*/place_detail.log)
+	touch $@
 $(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
 
 # Partition abstract: LEF and a timing view per corner, each corner in a session of its own
-$(BUILD)/%/abstract.stamp: $(BUILD)/%/place_detail.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) $(stage_inputs) flow/abstract.tcl
-$(BUILD)/%/abstract.done: $(BUILD)/%/abstract.stamp | $(BUILD)/%/place_detail.odb
+$(BUILD)/%/abstract.done: $(BUILD)/%/abstract.stamp $(BUILD)/%/place_detail.odb
 	$(foreach corner,SS TT FF,$(call pnr,$*,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log,CORNER=$(corner)) && ) touch $@
 
 # The top places the partition's abstract
-$(BUILD)/gacrux_ec/floorplan.stamp: $(BUILD)/ec_pair/abstract.stamp
-$(BUILD)/gacrux_ec/floorplan.odb: | $(BUILD)/ec_pair/abstract.done
+$(BUILD)/gacrux_ec/floorplan.odb: $(BUILD)/ec_pair/abstract.done
+
+# Supply feed points for sign-off: the stitch points of the partition, the bumps of the top
+$(BUILD)/%/power_sources.toml: $(BUILD)/%/place_detail.odb flow/power_sources.tcl
+	$(call pnr,$*,flow/power_sources.tcl,$(BUILD)/$*/power_sources.log)
+	touch $@
 
 # Layout pictures
-$(BUILD)/%/picture.stamp: $(BUILD)/%/place_detail.stamp FORCE
-	@$(STAMP) $@ $(filter %.stamp,$^) flow/picture.tcl flow/$*.cfg.tcl
-doc/pictures/%.png: $(BUILD)/%/picture.stamp | $(BUILD)/%/place_detail.def
+doc/pictures/%.png: $(BUILD)/%/picture.stamp $(BUILD)/%/place_detail.odb
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_DEF=$(BUILD)/$*/place_detail.def PICTURE_PNG=$@ \
 	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
@@ -97,6 +104,7 @@ scan_stitch-%: $(BUILD)/%/scan_stitch.odb ;
 place_detail-%: $(BUILD)/%/place_detail.odb ;
 abstract-%: $(BUILD)/%/abstract.done ;
 picture-%: doc/pictures/%.png ;
+power_sources-%: $(BUILD)/%/power_sources.toml ;
 
 # Checks of the placed partition: constraints, macros and supplies, then equivalence and the floorplan targets
 checks-%: $(BUILD)/%/place_detail.odb
@@ -123,4 +131,3 @@ early-top: $(BUILD)/gacrux_ec/synth.v
 ci:
 	scripts/ci.sh
 
-FORCE:

@@ -34,6 +34,7 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap {0.12 2.16 0.54}
 set m6_strap {0.288 4.32 1.08}
+set stitch_pitch 10.24
 
 # Placement
 set min_routing_layer M2

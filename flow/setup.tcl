@@ -53,6 +53,8 @@ set sdc_warnings [regexp -all -line {^\[WARNING} $sdc_messages]
 # Read wire values
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use
 set_thread_count $::env(THREADS)

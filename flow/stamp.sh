@@ -14,5 +14,5 @@ hash=$(for item in "$@"; do
 done | sha256sum | cut -c1-64)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
   echo "$hash" > "$stamp"
-  echo "stamp: $stamp has new inputs"
+  echo "stamp: $stamp has new inputs" >&2
 fi
