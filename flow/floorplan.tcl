@@ -129,5 +129,106 @@ if {$level eq "ec_pair"} {
     [lindex $slots $first] [lindex $slots [expr {$first + [llength $pins] - 1}]] [lindex $slots $centre]]
 }
 
+if {$level eq "gacrux_ec"} {
+  # Two rows of four partitions about the spine, with a channel round every partition
+  set partition_master [[lindex $macros 0] getMaster]
+  set partition_width [expr {[$partition_master getWidth] / 1000.0}]
+  set partition_height [expr {[$partition_master getHeight] / 1000.0}]
+  set track_pitch 0.048
+
+  # Keep the partitions' M5 pins on the top's tracks, mirrored ones too, and no channel over its width
+  set column_x {}
+  set x $channel
+  for {set column 0} {$column < 4} {incr column} {
+    set mirrored_offset [expr {$column == 0 ? $partition_width - 0.024 : 0.0}]
+    set aligned [expr {floor(($x + $mirrored_offset) / $track_pitch + 1e-6) * $track_pitch - $mirrored_offset}]
+    lappend column_x $aligned
+    set x [expr {$aligned + $partition_width + $channel}]
+  }
+  set die_width [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  set south_y [expr {floor($channel / $row_height + 1e-6) * $row_height}]
+  set north_y [expr {floor(($south_y + $partition_height + $channel) / $row_height + 1e-6) * $row_height}]
+  set die_height [expr {floor(($north_y + $partition_height + $channel) / $row_height + 1e-6) * $row_height}]
+  set spine_y [expr {($south_y + $partition_height + $north_y) / 2}]
+  puts [format "die %.3f x %.3f um, spine centre at y %.3f um" $die_width $die_height $spine_y]
+
+  step "initialize floorplan"
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+  source $platform/openRoad/make_tracks.tcl
+
+  # Place pair 4 x port + k in the port's columns, k = 0 and 1 north of the spine, pair 0 of each port west,
+  # since that pair drives the port's ec_valid to the west pins. The north row is mirrored about the x axis to face
+  # the spine, and column 0 about the y axis too, to keep its SRAM column off the die's west corners.
+  step "place partitions"
+  foreach inst $macros {
+    regexp {(\d+)$} [$inst getName] -> pair
+    set port [expr {$pair / 4}]
+    set k [expr {$pair % 4}]
+    set column [expr {2 * $port + $k % 2}]
+    set north [expr {$k < 2}]
+    set orient [lindex {{R0 MY} {MX R180}} $north [expr {$column == 0}]]
+    set y [expr {$north ? $north_y : $south_y}]
+    place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "  %s column %d %s at %.3f %.3f %s" [$inst getName] $column [expr {$north ? "north" : "south"}] \
+      [lindex $column_x $column] $y $orient]
+  }
+
+  # Check that the top's own cells fit the spine and channels
+  set free_area [expr {$die_width * $die_height - [llength $macros] * ($partition_width + 2 * $partition_halo) * ($partition_height + 2 * $partition_halo)}]
+  set channel_density [expr {100 * $cell_area / $free_area}]
+  puts [format "top cells %.1f um2 in %.1f um2 of spine and channels, %.1f%%" $cell_area $free_area $channel_density]
+  if {$channel_density > 100 * $place_density} {
+    puts "floorplan: the top's cells do not fit the channels at a density of $place_density"
+  }
+
+  step "tap cells"
+  set tap_master TAPCELL_ASAP7_75t_R
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+  # Bring the north pins down the channel between columns 1 and 2, clk at its middle
+  step "place pins"
+  set centre_x [expr {[lindex $column_x 1] + $partition_width + ([lindex $column_x 2] - [lindex $column_x 1] - $partition_width) / 2}]
+  place_pin -pin_name clk -layer M5 -location [list $centre_x $die_height] -force_to_die_boundary
+  set names {}
+  foreach pattern {cfg_* tck tms tdi tdo trst_n rst_n scan_en test_mode scan_in* scan_out*} {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set half [expr {$north_pin_span / 2}]
+  set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
+
+  # Spread the west pins by where each pair's buses run: pairs 0 to 3 along the spine, 4 to 7 along the edge channels
+  set west_bands [list \
+    {4 5} [list [expr {$north_y + $partition_height / 2}] $die_height] \
+    {0 1} [list $spine_y [expr {$north_y + $partition_height / 2}]] \
+    {2 3} [list [expr {$south_y + $partition_height / 2}] $spine_y] \
+    {6 7} [list 0 [expr {$south_y + $partition_height / 2}]]]
+  foreach {pairs band} $west_bands {
+    set names {}
+    foreach pair $pairs {
+      foreach {bus width} {afe_sample 12 err_sample 10 ec_sample 14} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+          lappend names "$bus\[[expr {$width * $pair + $bit}]\]"
+        }
+      }
+      if {$pair % 4 == 0} {
+        foreach bus {afe_valid err_valid ec_valid} {
+          lappend names "$bus\[[expr {$pair / 4}]\]"
+        }
+      }
+    }
+    lassign $band low high
+    set_io_pin_constraint -pin_names $names -region [format "left:%.2f-%.2f" $low $high]
+  }
+
+  # Enter the symbols at the east end of the spine
+  set names [lmap port [get_ports {tx_symbol* tx_valid*}] {get_full_name $port}]
+  set_io_pin_constraint -pin_names $names -region [format "right:%.2f-%.2f" [expr {$spine_y - 40}] [expr {$spine_y + 40}]]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude bottom:*
+}
+
 write_db $build/floorplan.odb
 step "wrote $build/floorplan.odb"

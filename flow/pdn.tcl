@@ -31,8 +31,50 @@ if {$level eq "ec_pair"} {
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 
+if {$level eq "gacrux_ec"} {
+  set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
+
+  # Build the channel grid with the partition's rails and straps, and M7 to M9 over the whole die
+  step "die grid"
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap] {
+    lassign $strap width pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+      -spacing [expr {$pitch / 2 - $width}]
+  }
+  lassign $m7_strap width pitch
+  add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - $width}]
+
+  # Lay a band of M9 straps, both rails in turn, under each bump column
+  lassign $m9_strap width step count
+  for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set band_start [expr {$x - (($count - 1) * $step + $width) / 2}]
+    add_pdn_stripe -grid core -layer M9 -width $width -pitch [expr {2 * $step}] -offset $band_start \
+      -spacing [expr {$step - $width}] -number_of_straps [expr {$count / 2}]
+  }
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Lay M7 over each partition symmetric about its centre line, VDD on the line, and stitch it to the M6 pins
+  step "partition grid"
+  set partition_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / 1000.0}]
+  set centre_offset [expr {fmod($partition_width / 2, $pitch) - $width / 2}]
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -grid_over_boundary
+  add_pdn_stripe -grid partition -layer M7 -width $width -pitch $pitch -offset $centre_offset \
+    -spacing [expr {$pitch / 2 - $width}]
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition -layers {M7 M8}
+}
+
 step "build grid"
-pdngen
+pdngen -failed_via_report $build/pdn_failed_vias.rpt
 
 # Check that each supply joins up
 foreach net {VDD VSS} {

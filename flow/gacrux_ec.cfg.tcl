@@ -1,0 +1,48 @@
+# gacrux_ec settings
+
+# Libraries
+set partition ec_pair
+set partition_build [file join [file dirname $build] $partition]
+set extra_lefs [list $partition_build/$partition.lef]
+set extra_libs [dict create \
+  SS [list $partition_build/${partition}_SS.lib] \
+  TT [list $partition_build/${partition}_TT.lib] \
+  FF [list $partition_build/${partition}_FF.lib]]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Synthesis
+set synth_vts {RVT LVT}
+set synth_extra_libs {}
+set synth_blackboxes [list $partition]
+
+# Floorplan
+set channel 12.0
+set core_margin 0.0
+set partition_halo 1.08
+set tap_distance 25
+set north_pin_span 60.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 2.16 0.54}
+set m6_strap {0.288 4.32 1.08}
+set m7_strap {0.544 10.24}
+set m8_strap {1.6 5.28 2.64}
+set m9_strap {1.6 2.8 12}
+set bump_pitch 50.0
+set bump_offset 25.0
+set pad_size 20.0
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.5
+
+# Scan
+set scan_chains {clk {32} tck {33}}
+set sync_first_stage {*u_sync*first*}
+set scan_bin 10.0
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
