@@ -87,7 +87,8 @@ module ec_pair_bank (
   logic                operand_enable;
   logic                operand_clk;
   logic [15:0][4:0]    operand_tap;
-  logic [1:0]          operand_mode;
+  logic [15:0]         operand_keep_middle;
+  logic [15:0]         operand_keep_low;
   logic                operand_live;
   logic                operand_lms;
   logic [2:0]          operand_row;
@@ -236,10 +237,14 @@ module ec_pair_bank (
     .gated_clk (operand_clk)
   );
 
+  // Decode the precision per lane so that the masks need no wide fan-out
   always_ff @(posedge operand_clk) begin
     operand_coefficient <= read_data;
     operand_tap <= tap_candidates[data_row];
-    operand_mode <= data_mode;
+    for (int lane = 0; lane < 16; lane++) begin
+      operand_keep_middle[lane] <= tap_candidates[data_row][lane][4] & data_mode[1];
+      operand_keep_low[lane] <= tap_candidates[data_row][lane][4] & (data_mode == 2'd3);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -273,7 +278,8 @@ module ec_pair_bank (
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
     ec_pair_lane lane_unit (
       .coefficient  (operand_coefficient[lane]),
-      .mode         (operand_mode),
+      .keep_middle  (operand_keep_middle[lane]),
+      .keep_low     (operand_keep_low[lane]),
       .symbol       (operand_tap[lane][3:0]),
       .symbol_valid (operand_tap[lane][4]),
       .product      (product[lane])

@@ -2,7 +2,8 @@
 
 module ec_pair_lane (
   input  logic [15:0] coefficient,
-  input  logic [1:0]  mode,
+  input  logic        keep_middle,
+  input  logic        keep_low,
   input  logic [3:0]  symbol,
   input  logic        symbol_valid,
   output logic [19:0] product
@@ -18,8 +19,8 @@ module ec_pair_lane (
 
   // Apply the segment precision and the tap valid bit
   assign multiplicand[15:8] = coefficient[15:8] & {8{symbol_valid}};
-  assign multiplicand[7:4] = coefficient[7:4] & {4{symbol_valid & mode[1]}};
-  assign multiplicand[3:0] = coefficient[3:0] & {4{symbol_valid & (mode == 2'd3)}};
+  assign multiplicand[7:4] = coefficient[7:4] & {4{keep_middle}};
+  assign multiplicand[3:0] = coefficient[3:0] & {4{keep_low}};
 
   // Negate the multiplicand as one's complement
   // The missing 2m+1 is added back as a small correction term.
