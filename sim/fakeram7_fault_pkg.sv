@@ -2,7 +2,8 @@
 
 package fakeram7_fault_pkg;
 
-  // Select the macro whose hierarchical name contains this text
+  // Select every macro whose hierarchical name contains this text
+  // An empty text selects none, and any part of the path down to the macro instance matches.
   string stuck_path = "";
 
   // Read this data bit as 0 in the selected macro
