@@ -89,7 +89,7 @@ module gacrux_ec_tb;
 
     // Reset tracking
     logic reset_drive = 0;
-    logic [7:0] reset_history = 0;
+    logic [7:0] reset_history = 8'hFF;
     bit started;
     bit in_reset;
 
@@ -1707,18 +1707,17 @@ module gacrux_ec_tb;
       model.stuck_value = 0;
       tck_running = 1;
       tap_reset();
-      values.delete();
-      for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h3);
-      cfg_write(8, 'h020, values);
-      values = '{32'(10000), 32'(-5000), 32'(2000)};
-      cfg_write(8, 'h100, values);
-      cfg_write1(8, 'h140, 32'(1200));
+
+      // Keep every segment gated until BIST has defined the coefficients
       start_traffic(0, 0);
       start_traffic(1, 5);
       wait_frames(20);
       run_bist(24'(1) << (3 * 5 + bank), 1);
       tap_read_bist_status(status);
       if (status !== {2'b01, 24'(1) << (3 * 5 + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
+      values.delete();
+      for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h3);
+      cfg_write(8, 'h020, values);
       wait_frames(30);
       port_active[0] = 0;
       port_active[1] = 0;
@@ -1823,7 +1822,7 @@ module gacrux_ec_tb;
   // Watchdog
   initial begin
     longint limit;
-    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 400000;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 60000;
     #(limit * 0.833333);
     $display("BENCH FAIL watchdog after %0d cycles", bench.cycle);
     $finish;
