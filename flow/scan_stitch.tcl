@@ -107,7 +107,8 @@ dict for {root chains} $scan_chains {
     foreach inst $members {
       set clock_net [[$inst findITerm CLK] getNet]
 
-      # Hold the bit for half a cycle where the chain changes clock branch
+      # Hold the bit for half a cycle where the chain changes clock branch, next to the flop that
+      # takes it, so that the half-cycle path stays short
       if {$previous_inst ne ""} {
         set previous_clock [[$previous_inst findITerm CLK] getNet]
         if {$previous_clock ne $clock_net} {
@@ -117,7 +118,7 @@ dict for {root chains} $scan_chains {
           [$latch findITerm D] connect $previous_net
           [$latch findITerm CLK] connect $previous_clock
           [$latch findITerm Q] connect $latch_net
-          place_at $latch {*}[$previous_inst getLocation]
+          place_at $latch {*}[$inst getLocation]
           set previous_net $latch_net
           incr lockups
         }
