@@ -3,9 +3,9 @@ Placed timing of both levels
 
 Both levels were placed at 833.333 ps with scan flops, clock gates, 5% derates,
 10% on the SRAMs and 25 ps of setup uncertainty, at the slow corner. Clocks are
-ideal at this stage, so hold and skew figures are not yet meaningful. Run 2
-used the RTL of commit 599defa, and run 3 differs from it only in where the
-lockup latches stand.
+ideal at this stage, so hold and skew figures are not yet meaningful. Run 3
+used the RTL of commit 599defa. Run 2 placed the top on the abstract of an
+earlier partition RTL, and its lockup latches stood beside the launching flop.
 
 Partition
 ---------
@@ -34,8 +34,9 @@ then crossed the die::
   -40.70  scan_lockup_32_61 (negative level-sensitive latch) -> u_west.g_port[1].err[26] (SI)
 
 With each latch beside the flop that takes its bit, the long wire falls on the
-full-cycle side and the top met with 21.5 ps after repair. At global
-placement, before repair, it still missed by 121.5 ps::
+full-cycle side and the top met with 21.5 ps after repair. Global placement
+comes before stitching, so the latches do not change it. There, before
+repair, the top missed by 121.5 ps::
 
   -121.52  scan_in[8]               -> u_pair2 (scan input, column 0 south)
    -83.44  u_reset.u_sync_clk.q     -> u_west.g_pair[4].out[1]
