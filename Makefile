@@ -118,6 +118,7 @@ check-floorplan: $(BUILD)/ec_pair/place_detail.odb
 check-floorplan-bad: $(BUILD)/ec_pair/place_detail.odb
 	sed 's/^set utilization .*/set utilization 0.60/' flow/ec_pair.cfg.tcl > $(BUILD)/ec_pair/bad_utilization.cfg.tcl
 	! $(call pnr,ec_pair,scripts/check_floorplan.tcl,$(BUILD)/ec_pair/check_floorplan_bad.log,CHECK_SETTINGS=$(BUILD)/ec_pair/bad_utilization.cfg.tcl)
+	grep -q "^check_floorplan: FAIL" $(BUILD)/ec_pair/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the bad settings, as it must"
 
 ci-flow: checks-ec_pair equivalence check-floorplan check-floorplan-bad
