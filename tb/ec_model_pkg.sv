@@ -99,6 +99,8 @@ package ec_model_pkg;
   endfunction
 
   // Coefficients and control in force, with the time window of its change
+  // A write, a guard event, a policy step or BIST lands at a cycle that is only bounded, so a frame
+  // whose reads overlap that window may take either view, or the old one for its first rows read.
   class pair_view;
     int coef[SEGMENTS][TAPS];
     int ctrl[SEGMENTS];
@@ -199,8 +201,6 @@ package ec_model_pkg;
 
     // Events for the bench
     int windows_ended[PAIRS];
-    longint window_end_cycle[PAIRS];
-    longint guard_set_cycle[PAIRS];
     int maybe_adapt_warnings;
     int policy_steps_taken[PAIRS];
     int policy_last_segment[PAIRS];
@@ -281,10 +281,6 @@ package ec_model_pkg;
       return guard[pair] ? 3 : mode[pair][k];
     endfunction
 
-    function pair_view current(int pair);
-      return views[pair][$];
-    endfunction
-
     // Start a new view whose change lands somewhere in [low, high]
     function pair_view open_view(int pair, longint low, longint high, change_t origin);
       pair_view view;
@@ -322,10 +318,6 @@ package ec_model_pkg;
       for (int p = 0; p < PAIRS; p++)
         while (views[p].size() > 1 && views[p][1].from_high != OPEN && views[p][1].from_high + 40 < cycle)
           void'(views[p].pop_front());
-    endfunction
-
-    function bit views_settled(int pair);
-      return views[pair].size() == 1;
     endfunction
 
     // Coefficient as a read of the store returns it
@@ -426,7 +418,6 @@ package ec_model_pkg;
         error_count[pair] += 1;
         if (running_power[pair] > 2 * longint'(err_floor[pair]) && !guard[pair]) begin
           guard[pair] = 1;
-          guard_set_cycle[pair] = cycle;
           steps_at_guard[pair] = steps_in_force(pair);
           refresh_ctrl(pair, cycle + 1, cycle + 12, CHANGE_GUARD);
         end
@@ -436,7 +427,6 @@ package ec_model_pkg;
           running_power[pair] = 0;
           error_count[pair] = 0;
           windows_ended[pair] += 1;
-          window_end_cycle[pair] = cycle;
           if (policy_en[pair]) policy_act(pair, cycle);
         end
       end
@@ -749,7 +739,6 @@ package ec_model_pkg;
     int address;
     int index;
     bit refused;
-    longint header_cycle;
 
     function new(ec_model model_handle);
       model = model_handle;
@@ -788,12 +777,12 @@ package ec_model_pkg;
       return ok;
     endfunction
 
+    // An error reply carries bits [27:0] of the first word that the decoder took as a header
     function void take(logic [31:0] data, bit last, int packet, longint cycle);
       case (state)
         0: begin
           header = data;
           header_packet = packet;
-          header_cycle = cycle;
           if (drop_first) begin
             drop_first = 0;
             if (last) push_status(1, 1);
