@@ -10,6 +10,7 @@ SHELL := bash
 
 BUILD := build
 STAMP := flow/stamp.sh
+export FLOW_HOME ?= /opt/orfs/flow
 
 # Sources and constraints of each level
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
