@@ -14,15 +14,19 @@ module ec_pair_energy (
   logic [15:0][7:0]  magnitude;
   logic [7:0][7:0]   current_half;
   logic [7:0][7:0]   waiting_half;
-  logic [18:0]       low_sum;
-  logic [18:0]       high_sum;
-  logic [18:0]       low_sum_next;
-  logic [18:0]       high_sum_next;
+  logic [2:0]        magnitude_row;
+  logic [2:0]        partial_row;
+  logic [2:0]        total_row;
   logic              first_half;
   logic              second_half;
+  logic              first_partial;
+  logic              second_partial;
   logic              total_valid;
-  logic [2:0]        magnitude_row;
-  logic [2:0]        total_row;
+  logic [17:0]       low_partial;
+  logic [17:0]       high_partial;
+  logic [17:0]       low_partial_next;
+  logic [17:0]       high_partial_next;
+  logic [19:0]       total;
 
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
     ec_pair_magnitude magnitude_unit (
@@ -31,16 +35,21 @@ module ec_pair_energy (
     );
   end
 
-  // Track the row through the two halves
+  // Track the row through the stages
+  // Rows of one bank come at least two cycles apart, so each stage is free again in time.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_half <= 1'b0;
       second_half <= 1'b0;
+      first_partial <= 1'b0;
+      second_partial <= 1'b0;
       total_valid <= 1'b0;
     end else begin
       first_half <= load;
       second_half <= first_half;
-      total_valid <= second_half;
+      first_partial <= first_half;
+      second_partial <= second_half;
+      total_valid <= second_partial;
     end
   end
 
@@ -53,27 +62,37 @@ module ec_pair_energy (
     end else if (first_half) begin
       current_half <= waiting_half;
     end
-    if (second_half) begin
-      total_row <= magnitude_row;
+    if (first_half) begin
+      partial_row <= magnitude_row;
+    end
+    if (second_partial) begin
+      total_row <= partial_row;
     end
   end
 
-  // Square eight lanes a cycle
-  // Rows of one bank come at least two cycles apart, so two halves keep up.
-  // Keep two sums of four to keep the adder trees shallow
+  // Sum the squares in two groups of four
   always_comb begin
-    low_sum_next = second_half ? low_sum : 19'd0;
-    high_sum_next = second_half ? high_sum : 19'd0;
+    low_partial_next = '0;
+    high_partial_next = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      low_sum_next = low_sum_next + 19'(current_half[lane] * current_half[lane]);
-      high_sum_next = high_sum_next + 19'(current_half[lane + 4] * current_half[lane + 4]);
+      low_partial_next = low_partial_next + 18'(current_half[lane] * current_half[lane]);
+      high_partial_next = high_partial_next + 18'(current_half[lane + 4] * current_half[lane + 4]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_half || second_half) begin
-      low_sum <= low_sum_next;
-      high_sum <= high_sum_next;
+      low_partial <= low_partial_next;
+      high_partial <= high_partial_next;
+    end
+  end
+
+  // Add the partial sums of both halves
+  always_ff @(posedge clk) begin
+    if (first_partial) begin
+      total <= 20'(low_partial) + 20'(high_partial);
+    end else if (second_partial) begin
+      total <= total + 20'(low_partial) + 20'(high_partial);
     end
   end
 
@@ -82,10 +101,10 @@ module ec_pair_energy (
     if (!reset_n) begin
       energy <= '0;
     end else if (total_valid && commit) begin
-      energy[total_row] <= 20'(low_sum) + 20'(high_sum);
+      energy[total_row] <= total;
     end
   end
 
-  assign busy = first_half | second_half | total_valid;
+  assign busy = first_half | second_half | first_partial | second_partial | total_valid;
 
 endmodule
