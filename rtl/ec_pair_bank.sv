@@ -86,6 +86,8 @@ module ec_pair_bank (
   // Operands, products and sum
   logic                operand_enable;
   logic                operand_clk;
+  logic [15:0][4:0]    row_taps;
+  logic [15:0][1:0]    row_signs;
   logic [15:0][4:0]    operand_tap;
   logic [15:0]         operand_keep_middle;
   logic [15:0]         operand_keep_low;
@@ -237,13 +239,23 @@ module ec_pair_bank (
     .gated_clk (operand_clk)
   );
 
+  // Pick the taps of the row
+  always_comb begin
+    row_taps = '0;
+    for (int row = 0; row < 5; row++) begin
+      if (data_row == 3'(row)) begin
+        row_taps = tap_candidates[row];
+      end
+    end
+  end
+
   // Decode the precision per lane so that the masks need no wide fan-out
   always_ff @(posedge operand_clk) begin
     operand_coefficient <= read_data;
-    operand_tap <= tap_candidates[data_row];
+    operand_tap <= row_taps;
     for (int lane = 0; lane < 16; lane++) begin
-      operand_keep_middle[lane] <= tap_candidates[data_row][lane][4] & data_mode[1];
-      operand_keep_low[lane] <= tap_candidates[data_row][lane][4] & (data_mode == 2'd3);
+      operand_keep_middle[lane] <= row_taps[lane][4] & data_mode[1];
+      operand_keep_low[lane] <= row_taps[lane][4] & (data_mode == 2'd3);
     end
   end
 
@@ -306,11 +318,20 @@ module ec_pair_bank (
   end
 
   // Load the update directions
+  always_comb begin
+    row_signs = '0;
+    for (int row = 0; row < 5; row++) begin
+      if (lms_row == 3'(row)) begin
+        row_signs = sign_candidates[row];
+      end
+    end
+  end
+
   always_ff @(posedge lms_clk) begin
     if (load_direction) begin
       for (int lane = 0; lane < 16; lane++) begin
-        step[lane] <= sign_candidates[lms_row][lane][1] & error_step;
-        down[lane] <= sign_candidates[lms_row][lane][0] ^ error_negative;
+        step[lane] <= row_signs[lane][1] & error_step;
+        down[lane] <= row_signs[lane][0] ^ error_negative;
       end
     end
   end
@@ -368,10 +389,12 @@ module ec_pair_bank (
       config_issued <= 1'b0;
       job_due <= 1'b0;
       job_config <= 1'b0;
+      job_buffer <= 1'b0;
       reserved <= 2'b00;
     end else if (create_job) begin
       job_due <= config_issued | (lms_issued & processed_now & job_step & ~(job_due & job_config & (job_row == lms_row)));
       job_config <= config_issued;
+      job_buffer <= parity;
       lms_issued <= 1'b0;
       config_issued <= 1'b0;
       if (job_due && job_config) begin
@@ -389,12 +412,16 @@ module ec_pair_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (decide_write) begin
+    if (!reset_n) begin
+      write_select <= 1'b0;
+    end else if (decide_write) begin
       write_select <= job_buffer;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (create_job) begin
       job_row <= config_issued ? config_row : lms_row;
-      job_buffer <= parity;
     end
     if (decide_read && read_config) begin
       config_row <= decide_row;

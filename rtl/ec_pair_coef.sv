@@ -36,11 +36,12 @@ module ec_pair_coef #(
   } state_t;
 
   state_t                    state;
-  logic [$clog2(BANKS)-1:0]  bank;
+  logic [BANKS-1:0]          bank;
   logic [2:0]                row;
-  logic [$clog2(BANKS)-1:0]  start_bank;
+  logic [BANKS-1:0]          start_bank;
   logic [2:0]                start_row;
   logic                      slot;
+  logic [15:0]               lane_value;
 
   // Locate the segment
   always_comb begin
@@ -48,7 +49,7 @@ module ec_pair_coef #(
     start_row = '0;
     for (int index = 0; index < 5 * BANKS; index++) begin
       if (segment == 5'(index)) begin
-        start_bank = ($clog2(BANKS))'(index % BANKS);
+        start_bank = BANKS'(1) << (index % BANKS);
         start_row = 3'(4 - index / BANKS);
       end
     end
@@ -57,10 +58,7 @@ module ec_pair_coef #(
   // Force the read in the row's slot
   assign slot = (state == WAIT_SLOT) & decide_read & (decide_row == row);
 
-  always_comb begin
-    read_config = '0;
-    read_config[bank] = slot;
-  end
+  assign read_config = slot ? bank : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -90,7 +88,7 @@ module ec_pair_coef #(
             state <= IDLE;
             answer <= 1'b1;
             answer_error <= 1'b1;
-          end else if (config_captured[bank]) begin
+          end else if ((config_captured & bank) != '0) begin
             state <= config_write ? LAND : IDLE;
             answer <= ~config_write;
           end
@@ -100,7 +98,7 @@ module ec_pair_coef #(
             state <= IDLE;
             answer <= 1'b1;
             answer_error <= 1'b1;
-          end else if (config_landing[bank]) begin
+          end else if ((config_landing & bank) != '0) begin
             state <= IDLE;
             answer <= 1'b1;
           end
@@ -124,7 +122,17 @@ module ec_pair_coef #(
     if (slot) begin
       config_parity <= parity ^ (row < 3'd2);
     end
-    answer_data <= operand_coefficient[bank][config_lane];
+    answer_data <= lane_value;
+  end
+
+  // Pick the lane of the bank
+  always_comb begin
+    lane_value = '0;
+    for (int index = 0; index < BANKS; index++) begin
+      if (bank[index]) begin
+        lane_value = operand_coefficient[index][config_lane];
+      end
+    end
   end
 
   assign busy = (state != IDLE);

@@ -101,7 +101,11 @@ module ec_pair_energy (
     if (!reset_n) begin
       energy <= '0;
     end else if (total_valid && commit) begin
-      energy[total_row] <= total;
+      for (int index = 0; index < 5; index++) begin
+        if (total_row == 3'(index)) begin
+          energy[index] <= total;
+        end
+      end
     end
   end
 

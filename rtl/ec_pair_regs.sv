@@ -46,6 +46,9 @@ module ec_pair_regs #(
   logic                     select_coef;
   logic                     known;
   logic [31:0]              read_value;
+  logic [1:0]               mode_value;
+  logic [1:0]               control_value;
+  logic [19:0]              energy_value;
 
   // Decode the address
   assign index = address[4:0];
@@ -85,8 +88,10 @@ module ec_pair_regs #(
       if (select_floor) begin
         error_floor <= write_data;
       end
-      if (select_mode) begin
-        mode[index] <= write_data[1:0];
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        if (select_mode && index == 5'(segment)) begin
+          mode[segment] <= write_data[1:0];
+        end
       end
     end
   end
@@ -119,6 +124,19 @@ module ec_pair_regs #(
 
   // Select the read value
   always_comb begin
+    mode_value = '0;
+    control_value = '0;
+    energy_value = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (index == 5'(segment)) begin
+        mode_value = mode[segment];
+        control_value = control[segment];
+        energy_value = energy[segment];
+      end
+    end
+  end
+
+  always_comb begin
     read_value = '0;
     if (select_control) begin
       read_value = {13'd0, lms_shift, 4'd0, error_delay, 7'd0, adapt_enable};
@@ -136,13 +154,13 @@ module ec_pair_regs #(
       read_value = {16'd0, window_count};
     end
     if (select_mode) begin
-      read_value = {30'd0, mode[index]};
+      read_value = {30'd0, mode_value};
     end
     if (select_state) begin
-      read_value = {30'd0, control[index]};
+      read_value = {30'd0, control_value};
     end
     if (select_energy) begin
-      read_value = {12'd0, energy[index]};
+      read_value = {12'd0, energy_value};
     end
   end
 
