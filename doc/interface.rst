@@ -49,8 +49,10 @@ Number formats
 Canceller function
 ------------------
 
-Each partition keeps a history of its own pair's symbols (144 taps at
-``BANKS`` = 3) and of the other three pairs of its port (32 taps each). A tap
+Each partition keeps a history of its own pair's symbols, 16 x (5 x
+``BANKS`` - 6) taps, and of the other three pairs of its port (32 taps each).
+``BANKS`` is 2 in this build (see the plan, section Bank count), so the echo
+history has 64 taps. A tap
 holds a symbol code and a valid bit. An invalid tap has level 0 in every
 formula below.
 
@@ -85,7 +87,7 @@ Segment k lies in bank ``k mod BANKS``, row ``4 - floor(k / BANKS)``. The
 rows that hold tap 0 of a history come first, so they are read last in the
 frame, once the new symbol is in the history.
 
-.. list-table:: Segments at ``BANKS`` = 3
+.. list-table:: Segments at ``BANKS`` = 2
    :header-rows: 1
 
    * - segment
@@ -95,13 +97,13 @@ frame, once the new symbol is in the history.
      - 0, 4
      - echo 0 to 15
    * - 1, 2, 3
-     - 1, 4 / 2, 4 / 0, 3
+     - 1, 4 / 0, 3 / 1, 3
      - NEXT of pair +1, +2, +3, taps 0 to 15
-   * - 4 to 11
-     - 1, 3 / 2, 3 / 0, 2 / 1, 2 / 2, 2 / 0, 1 / 1, 1 / 2, 1
-     - echo 16 to 143, 16 taps each in order
-   * - 12, 13, 14
-     - 0, 0 / 1, 0 / 2, 0
+   * - 4, 5, 6
+     - 0, 2 / 1, 2 / 0, 1
+     - echo 16 to 63, 16 taps each in order
+   * - 7, 8, 9
+     - 1, 1 / 0, 0 / 1, 0
      - NEXT of pair +1, +2, +3, taps 16 to 31
 
 Pair +i is pair (own + i) mod 4 of the same port. In general there are
@@ -637,7 +639,8 @@ Top registers
      - ``BIST_STATUS``
      - RO
      - 0
-     - [23:0] fail flag of SRAM 3p + b, [24] done, [25] running
+     - [15:0] fail flag of SRAM 2p + b (bank b of pair p), [24] done,
+       [25] running
    * - 0x11
      - ``GUARD_STATUS``
      - RO
@@ -647,7 +650,7 @@ Top registers
 Memory BIST
 -----------
 
-One sequencer in the top runs March C- over all 24 SRAMs at once, at speed:
+One sequencer in the top runs March C- over all 16 SRAMs at once, at speed:
 write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
 down; read 1 and write 0 down; read 0 up. Each operation is one cycle, over
 all 64 rows and all 256 bits. A collar in each partition compares every read
