@@ -6,7 +6,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top
+.PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
+  elaborate crossing
 
 BUILD := build
 STAMP := flow/stamp.sh
@@ -124,11 +125,32 @@ check-floorplan-bad: $(BUILD)/ec_pair/place_detail.odb
 
 ci-flow: checks-ec_pair equivalence check-floorplan check-floorplan-bad
 
-# Sign-off's early checks on the placed partition and the synthesized top
+# Sign-off's early checks on the placed partition and the synthesized top, each in a folder of its own
 early-pair: $(BUILD)/ec_pair/place_detail.def
-	signoff run signoff/ec_pair.toml --early $(BUILD)/ec_pair/place_detail.def
+	timeout 1800 signoff run signoff/ec_pair.toml -j 4 --early $(BUILD)/ec_pair/place_detail.def --out $(BUILD)/ec_pair/early
 early-top: $(BUILD)/gacrux_ec/synth.v
-	signoff run signoff/gacrux_ec.toml --early $(BUILD)/gacrux_ec/synth.v
+	timeout 1800 signoff run signoff/gacrux_ec.toml -j 4 --early $(BUILD)/gacrux_ec/synth.v --out $(BUILD)/gacrux_ec/early
+
+# Lint-level elaboration of the partition at every legal bank count, and of the top
+ELABORATE_FILES := sim/fakeram7_fault_pkg.sv sim/fakeram7_64x256.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_gacrux_ec)
+elaborate:
+	mkdir -p $(BUILD)/elaborate
+	@for banks in 2 3 4; do \
+	  echo "elaborate: ec_pair at BANKS = $$banks"; \
+	  timeout 600 verilator --lint-only -Wno-fatal --top-module ec_pair -GBANKS=$$banks $(ELABORATE_FILES) \
+	    > $(BUILD)/elaborate/ec_pair_$$banks.log 2>&1 || { tail -n 20 $(BUILD)/elaborate/ec_pair_$$banks.log; exit 1; }; \
+	  echo "  $$(grep -c '^%Warning' $(BUILD)/elaborate/ec_pair_$$banks.log || true) warnings"; \
+	done
+	@echo "elaborate: gacrux_ec"
+	@timeout 600 verilator --lint-only -Wno-fatal --top-module gacrux_ec $(ELABORATE_FILES) \
+	  > $(BUILD)/elaborate/gacrux_ec.log 2>&1 || { tail -n 20 $(BUILD)/elaborate/gacrux_ec.log; exit 1; }
+	@echo "  $$(grep -c '^%Warning' $(BUILD)/elaborate/gacrux_ec.log || true) warnings"
+	@echo "elaborate: pass"
+
+# Error crossing to all segments on
+crossing:
+	tests/crossing/run.sh
 
 ci:
 	scripts/ci.sh
