@@ -31,7 +31,13 @@ set_keep_registers
 foreach box $synth_blackboxes {
   read_rtl -blackbox $box
 }
-read_rtl -top $level {*}$::env(SYNTH_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach word $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $word
+  }
+}
+read_rtl -top $level {*}$parameters {*}$::env(SYNTH_FILES)
 link_design $level
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
