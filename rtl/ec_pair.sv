@@ -1,7 +1,7 @@
 // Echo and NEXT canceller partition
 
 module ec_pair #(
-  parameter int BANKS = 3
+  parameter int BANKS = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,

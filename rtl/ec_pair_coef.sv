@@ -1,7 +1,7 @@
 // Coefficient access sequencer
 
 module ec_pair_coef #(
-  parameter int BANKS = 3
+  parameter int BANKS = 2
 ) (
   input  logic                           clk,
   input  logic                           reset_n,

@@ -1,7 +1,7 @@
 // Pair register file
 
 module ec_pair_regs #(
-  parameter int BANKS = 3,
+  parameter int BANKS = 2,
   parameter int SEGMENTS = 5 * BANKS
 ) (
   input  logic                        clk,

@@ -1,7 +1,7 @@
 // Tree sum, fold and subtraction
 
 module ec_pair_tail #(
-  parameter int BANKS = 3
+  parameter int BANKS = 2
 ) (
   input  logic                    clk,
   input  logic                    datapath_clk,

@@ -37,6 +37,12 @@ module gacrux_ec (
   output logic [33:0]  scan_out
 );
 
+  // Bank count of every partition
+  // It must equal the default of ec_pair, which takes no override. No reader accepts a
+  // parameter across the hierarchy in a constant, so a mismatch shows only as a width warning on bist_fail.
+  localparam int BANKS = 2;
+  localparam int SRAMS = 8 * BANKS;
+
   logic         clk_rst_n;
   logic [7:0]   pair_rst_n;
   logic         pairs_released;
@@ -102,7 +108,8 @@ module gacrux_ec (
   logic         bist_clear;
   logic         bist_running;
   logic         bist_done;
-  logic [23:0]  bist_fail;
+  logic [SRAMS-1:0] bist_fail;
+  logic [23:0]  bist_flags;
   logic [25:0]  bist_status;
   logic [7:0]   guard;
 
@@ -149,7 +156,9 @@ module gacrux_ec (
   );
 
   // Configuration
-  gacrux_ec_decoder u_decoder (
+  gacrux_ec_decoder #(
+    .BANKS (BANKS)
+  ) u_decoder (
     .clk            (clk),
     .rst_n          (clk_rst_n),
     .pairs_released (pairs_released),
@@ -229,7 +238,9 @@ module gacrux_ec (
   );
 
   // Policy
-  gacrux_ec_policy u_policy (
+  gacrux_ec_policy #(
+    .BANKS (BANKS)
+  ) u_policy (
     .clk           (clk),
     .rst_n         (clk_rst_n),
     .test_mode     (test_mode),
@@ -266,7 +277,12 @@ module gacrux_ec (
     .done       (bist_done)
   );
 
-  assign bist_status = {bist_running, bist_done, bist_fail};
+  always_comb begin
+    bist_flags = '0;
+    bist_flags[SRAMS-1:0] = bist_fail;
+  end
+
+  assign bist_status = {bist_running, bist_done, bist_flags};
 
   gacrux_ec_tap u_tap (
     .tck          (tck),
@@ -304,7 +320,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[2:0]),
+    .bist_fail  (bist_fail[0*BANKS +: BANKS]),
     .guard      (guard[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -337,7 +353,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[5:3]),
+    .bist_fail  (bist_fail[1*BANKS +: BANKS]),
     .guard      (guard[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -370,7 +386,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[8:6]),
+    .bist_fail  (bist_fail[2*BANKS +: BANKS]),
     .guard      (guard[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -403,7 +419,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[11:9]),
+    .bist_fail  (bist_fail[3*BANKS +: BANKS]),
     .guard      (guard[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -436,7 +452,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[14:12]),
+    .bist_fail  (bist_fail[4*BANKS +: BANKS]),
     .guard      (guard[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -469,7 +485,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[17:15]),
+    .bist_fail  (bist_fail[5*BANKS +: BANKS]),
     .guard      (guard[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -502,7 +518,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[20:18]),
+    .bist_fail  (bist_fail[6*BANKS +: BANKS]),
     .guard      (guard[6]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -535,7 +551,7 @@ module gacrux_ec (
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[23:21]),
+    .bist_fail  (bist_fail[7*BANKS +: BANKS]),
     .guard      (guard[7]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),

@@ -1,6 +1,8 @@
 // Configuration packet decoder
 
-module gacrux_ec_decoder (
+module gacrux_ec_decoder #(
+  parameter int BANKS
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pairs_released,
@@ -34,7 +36,6 @@ module gacrux_ec_decoder (
   input  logic [31:0] top_rdata
 );
 
-  localparam int BANKS = 3;
   localparam int SEGMENTS = 5 * BANKS;
   localparam logic [9:0] SEG_MODE_FIRST = 10'h020;
   localparam logic [9:0] SEG_MODE_LAST = SEG_MODE_FIRST + 10'(SEGMENTS - 1);

@@ -1,6 +1,8 @@
 // Segment precision policy
 
-module gacrux_ec_policy (
+module gacrux_ec_policy #(
+  parameter int BANKS
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -23,9 +25,9 @@ module gacrux_ec_policy (
   input  logic [31:0] rdata
 );
 
-  localparam int BANKS = 3;
   localparam int SEGMENTS = 5 * BANKS;
-  localparam logic [3:0] LAST_SEGMENT = 4'(SEGMENTS - 1);
+  localparam int SEGMENT_BITS = $clog2(SEGMENTS);
+  localparam logic [SEGMENT_BITS-1:0] LAST_SEGMENT = SEGMENT_BITS'(SEGMENTS - 1);
 
   localparam logic [9:0] GUARD = 10'h001;
   localparam logic [9:0] ERR_FLOOR = 10'h002;
@@ -62,7 +64,7 @@ module gacrux_ec_policy (
   state_t                   state;
   logic [2:0]               pair;
   logic [7:0]               pair_select;
-  logic [3:0]               segment;
+  logic [SEGMENT_BITS-1:0]  segment;
   logic [SEGMENTS-1:0][1:0] modes;
   logic [5:0]               steps;
   logic [5:0]               steps_next;
@@ -73,7 +75,7 @@ module gacrux_ec_policy (
   logic [19:0]              energy;
   logic [1:0]               mode;
   logic                     have_best;
-  logic [3:0]               best_segment;
+  logic [SEGMENT_BITS-1:0]  best_segment;
   logic [19:0]              best_energy;
   logic [1:0]               best_mode;
   logic [27:0]              candidate_product;
@@ -189,7 +191,7 @@ module gacrux_ec_policy (
             if (err) begin
               state <= IDLE;
             end else if (segment != LAST_SEGMENT) begin
-              segment <= segment + 4'd1;
+              segment <= segment + SEGMENT_BITS'(1);
               req <= pair_select;
               addr <= addr + 10'd1;
             end else if (guard_set) begin
@@ -213,7 +215,7 @@ module gacrux_ec_policy (
           if (ack) begin
             req <= pair_select;
             if (segment != LAST_SEGMENT) begin
-              segment <= segment + 4'd1;
+              segment <= segment + SEGMENT_BITS'(1);
               addr <= addr + 10'd1;
             end else begin
               addr <= GUARD;
@@ -264,7 +266,7 @@ module gacrux_ec_policy (
             req <= pair_select;
             state <= ENERGY_READ;
           end else if (segment != LAST_SEGMENT) begin
-            segment <= segment + 4'd1;
+            segment <= segment + SEGMENT_BITS'(1);
           end else begin
             state <= DECIDE;
           end
@@ -309,7 +311,7 @@ module gacrux_ec_policy (
             best_cost <= candidate_cost;
           end
           if (segment != LAST_SEGMENT) begin
-            segment <= segment + 4'd1;
+            segment <= segment + SEGMENT_BITS'(1);
             state <= SCAN;
           end else begin
             state <= DECIDE;
