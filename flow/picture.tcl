@@ -15,15 +15,19 @@ foreach lef $extra_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show macros, pins and the placement density, without the supply straps and the cells' own shapes
+# Show cells, macros and the pin layers, without supply straps, signal wires and the blocks' obstructions
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option [list "Heat Maps/Placement Density" true]]
-foreach layer {M1 M2 M3 M4 M6 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
-  lappend options -display_option [list Layers/$layer false]
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+set pin_layers [expr {$level eq "ec_pair" ? {M5} : {M4 M5 M6 M7}}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+  if {$layer ni $pin_layers} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
 
-# Draw at 0.3 um a pixel or coarser, which keeps the file small
+# Draw at 0.22 um a pixel at the partition and 0.25 um at the top, since a cell row must cover a pixel to be drawn
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max(0.3, [$die dx] / 1000.0 / 1000)}]
+set resolution [expr {$level eq "ec_pair" ? 0.22 : 0.25}]
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
-puts "picture: wrote $::env(PICTURE_PNG)"
+puts [format "picture: wrote %s, %.0f x %.0f um at %.2f um a pixel" $::env(PICTURE_PNG) \
+  [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}] $resolution]
