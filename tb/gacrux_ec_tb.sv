@@ -73,8 +73,6 @@ module gacrux_ec_tb;
     localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
     localparam logic [3:0] IR_BYPASS = 4'b1111;
 
-    localparam int ECHO_TAPS = 144;
-    localparam int NEXT_TAPS = 32;
     localparam real FAREND_GAIN = 2.0;
 
     // Run settings
@@ -1096,14 +1094,12 @@ module gacrux_ec_tb;
       set_errors(0, ERR_TRAINING, 0, 15);
       set_errors(1, ERR_TRAINING, 3, 20);
 
-      // Keep the echo within 48 taps and NEXT within segment 1, and gate the segments beyond
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        for (int t = 48; t < ECHO_TAPS; t++) echo_response[pair][t] = 0.0;
+      // Keep NEXT within segment 1, and gate the other NEXT segments
+      for (int pair = 0; pair < PAIRS; pair++)
         for (int i = 1; i < LANES; i++)
           for (int t = 0; t < NEXT_TAPS; t++)
             if (i != 1 || t >= TAPS) next_response[pair][i][t] = 0.0;
-      end
-      for (int k = 0; k < SEGMENTS; k++) values.push_back((k == 0 || k == 1 || k == 4 || k == 5) ? 32'h3 : 32'h0);
+      for (int k = 0; k < SEGMENTS; k++) values.push_back((segment_source(k) == 0 || k == 1) ? 32'h3 : 32'h0);
       cfg_write(8, 'h020, values);
       note("lms: adaptation from zero coefficients, error delay 0 on port 0 and 3 on port 1");
       set_lms_shift(7);
@@ -1133,7 +1129,7 @@ module gacrux_ec_tb;
         note($sformatf("pair 0 echo tap %0d: coefficient %0d for a channel of %0.0f", t,
                        to_signed(values[t], 16), 1024.0 * echo_response[0][t]));
       cfg_read(5, 'h100, 32, values);
-      cfg_read(7, 'h1A0, 16, values);
+      cfg_read(7, 'h100 + TAPS * (SEGMENTS - 1), TAPS, values);
       cfg_read(3, 'h060, SEGMENTS, values);
       cfg_read(6, 'h060, SEGMENTS, values);
     endtask
@@ -1171,6 +1167,10 @@ module gacrux_ec_tb;
       wait_cycles(600);
     endtask
 
+    // Segments that the first policy step must pick
+    localparam int LOWEST_BY_ENERGY = SEGMENTS - 1;
+    localparam int LOWEST_BY_COST = SEGMENTS - 4;
+
     task automatic run_policy();
       int energies2[SEGMENTS];
       int energies6[SEGMENTS];
@@ -1179,12 +1179,17 @@ module gacrux_ec_tb;
       start_up();
       build_channel(8.0, 0.8);
 
-      // Pair 2 ranks by energy alone, pair 6 has segment 10 at 12 bits so its cost decides
-      energies2 = '{40, 45, 50, 33, 38, 36, 42, 47, 36, 12, 55, 60, 35, 44, 39};
-      energies6 = '{41, 46, 52, 37, 39, 43, 48, 35, 34, 49, 14, 53, 57, 12, 36};
+      // Pair 2 ranks by energy alone, pair 6 has one segment at 12 bits so its cost decides
+      for (int k = 0; k < SEGMENTS; k++) begin
+        energies2[k] = 33 + (7 * k) % 23;
+        energies6[k] = 34 + (5 * k) % 19;
+      end
+      energies2[LOWEST_BY_ENERGY] = 12;
+      energies6[LOWEST_BY_COST] = 14;
+      energies6[SEGMENTS - 1] = 12;
       write_energies(2, energies2);
       write_energies(6, energies6);
-      cfg_write1(6, 'h02A, 2);
+      cfg_write1(6, 'h020 + LOWEST_BY_COST, 2);
       cfg_write1(2, 'h002, 5000);
       cfg_write1(6, 'h002, 5000);
       cfg_write1(2, 'h000, pair_ctrl(1, 0, 0));
@@ -1206,8 +1211,8 @@ module gacrux_ec_tb;
       wait_window(2);
       note($sformatf("policy: pair 2 lowered segment %0d, pair 6 segment %0d",
                      model.policy_last_segment[2], model.policy_last_segment[6]));
-      if (model.policy_last_segment[2] != 9 || model.policy_last_segment[6] != 10)
-        fail("the bench's energy table no longer ranks segments 9 and 10 lowest");
+      if (model.policy_last_segment[2] != LOWEST_BY_ENERGY || model.policy_last_segment[6] != LOWEST_BY_COST)
+        fail($sformatf("the bench's energy table no longer ranks segments %0d and %0d lowest", LOWEST_BY_ENERGY, LOWEST_BY_COST));
       check_policy("window 1");
       cfg_read1(2, 'h003, value);
       cfg_read1(2, 'h004, value);
@@ -1262,7 +1267,7 @@ module gacrux_ec_tb;
       logic [31:0] value;
       logic [31:0] values[$];
       start_up();
-      energies = '{90, 80, 70, 60, 50, 45, 40, 35, 30, 25, 20, 18, 16, 14, 12};
+      for (int k = 0; k < SEGMENTS; k++) energies[k] = 90 - (78 * k) / (SEGMENTS - 1);
       write_energies(3, energies);
       write_energies(4, energies);
       for (int k = 0; k < SEGMENTS; k++) modes3[k] = k % 4;
@@ -1370,8 +1375,8 @@ module gacrux_ec_tb;
       cfg_read(9, 'h10, 2, values);
       cfg_write1(9, 'h11, 32'hFF);
       values = '{32'h0000_7FFF, 32'h0000_8000, 32'hFFFF_0001, 32'h0000_1234};
-      cfg_write(4, 'h1EC, values);
-      cfg_read(4, 'h1EC, 4, values);
+      cfg_write(4, 'h100 + TAPS * SEGMENTS - 4, values);
+      cfg_read(4, 'h100 + TAPS * SEGMENTS - 4, 4, values);
 
       note("config: malformed headers, each followed by a good packet");
       for (int i = 0; i < 12; i++) begin
@@ -1463,7 +1468,7 @@ module gacrux_ec_tb;
       cfg_write1(6, 'h100 + TAPS * 2 + 9, 32'h0000_BEEF);
       wait_frames(2);
       cfg_read1(6, 'h100 + TAPS * 2 + 9, value);
-      cfg_read1(6, 'h100 + TAPS * 14 + 15, value);
+      cfg_read1(6, 'h100 + TAPS * SEGMENTS - 1, value);
       note($sformatf("config: %0d single-word replies checked against their bound", bound_checked));
       if (bound_checked < 10) fail("too few replies checked against the reply bound");
 
@@ -1537,7 +1542,7 @@ module gacrux_ec_tb;
       build_channel(12.0, 1.0);
       values = '{32'(9000), 32'(-4000), 32'(2500)};
       cfg_write(8, 'h100, values);
-      cfg_write1(8, 'h1E0, 32'(700));
+      cfg_write1(8, 'h100 + TAPS * (SEGMENTS - 1), 32'(700));
       cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
       set_errors(0, ERR_FIXED, 1, 17);
       set_errors(1, ERR_FIXED, 1, 19);
@@ -1712,9 +1717,9 @@ module gacrux_ec_tb;
       start_traffic(0, 0);
       start_traffic(1, 5);
       wait_frames(20);
-      run_bist(24'(1) << (3 * 5 + bank), 1);
+      run_bist(24'(1) << (BANKS * 5 + bank), 1);
       tap_read_bist_status(status);
-      if (status !== {2'b01, 24'(1) << (3 * 5 + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
+      if (status !== {2'b01, 24'(1) << (BANKS * 5 + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
       values.delete();
       for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h3);
       cfg_write(8, 'h020, values);
