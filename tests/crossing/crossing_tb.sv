@@ -4,8 +4,11 @@
 
 module crossing_tb;
 
+  import ec_model_pkg::SEGMENTS;
+
   localparam int PAIR = 3;
-  localparam int SEGMENTS = 15;
+  localparam int SPECIFIED = 7;
+  localparam int REQUIRED = 12;
 
   logic         clk = 0;
   logic         rst_n = 0;
@@ -53,16 +56,15 @@ module crossing_tb;
     .scan_out      (scan_out)
   );
 
-  // The segment control in force of the pair under test
-  wire [SEGMENTS-1:0][1:0] control = dut.u_pair3.control_next;
+  // Segment control registers of the pair under test
+  wire [SEGMENTS-1:0][1:0] control = dut.u_pair3.regs.control;
+  wire                     guard = dut.u_pair3.guard;
 
-  int cycle;
   int limit;
+  int given;
   int failures;
 
   always #0.4165 clk = ~clk;
-
-  always @(negedge clk) cycle += 1;
 
   function automatic bit all_full();
     for (int k = 0; k < SEGMENTS; k++) if (control[k] !== 2'd3) return 0;
@@ -106,8 +108,9 @@ module crossing_tb;
     logic [31:0] words[$];
     logic [31:0] status;
     int crossing;
-    int crossing_cycle;
-    if (!$value$plusargs("limit=%d", limit)) limit = 12;
+    // Take the lower of the requirement and the limit given
+    limit = REQUIRED;
+    if ($value$plusargs("limit=%d", given) && given < limit) limit = given;
     $display("crossing: limit %0d cycles", limit);
 
     // Reset, then let the decoder drop its first packet
@@ -140,23 +143,28 @@ module crossing_tb;
       failures += 1;
     end
 
-    // Cross the top and count the cycles until every segment says full
+    // Cross the top in cycle 0 and trace each cycle until every segment says full
+    // Count the falling edges here, so that the count never races the cycle counter.
     @(negedge clk);
     err_valid = 2'b01;
     err_sample[10*PAIR +: 10] = 10'd1;
-    crossing_cycle = cycle;
     crossing = -1;
+    $display("crossing: cycle  err_valid  guard  control");
+    $display("crossing: %5d          %0b      %0b  %h", 0, err_valid[0], guard, control);
     for (int i = 1; i <= 40 && crossing < 0; i++) begin
       @(negedge clk);
       err_valid = 2'b00;
       #0.001;
-      if (all_full()) crossing = cycle - crossing_cycle;
+      $display("crossing: %5d          %0b      %0b  %h", i, err_valid[0], guard, control);
+      if (all_full()) crossing = i;
     end
-    $display("crossing: error at cycle %0d, every segment full after %0d cycles", crossing_cycle, crossing);
+    $display("crossing: error at the west pins in cycle 0, every segment control register full in cycle %0d", crossing);
     $display("FIGURE crossing_cycles %0d", crossing);
     if (crossing < 0 || crossing > limit) begin
       $display("crossing: FAIL, %0d cycles is over the limit of %0d", crossing, limit);
       failures += 1;
+    end else if (crossing != SPECIFIED) begin
+      $display("crossing: NOTE, %0d cycles differs from the %0d that the interface specifies", crossing, SPECIFIED);
     end
     if (failures == 0) $display("CROSSING PASS");
     else $display("CROSSING FAIL");
