@@ -71,6 +71,8 @@ module gacrux_ec_policy #(
   logic                     guard_set;
   logic [31:0]              power;
   logic                     step_allowed;
+  logic                     pair_record_valid;
+  logic [5:0]               pair_record_steps;
 
   logic [19:0]              energy;
   logic [1:0]               mode;
@@ -129,7 +131,15 @@ module gacrux_ec_policy #(
     endcase
   endfunction
 
-  assign segment_mode = segment > LAST_SEGMENT ? MODE_GATED : modes[segment];
+  // Select the mode of the current segment
+  always_comb begin
+    segment_mode = MODE_GATED;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (segment == SEGMENT_BITS'(k)) begin
+        segment_mode = modes[k];
+      end
+    end
+  end
 
   // Multiply one cost bit a cycle
   // The cost sits in the low bits of the product and shifts out as the sum shifts in.
@@ -138,7 +148,22 @@ module gacrux_ec_policy #(
 
   assign pair_select = 8'd1 << pair;
   assign steps_next = steps + 6'(MODE_FULL - rdata[1:0]);
-  assign step_allowed = !record_valid[pair] || {1'b0, steps} + 7'd1 < {1'b0, record_steps[6*pair +: 6]};
+
+  // Select the record of the current pair
+  // Per-pair and per-segment fields are indexed by loop constants only. The sign-off's netlist
+  // reader turns a write at a variable index into a select at a negative offset, which the simulator reads differently.
+  always_comb begin
+    pair_record_valid = 1'b0;
+    pair_record_steps = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (pair_select[p]) begin
+        pair_record_valid = record_valid[p];
+        pair_record_steps = record_steps[6*p +: 6];
+      end
+    end
+  end
+
+  assign step_allowed = !pair_record_valid || {1'b0, steps} + 7'd1 < {1'b0, pair_record_steps};
 
   // Walk one window of one pair
   always_ff @(posedge policy_clk) begin
@@ -186,7 +211,11 @@ module gacrux_ec_policy #(
 
         MODE_READ: begin
           if (ack) begin
-            modes[segment] <= rdata[1:0];
+            for (int k = 0; k < SEGMENTS; k++) begin
+              if (segment == SEGMENT_BITS'(k)) begin
+                modes[k] <= rdata[1:0];
+              end
+            end
             steps <= steps_next;
             if (err) begin
               state <= IDLE;
@@ -195,8 +224,12 @@ module gacrux_ec_policy #(
               req <= pair_select;
               addr <= addr + 10'd1;
             end else if (guard_set) begin
-              record_valid[pair] <= 1'b1;
-              record_steps[6*pair +: 6] <= steps_next;
+              for (int p = 0; p < 8; p++) begin
+                if (pair_select[p]) begin
+                  record_valid[p] <= 1'b1;
+                  record_steps[6*p +: 6] <= steps_next;
+                end
+              end
               segment <= '0;
               req <= pair_select;
               we <= 1'b1;
@@ -227,7 +260,11 @@ module gacrux_ec_policy #(
 
         GUARD_CLEAR: begin
           if (ack) begin
-            window_steps[6*pair +: 6] <= '0;
+            for (int p = 0; p < 8; p++) begin
+              if (pair_select[p]) begin
+                window_steps[6*p +: 6] <= '0;
+              end
+            end
             state <= IDLE;
           end
         end
@@ -250,7 +287,11 @@ module gacrux_ec_policy #(
             if (!err && power < rdata && step_allowed) begin
               state <= SCAN;
             end else begin
-              window_steps[6*pair +: 6] <= steps;
+              for (int p = 0; p < 8; p++) begin
+                if (pair_select[p]) begin
+                  window_steps[6*p +: 6] <= steps;
+                end
+              end
               state <= IDLE;
             end
           end
@@ -326,7 +367,11 @@ module gacrux_ec_policy #(
             wdata <= 32'(best_mode - 2'd1);
             state <= MODE_STEP;
           end else begin
-            window_steps[6*pair +: 6] <= steps;
+            for (int p = 0; p < 8; p++) begin
+              if (pair_select[p]) begin
+                window_steps[6*p +: 6] <= steps;
+              end
+            end
             state <= IDLE;
           end
         end
@@ -334,7 +379,11 @@ module gacrux_ec_policy #(
         MODE_STEP: begin
           if (ack) begin
             if (!err) begin
-              window_steps[6*pair +: 6] <= steps + 6'd1;
+              for (int p = 0; p < 8; p++) begin
+                if (pair_select[p]) begin
+                  window_steps[6*p +: 6] <= steps + 6'd1;
+                end
+              end
             end
             state <= IDLE;
           end
