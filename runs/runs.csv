@@ -10,3 +10,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 3,gacrux_ec,global placement,-121.5,-694.7,6.1,0.099,not run,1397.2,4.1,9077,6.5,placement_first.rst
 3,gacrux_ec,detailed placement,21.5,0.0,6.6,,not run,1456.9,4.2,9560,7.0,placement_first.rst
 2,ec_pair,floorplan check,,,,,,,55.1,,,floorplan_check.rst
+4,ec_pair,trial synthesis at BANKS=2,3,,,,,3656.5,,27631,0.0,banks.rst
+5,ec_pair,trial synthesis at BANKS=3,9,,,,,5400.6,,41011,0.0,banks.rst
+6,ec_pair,trial synthesis at BANKS=4,22,,,,,6981.9,,52476,0.0,banks.rst
+7,ec_pair,synthesis,3,,,,,3656.5,,27631,0.0,banks.rst
+7,gacrux_ec,synthesis,1,,,,,1021.7,,6596,0.0,banks.rst
