@@ -14,17 +14,25 @@ module gacrux_ec_east (
   logic [1:0]  port_valid;
   logic [1:0]  port_clk;
   logic [7:0]  spine_clk;
-
-  // Register the east pins
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= '0;
-    end else begin
-      port_valid <= tx_valid;
-    end
-  end
+  logic [1:0]  pin_reset_n;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
+    // Repeat the reset beside the port's pin registers
+    // The synchronized reset reaches the east edge only through this register,
+    // because its own net spans the die.
+    always_ff @(posedge clk) begin
+      pin_reset_n[port] <= rst_n;
+    end
+
+    // Register the east pins
+    always_ff @(posedge clk) begin
+      if (!pin_reset_n[port]) begin
+        port_valid[port] <= 1'b0;
+      end else begin
+        port_valid[port] <= tx_valid[port];
+      end
+    end
+
     // Take symbols only in a frame start of the port
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -49,6 +57,12 @@ module gacrux_ec_east (
 
     logic [15:0] rotated;
     logic [15:0] spine_symbol;
+    logic        spine_reset_n;
+
+    // Repeat the reset beside the spine registers
+    always_ff @(posedge clk) begin
+      spine_reset_n <= rst_n;
+    end
 
     for (genvar i = 0; i < 4; i++) begin : g_rotate
       assign rotated[4*i +: 4] = port_symbol[16*PORT + 4*((OWN + i) % 4) +: 4];
@@ -69,7 +83,7 @@ module gacrux_ec_east (
     assign pair_symbol[16*p +: 16] = spine_symbol;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!spine_reset_n) begin
         pair_valid[p] <= 1'b0;
       end else begin
         pair_valid[p] <= port_valid[PORT];

@@ -23,23 +23,31 @@ module gacrux_ec_west (
   logic [1:0]  port_afe_valid;
   logic [1:0]  port_err_valid;
   logic [7:0]  spine_ec_valid;
-
-  // Register the west pins
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_afe_valid <= '0;
-      port_err_valid <= '0;
-    end else begin
-      port_afe_valid <= afe_valid;
-      port_err_valid <= err_valid;
-    end
-  end
+  logic [1:0]  pin_reset_n;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic        afe_clk;
     logic        err_clk;
     logic [47:0] afe;
     logic [39:0] err;
+
+    // Repeat the reset beside the port's pin registers
+    // The synchronized reset reaches the west edge only through this register,
+    // because its own net spans the die.
+    always_ff @(posedge clk) begin
+      pin_reset_n[port] <= rst_n;
+    end
+
+    // Register the west pins
+    always_ff @(posedge clk) begin
+      if (!pin_reset_n[port]) begin
+        port_afe_valid[port] <= 1'b0;
+        port_err_valid[port] <= 1'b0;
+      end else begin
+        port_afe_valid[port] <= afe_valid[port];
+        port_err_valid[port] <= err_valid[port];
+      end
+    end
 
     // Take samples only when the port marks them valid
     ec_clock_gate u_gate_afe (
@@ -69,7 +77,7 @@ module gacrux_ec_west (
 
     // Drive the port's valid from its first partition
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!pin_reset_n[port]) begin
         ec_valid[port] <= 1'b0;
       end else begin
         ec_valid[port] <= spine_ec_valid[4*port];
@@ -88,6 +96,12 @@ module gacrux_ec_west (
     logic [9:0]  err;
     logic [13:0] ec;
     logic [13:0] out;
+    logic        spine_reset_n;
+
+    // Repeat the reset beside the spine registers
+    always_ff @(posedge clk) begin
+      spine_reset_n <= rst_n;
+    end
 
     ec_clock_gate u_gate_afe (
       .clk       (clk),
@@ -113,7 +127,7 @@ module gacrux_ec_west (
     // Open the output branch during reset so that it clears
     ec_clock_gate u_gate_out (
       .clk       (clk),
-      .enable    (spine_ec_valid[p] | !rst_n),
+      .enable    (spine_ec_valid[p] | !pin_reset_n[PORT]),
       .test_mode (test_mode),
       .gated_clk (out_clk)
     );
@@ -128,7 +142,7 @@ module gacrux_ec_west (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!spine_reset_n) begin
         pair_afe_valid[p] <= 1'b0;
         pair_err_valid[p] <= 1'b0;
       end else begin
@@ -143,7 +157,7 @@ module gacrux_ec_west (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!spine_reset_n) begin
         spine_ec_valid[p] <= 1'b0;
       end else begin
         spine_ec_valid[p] <= pair_ec_valid[p];
@@ -152,7 +166,7 @@ module gacrux_ec_west (
 
     // Output register driving the pins
     always_ff @(posedge out_clk) begin
-      if (!rst_n) begin
+      if (!pin_reset_n[PORT]) begin
         out <= '0;
       end else begin
         out <= ec;
