@@ -41,7 +41,8 @@ module ec_pair_coef #(
   logic [BANKS-1:0]          start_bank;
   logic [2:0]                start_row;
   logic                      slot;
-  logic [15:0]               lane_value;
+  logic                      capture;
+  logic [BANKS-1:0][15:0]    lane_hold;
 
   // Locate the segment
   always_comb begin
@@ -122,15 +123,26 @@ module ec_pair_coef #(
     if (slot) begin
       config_parity <= parity ^ (row < 3'd2);
     end
-    answer_data <= lane_value;
   end
 
-  // Pick the lane of the bank
+  // Hold the requested lane of every bank
+  // The lane is chosen ahead of the bank, so the operand rows see only the settled lane select.
+  assign capture = (state == READ) & ((config_captured & bank) != '0) & ~config_write;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      for (int index = 0; index < BANKS; index++) begin
+        lane_hold[index] <= operand_coefficient[index][config_lane];
+      end
+    end
+  end
+
+  // Pick the bank
   always_comb begin
-    lane_value = '0;
+    answer_data = '0;
     for (int index = 0; index < BANKS; index++) begin
       if (bank[index]) begin
-        lane_value = operand_coefficient[index][config_lane];
+        answer_data = lane_hold[index];
       end
     end
   end

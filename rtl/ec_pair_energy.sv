@@ -15,17 +15,15 @@ module ec_pair_energy (
   logic [7:0][7:0]   current_half;
   logic [7:0][7:0]   waiting_half;
   logic [2:0]        magnitude_row;
-  logic [2:0]        partial_row;
+  logic [2:0]        square_row;
   logic [2:0]        total_row;
   logic              first_half;
   logic              second_half;
-  logic              first_partial;
-  logic              second_partial;
+  logic              first_square;
+  logic              second_square;
   logic              total_valid;
-  logic [17:0]       low_partial;
-  logic [17:0]       high_partial;
-  logic [17:0]       low_partial_next;
-  logic [17:0]       high_partial_next;
+  logic [7:0][15:0]  square;
+  logic [19:0]       square_sum;
   logic [19:0]       total;
 
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
@@ -41,15 +39,15 @@ module ec_pair_energy (
     if (!reset_n) begin
       first_half <= 1'b0;
       second_half <= 1'b0;
-      first_partial <= 1'b0;
-      second_partial <= 1'b0;
+      first_square <= 1'b0;
+      second_square <= 1'b0;
       total_valid <= 1'b0;
     end else begin
       first_half <= load;
       second_half <= first_half;
-      first_partial <= first_half;
-      second_partial <= second_half;
-      total_valid <= second_partial;
+      first_square <= first_half;
+      second_square <= second_half;
+      total_valid <= second_square;
     end
   end
 
@@ -63,36 +61,35 @@ module ec_pair_energy (
       current_half <= waiting_half;
     end
     if (first_half) begin
-      partial_row <= magnitude_row;
+      square_row <= magnitude_row;
     end
-    if (second_partial) begin
-      total_row <= partial_row;
-    end
-  end
-
-  // Sum the squares in two groups of four
-  always_comb begin
-    low_partial_next = '0;
-    high_partial_next = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      low_partial_next = low_partial_next + 18'(current_half[lane] * current_half[lane]);
-      high_partial_next = high_partial_next + 18'(current_half[lane + 4] * current_half[lane + 4]);
+    if (second_square) begin
+      total_row <= square_row;
     end
   end
 
+  // Square eight lanes
   always_ff @(posedge clk) begin
     if (first_half || second_half) begin
-      low_partial <= low_partial_next;
-      high_partial <= high_partial_next;
+      for (int lane = 0; lane < 8; lane++) begin
+        square[lane] <= 16'(current_half[lane] * current_half[lane]);
+      end
     end
   end
 
-  // Add the partial sums of both halves
+  // Sum eight squares into the total
+  always_comb begin
+    square_sum = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      square_sum = square_sum + 20'(square[lane]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (first_partial) begin
-      total <= 20'(low_partial) + 20'(high_partial);
-    end else if (second_partial) begin
-      total <= total + 20'(low_partial) + 20'(high_partial);
+    if (first_square) begin
+      total <= square_sum;
+    end else if (second_square) begin
+      total <= total + square_sum;
     end
   end
 
@@ -109,6 +106,6 @@ module ec_pair_energy (
     end
   end
 
-  assign busy = first_half | second_half | first_partial | second_partial | total_valid;
+  assign busy = first_half | second_half | first_square | second_square | total_valid;
 
 endmodule
