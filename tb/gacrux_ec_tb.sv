@@ -1132,6 +1132,56 @@ module gacrux_ec_tb;
       cfg_read(7, 'h100 + TAPS * (SEGMENTS - 1), TAPS, values);
       cfg_read(3, 'h060, SEGMENTS, values);
       cfg_read(6, 'h060, SEGMENTS, values);
+
+      // Stop adaptation in traffic, so that each pair's write lands at another cycle of the frame
+      // The last frames before the write may or may not adapt, so the samples are left unchecked and
+      // each coefficient read back is held to the steps that it can have taken since the last read.
+      for (int pair = 0; pair < PAIRS; pair++) pair_unchecked[pair] = 1;
+      for (int round = 0; round < 6; round++) begin
+        int first[PAIRS][SEGMENTS][2];
+        longint started;
+        int steps[PAIRS];
+        for (int pair = 0; pair < PAIRS; pair++) read_tracked(pair, first[pair]);
+        started = cycle;
+        set_lms_shift(3);
+        wait_frames(12 + round);
+        wait_cycles(round);
+        note($sformatf("lms: adaptation switched off in traffic, round %0d", round));
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          cfg_write1(pair, 'h000, pair_ctrl(0, pair < 4 ? 0 : 3, 3));
+          steps[pair] = int'((cycle - started) / (FRAME * ROWS)) + 2;
+        end
+        port_active[0] = 0;
+        port_active[1] = 0;
+        wait_quiet();
+        for (int pair = 0; pair < PAIRS; pair++) check_tracked(pair, first[pair], steps[pair]);
+      end
+    endtask
+
+    // Read the first two taps of every segment
+    task automatic read_tracked(int pair, output int taps[SEGMENTS][2]);
+      logic [31:0] values[$];
+      for (int k = 0; k < SEGMENTS; k++) begin
+        cfg_read(pair, 'h100 + TAPS * k, 2, values, 1);
+        for (int j = 0; j < 2; j++) taps[k][j] = values.size() > j ? to_signed(values[j], 16) : 'h7FFF_FFFF;
+      end
+    endtask
+
+    task automatic check_tracked(int pair, int first[SEGMENTS][2], int steps);
+      int last[SEGMENTS][2];
+      int worst;
+      read_tracked(pair, last);
+      worst = 0;
+      for (int k = 0; k < SEGMENTS; k++)
+        for (int j = 0; j < 2; j++) begin
+          int moved;
+          moved = last[k][j] > first[k][j] ? last[k][j] - first[k][j] : first[k][j] - last[k][j];
+          if (moved > worst) worst = moved;
+          if (moved > steps * (1 << 3))
+            fail($sformatf("pair %0d COEF[%0d][%0d] moved from %0d to %0d, more than %0d LMS steps",
+                           pair, k, j, first[k][j], last[k][j], steps));
+        end
+      note($sformatf("pair %0d: coefficients moved by at most %0d", pair, worst));
     endtask
 
     // Every segment gets one coefficient, so its energy is the square of magnitude >> 7
@@ -1432,6 +1482,29 @@ module gacrux_ec_tb;
       cfg_write(5, 'h020, values);
       values = '{32'h3, 32'h3, 32'h3};
       cfg_write(6, 'h020, values);
+
+      note("config: energies of full-scale rows on pair 0");
+      for (int k = 0; k < SEGMENTS; k++) begin
+        values.delete();
+        for (int j = 0; j < TAPS; j++) begin
+          int magnitude;
+          magnitude = (j % 5 == 4) ? 32767 : $urandom_range(8192, 32767);
+          if ((j + k) % 3 == 0) values.push_back(32'h8000);
+          else values.push_back(32'($urandom_range(0, 1) ? magnitude : -magnitude));
+        end
+        cfg_write(0, 'h100 + TAPS * k, values);
+      end
+      cfg_write1(0, 'h000, pair_ctrl(1, 0, 0));
+      start_traffic(0, 4);
+      wait_frames(2 * ROWS + 2);
+      stop_traffic(0);
+      cfg_write1(0, 'h000, pair_ctrl(0, 0, 0));
+      cfg_read(0, 'h060, SEGMENTS, values);
+      for (int k = 0; k < SEGMENTS; k++) begin
+        values.delete();
+        for (int j = 0; j < TAPS; j++) values.push_back(32'h0);
+        cfg_write(0, 'h100 + TAPS * k, values);
+      end
 
       note("config: accesses under traffic with both streams stalling");
       start_traffic(0, 4);
