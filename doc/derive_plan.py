@@ -2,9 +2,8 @@
 # Gacrux-EC plan figures
 
 import math
-import sys
-
 import os
+import sys
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 
@@ -27,14 +26,35 @@ VDD = 0.63
 FREQ = 1.2e9
 PERIOD_PS = 1e12 / FREQ
 
-# Partition contents, estimates until RTL freeze
-BANKS = 3
-PAIR_CELLS = 25000
+# Trial synthesis of the partition, cells at each bank count
+TRIAL_CELLS = {2: 27631, 3: 41011, 4: 52476}
+PLANNED_CELLS = 25000
+REQUIRED_SRAMS = 24
+
+say("bank count")
+BANKS = min(TRIAL_CELLS, key=lambda banks: abs(TRIAL_CELLS[banks] - PLANNED_CELLS))
+for banks, cells in TRIAL_CELLS.items():
+    say(f"  BANKS {banks}: {cells} cells, {100 * (cells / PLANNED_CELLS - 1):+.1f}% against {PLANNED_CELLS}, "
+        f"{5 * banks} segments, {16 * (5 * banks - 6)} echo taps, {8 * banks} SRAMs")
+say(f"  chosen BANKS {BANKS}, {8 * BANKS} SRAMs against {REQUIRED_SRAMS} in the requirements")
+
+# Cell area from the first synthesis at BANKS = 3, and the growth when the flow counts flops as scan flops
+PAIR_CELLS = TRIAL_CELLS[BANKS]
 TOP_CELLS = 10000
-CELL_AREA = 0.11
+CELL_AREA = 5701.7 / 41619
+SCAN_GROWTH = 5941.0 / 5353.1
 UTILIZATION = 0.54
 SRAM_W = 33.25
 SRAM_H = 46.8
+
+# Flow's run at this BANKS, from the run record Bank count: cells, their area, the area with scan flops,
+# core, die and the top's cells with scan flops
+BUILT_PAIR_CELLS = 27631
+BUILT_SYNTH_AREA = 3656.5
+BUILT_CELL_AREA = 4062.4
+BUILT_CORE = (138.618, 95.85)
+BUILT_DIE = (622.944, 231.66)
+BUILT_TOP_CELL_AREA = 1180.0
 
 # Halos and margins
 CORE_MARGIN = 1.08
@@ -44,35 +64,79 @@ HOLD_BAND = 6.0
 CHANNEL = 12.0
 SOUTH_CHANNEL = 12.0
 
+
+def outline(cell_area):
+    core_w = up((cell_area + sram_area) / UTILIZATION / core_h, X_GRID)
+    return core_w, round(core_w + 2 * CORE_MARGIN, 3), round(core_h + 2 * CORE_MARGIN, 3)
+
+
+def die(pair_w, pair_h):
+    return round(4 * pair_w + 5 * CHANNEL, 3), round(2 * pair_h + 2 * CHANNEL + SOUTH_CHANNEL, 3)
+
+
 say("partition outline")
+say(f"  {CELL_AREA:.4f} um2 a cell, {100 * (SCAN_GROWTH - 1):.1f}% more with scan flops")
 sram_area = BANKS * SRAM_W * SRAM_H
-cell_area = PAIR_CELLS * CELL_AREA
-core_area = (cell_area + sram_area) / UTILIZATION
 column_h = BANKS * SRAM_H
 core_h = up(column_h + 2 * SRAM_HALO, Y_GRID)
-core_w = up(core_area / core_h, X_GRID)
+rows = round(core_h / Y_GRID)
+derived_cell_area = PAIR_CELLS * CELL_AREA * SCAN_GROWTH
+derived_core_w, derived_pair_w, derived_pair_h = outline(derived_cell_area)
+derived_die = die(derived_pair_w, derived_pair_h)
+say(f"  SRAM area {sram_area:.1f} um2, SRAM column {column_h:.1f} um, core height {core_h:.2f} um, {rows} rows")
+say(f"  estimate: cell area {PAIR_CELLS * CELL_AREA:.0f} um2, {derived_cell_area:.0f} um2 with scan flops, "
+    f"core needed {(derived_cell_area + sram_area) / UTILIZATION:.0f} um2")
+say(f"  estimate: core {derived_core_w:.3f} x {core_h:.2f} um, outline {derived_pair_w:.3f} x {derived_pair_h:.2f} um, "
+    f"die {derived_die[0]:.3f} x {derived_die[1]:.2f} um")
+
+cell_area = derived_cell_area
+core_w = derived_core_w
+if BUILT_CELL_AREA:
+    cell_area = BUILT_CELL_AREA
+    measured_core_w, _, _ = outline(BUILT_CELL_AREA)
+    core_w, core_h = BUILT_CORE
+    say(f"  measured: {BUILT_PAIR_CELLS} cells, {BUILT_SYNTH_AREA:.1f} um2, {BUILT_SYNTH_AREA / BUILT_PAIR_CELLS:.4f} um2 a cell, "
+        f"{BUILT_CELL_AREA:.1f} um2 with scan flops ({100 * (BUILT_CELL_AREA / BUILT_SYNTH_AREA - 1):.1f}% more)")
+    say(f"  measured: core needed {(BUILT_CELL_AREA + sram_area) / UTILIZATION:.0f} um2, core width {measured_core_w:.3f} um, "
+        f"built {core_w:.3f} um, {100 * (core_w / derived_core_w - 1):+.1f}% against the estimate")
+core_area = core_w * core_h
 pair_w = round(core_w + 2 * CORE_MARGIN, 3)
 pair_h = round(core_h + 2 * CORE_MARGIN, 3)
-rows = round(core_h / Y_GRID)
 column_w = up(SRAM_HALO + SRAM_W + PIN_KEEPOUT, X_GRID)
 free_area = core_w * core_h - column_w * column_h
-utilization = (cell_area + sram_area) / (core_w * core_h)
-say(f"  SRAM area {sram_area:.1f} um2, cell area {cell_area:.0f} um2")
-say(f"  core needed {core_area:.0f} um2, core {core_w:.3f} x {core_h:.2f} um, {rows} rows")
-say(f"  outline {pair_w:.3f} x {pair_h:.2f} um, utilization {100 * utilization:.1f}%")
-say(f"  SRAM column {column_w:.3f} um wide with halo and pin keep-out")
-say(f"  cell density in the free rows {100 * cell_area / free_area:.1f}%")
+utilization = (cell_area + sram_area) / core_area
+say(f"  core {core_w:.3f} x {core_h:.2f} um, outline {pair_w:.3f} x {pair_h:.2f} um, "
+    f"utilization {100 * utilization:.1f}%")
+say(f"  SRAM column {column_w:.3f} um wide with halo and pin keep-out, "
+    f"{100 * sram_area / core_area:.0f}% of the core in SRAMs")
+say(f"  lane bands {core_w - column_w:.1f} um long, cell density in the free rows {100 * cell_area / free_area:.1f}%")
+
+# Lay pin slots 0.48 um apart along the north edge, stepping off the M5 straps
+pins = 159 + BANKS
+M5_STRAP_W, M5_STRAP_STEP, M5_STRAP_OFFSET = 0.12, 1.08, 0.54
+slots = []
+x = CORE_MARGIN + 1.0
+while x < pair_w - CORE_MARGIN - 1.0:
+    from_strap = math.fmod(x - CORE_MARGIN - M5_STRAP_OFFSET + 100 * M5_STRAP_STEP, M5_STRAP_STEP)
+    if min(from_strap, M5_STRAP_STEP - from_strap) > M5_STRAP_W:
+        slots.append(x)
+        x += 0.48
+    else:
+        x += 0.048
+say(f"  {pins} pins in {len(slots)} slots, about {pins * (slots[-1] - slots[0]) / (len(slots) - 1):.0f} um of the edge")
 
 say("top level")
-die_w = round(4 * pair_w + 5 * CHANNEL, 3)
-die_h = round(2 * pair_h + 2 * CHANNEL + SOUTH_CHANNEL, 3)
+die_w, die_h = die(pair_w, pair_h)
+if BUILT_DIE:
+    say(f"  die from the built outline {die_w:.3f} x {die_h:.2f} um, built {BUILT_DIE[0]:.3f} x {BUILT_DIE[1]:.2f} um")
+    die_w, die_h = BUILT_DIE
 die_area = die_w * die_h
 channel_area = die_area - 8 * pair_w * pair_h
-top_cell_area = TOP_CELLS * CELL_AREA
-column_pitch = pair_w + CHANNEL
-say(f"  die {die_w:.3f} x {die_h:.2f} um, {die_area:.0f} um2")
+top_cell_area = BUILT_TOP_CELL_AREA or TOP_CELLS * CELL_AREA * SCAN_GROWTH
+column_pitch = (die_w - CHANNEL - 4 * pair_w) / 4 + pair_w
+say(f"  die {die_w:.3f} x {die_h:.2f} um, {die_area:.0f} um2, column pitch {column_pitch:.2f} um")
 say(f"  spine and channels {channel_area:.0f} um2 against {top_cell_area:.0f} um2 of top cells, "
-    f"{100 * top_cell_area / channel_area:.1f}%")
+    f"{100 * top_cell_area / channel_area:.1f}%, {CHANNEL * pair_w:.0f} um2 of spine along a column")
 say(f"  south channel {die_w * SOUTH_CHANNEL:.0f} um2, {100 * die_w * SOUTH_CHANNEL / die_area:.1f}% of the die")
 
 
@@ -105,11 +169,12 @@ per_pair_west = (12 + 1) + (10 + 1) + (14 + 1)
 shared_ctrl = 43 + 11 + 1 + 2
 per_pair_ctrl = 1 + 34 + 1 + 1 + BANKS + 8
 port_tx = 16 + 1
-spine_tracks = CHANNEL / 0.036 + CHANNEL / 0.048 + CHANNEL / 0.064
+spine = math.floor(round(CHANNEL / Y_GRID, 6)) * Y_GRID
+spine_tracks = math.floor(spine / 0.036) + math.floor(spine / 0.048) + math.floor(spine / 0.064)
 usable = 0.5 * spine_tracks
 centre_all = 4 * per_pair_west + shared_ctrl + 4 * per_pair_ctrl + port_tx
 centre_split = shared_ctrl + 4 * per_pair_ctrl + port_tx
-say(f"  {spine_tracks:.0f} horizontal tracks on M2, M4 and M6, about {usable:.0f} usable")
+say(f"  spine {spine:.2f} um, {spine_tracks} horizontal tracks on M2, M4 and M6, about {usable:.0f} usable")
 say(f"  centre cut {centre_all} wires with every west bus in the spine, "
     f"{centre_split} with columns 2 and 3 fed along the edge channels")
 
@@ -161,7 +226,16 @@ clock_all = 8 * pair_clock + top_clock
 say(f"  full load cells {full_cells:.0f} mW, ungated clock alone {clock_all:.0f} mW "
     f"({100 * clock_all / full_cells:.0f}%)")
 say(f"  idle: leakage {leak_all:.1f}, ungated branches {ungated:.1f}, refresh {refresh:.1f} mW, "
-    f"{100 * idle / full_cells:.1f}% of full load")
+    f"{idle:.1f} mW, {100 * idle / full_cells:.1f}% of full load")
+
+# Registers from synthesis at this BANKS, the top's tck chain taken as part of its count
+say("scan")
+PAIR_REGISTERS = 4506
+TOP_REGISTERS = 2172
+pair_chain = PAIR_REGISTERS / 4
+say(f"  partition chain {pair_chain:.0f} flops, top clk chain at most {TOP_REGISTERS}, "
+    f"{max(pair_chain, TOP_REGISTERS) * 10e-3:.1f} us a load at 100 MHz")
+say(f"  registers {100 * PAIR_REGISTERS / PAIR_CELLS:.1f}% of the partition's cells, {100 * FLOP_SHARE:.0f}% in the power figures")
 
 say("IR shares")
 drop_limit = 0.03 / 1.25
@@ -209,12 +283,36 @@ M9_SHIFT = 2.8
 PAD = 20.0
 BUMP = 50.0
 
+
+# Centre the largest array whose pads fit on the die
+def bump_array(x0=None, y0=None):
+    count_x = math.floor((die_w - PAD) / BUMP) + 1
+    count_y = math.floor((die_h - PAD) / BUMP) + 1
+    if x0 is None:
+        x0 = round((die_w - BUMP * (count_x - 1)) / 2, 3)
+        y0 = round((die_h - BUMP * (count_y - 1)) / 2, 3)
+    sites = [(i, j) for i in range(count_x) for j in range(count_y)
+             if x0 + BUMP * i + PAD / 2 <= die_w and y0 + BUMP * j + PAD / 2 <= die_h]
+    vdd = [(x0 + BUMP * i, y0 + BUMP * j) for i, j in sites if (i + j) % 2 == 0]
+    vss = [(x0 + BUMP * i, y0 + BUMP * j) for i, j in sites if (i + j) % 2 == 1]
+    return x0, y0, vdd, vss
+
+
 say("bumps")
-columns = [i for i in range(20) if 25 + BUMP * i + PAD / 2 <= die_w]
-bump_rows = [j for j in range(20) if 25 + BUMP * j + PAD / 2 <= die_h]
-vdd_bumps = [(i, j) for i in columns for j in bump_rows if (i + j) % 2 == 0]
-vss_bumps = [(i, j) for i in columns for j in bump_rows if (i + j) % 2 == 1]
-say(f"  {len(columns)} columns by {len(bump_rows)} rows: {len(vdd_bumps)} VDD, {len(vss_bumps)} VSS")
+bump_x0, bump_y0, vdd_bumps, vss_bumps = bump_array()
+bump_xs = sorted({x for x, _ in vdd_bumps + vss_bumps})
+bump_ys = sorted({y for _, y in vdd_bumps + vss_bumps})
+say(f"  origin {bump_x0:.3f}, {bump_y0:.3f} um, {len(bump_xs)} columns by {len(bump_ys)} rows: "
+    f"{len(vdd_bumps)} VDD, {len(vss_bumps)} VSS")
+say(f"  last bump centre to the die edge {die_w - bump_xs[-1]:.2f} um east, {die_h - bump_ys[-1]:.2f} um north")
+corners = {"south-west": (0, 0), "south-east": (len(bump_xs) - 1, 0),
+           "north-west": (0, len(bump_ys) - 1), "north-east": (len(bump_xs) - 1, len(bump_ys) - 1)}
+_, _, old_vdd, old_vss = bump_array(25.0, 25.0)
+old_xs = sorted({x for x, _ in old_vdd + old_vss})
+old_ys = sorted({y for _, y in old_vdd + old_vss})
+say(f"  from 25, 25 um: {len(old_xs)} columns by {len(old_ys)} rows, last bump centre "
+    f"{die_w - old_xs[-1]:.2f} um from the east edge, {die_h - old_ys[-1]:.2f} um from the north edge")
+say("  corner bumps " + ", ".join(f"{name} {'VDD' if (i + j) % 2 == 0 else 'VSS'}" for name, (i, j) in corners.items()))
 
 
 # Column 0 is mirrored so that its SRAMs keep away from the west corners
@@ -236,9 +334,9 @@ def density_at(x, y, mirrored):
     return top_mw * 1e-3 / VDD / channel_area
 
 
-def top_mesh(bumps, m9_offsets, m8_pitch, mirrored):
+def top_mesh(bumps, bump_columns, m9_offsets, m8_pitch, mirrored):
     m7_x = [STITCH / 2 + k * STITCH for k in range(int(die_w / STITCH))]
-    m9_x = sorted(25 + BUMP * i + d for i in columns for d in m9_offsets)
+    m9_x = sorted(x + d for x in bump_columns for d in m9_offsets if M9_W / 2 <= x + d <= die_w - M9_W / 2)
     lines = sorted([(x, "M7") for x in m7_x] + [(x, "M9") for x in m9_x])
     m8_y = [m8_pitch / 2 + k * m8_pitch for k in range(int(die_h / m8_pitch))]
     nx, ny = len(lines), len(m8_y)
@@ -253,9 +351,10 @@ def top_mesh(bumps, m9_offsets, m8_pitch, mirrored):
         g[a, b] -= 1 / r
         g[b, a] -= 1 / r
 
+    # Join an M7 and an M9 strap at one x through a short piece of M8
     for row in range(ny):
         for k in range(nx - 1):
-            dx = lines[k + 1][0] - lines[k][0]
+            dx = max(lines[k + 1][0] - lines[k][0], 0.001)
             link(index[row, k], index[row, k + 1], RHO["M8"] * dx / M8_W)
     for k, (x, layer) in enumerate(lines):
         width = M7_W if layer == "M7" else M9_W
@@ -267,8 +366,7 @@ def top_mesh(bumps, m9_offsets, m8_pitch, mirrored):
 
     # Feed points under each pad
     fixed = np.zeros(nx * ny, dtype=bool)
-    for i, j in bumps:
-        bx, by = 25 + BUMP * i, 25 + BUMP * j
+    for bx, by in bumps:
         for k, (x, layer) in enumerate(lines):
             if layer == "M9" and abs(x - bx) <= PAD / 2:
                 for row in range(ny):
@@ -281,18 +379,19 @@ def top_mesh(bumps, m9_offsets, m8_pitch, mirrored):
     return drop.max(), supplied, fixed.sum()
 
 
-
-
-def top_drop(m8_pitch, mirrored, report):
+def top_drop(m8_pitch, mirrored, report, origin=(None, None)):
     m7_span = strap_drop(sram_density, STITCH, RHO["M7"], M7_W, m8_pitch)
+    _, _, vdd, vss = bump_array(*origin)
+    bump_columns = sorted({x for x, _ in vdd + vss})
     worst = 0.0
-    for name, bumps in (("VDD", vdd_bumps), ("VSS", vss_bumps)):
+    for name, bumps in (("VDD", vdd), ("VSS", vss)):
         offsets = M9_OFFSETS if name == "VDD" else tuple(d + M9_SHIFT for d in M9_OFFSETS)
-        mesh, amps, points = top_mesh(bumps, offsets, m8_pitch, mirrored)
+        mesh, amps, points = top_mesh(bumps, bump_columns, offsets, m8_pitch, mirrored)
         total = mesh + m7_span
         worst = max(worst, total)
         if report:
-            say(f"  {name}: {1e3 * amps:.0f} mA from {points} feed points, M9 and M8 {1e3 * mesh:.2f} mV, "
+            say(f"  {name}: {len(bumps)} bumps, {1e3 * amps:.0f} mA from {points} feed points, "
+                f"M9 and M8 {1e3 * mesh:.2f} mV, "
                 f"M7 between M8 straps {1e3 * m7_span:.2f} mV, {100 * total / VDD:.2f}%")
     return worst
 
@@ -304,6 +403,8 @@ unmirrored = top_drop(M8_PITCH, (), False)
 say(f"  without the mirrored column {100 * unmirrored / VDD:.2f}%")
 sparse = top_drop(2 * M8_PITCH, MIRRORED_COLUMNS, False)
 say(f"  with M8 at {2 * M8_PITCH:.2f} um {100 * sparse / VDD:.2f}%")
+corner_origin = top_drop(M8_PITCH, MIRRORED_COLUMNS, False, (25.0, 25.0))
+say(f"  with the bumps from 25, 25 um {100 * corner_origin / VDD:.2f}%")
 
 if pair_drop / VDD > pair_share or worst_top / VDD > top_share:
     say("FAIL: an estimated drop is over its share")
