@@ -3,7 +3,8 @@ Gacrux-EC design review
 
 The plan was reviewed by working concrete cases through it, and each fault
 below was shown with a failing case. Rows R1 to R12 come from the plan's
-review and rows S1 to S3 from a second review of the plan. The plan and the
+review and rows S1 to S3 from a second review of the plan. Row B1 was found
+when the plan was derived again at ``BANKS`` = 2. The plan and the
 specification now carry every fix. The last column records the result of the
 test or run that covers the row, and it says "not yet run" until that run has
 been made.
@@ -30,7 +31,8 @@ been made.
        Reply time).
      - ``+test=config``, reads and writes to a gated segment and to a quiet
        port, each reply within the bound
-     - not yet run
+     - bench ``+test=config`` passes on the RTL of commit ea6b018, with 105
+       replies checked against the bound
    * - R2
      - serious
      - With ``tck`` and ``trst_n`` held low on the board, the TAP powers up
@@ -41,7 +43,9 @@ been made.
        copy is loaded during ``rst_n``.
      - ``+test=bist`` and ``+test=reset`` with ``tck`` stopped, and netlist
        runs from random and all-ones start states
-     - not yet run
+     - bench ``+test=bist`` passes on the RTL of commit ea6b018.
+       ``+test=reset`` fails there, with ``ec_valid`` asserted during
+       ``rst_n``, and passed on c963fdd. Netlist runs not yet run.
    * - R3
      - serious
      - After a quiet period the history still holds the symbols sent before
@@ -51,7 +55,8 @@ been made.
        invalid after reset and after a frame without ``tx_valid``. The
        partition's input registers stay on the free clock.
      - ``+test=idle``, every sample of each refresh burst against the model
-     - not yet run
+     - bench ``+test=idle`` passes on the RTL of commit ea6b018, with 8
+       refresh bursts
    * - R4
      - moderate
      - The tap-0 row must be addressed before the partition sees
@@ -61,17 +66,22 @@ been made.
        The first frame after a change of phase is not used.
      - ``+test=latency``, steady traffic and the first symbol after a port
        turns active
-     - not yet run
+     - bench ``+test=latency`` passes on the RTL of commit ea6b018, 13
+       cycles
    * - R5
      - moderate
      - At ``BANKS`` = 4 the echo segments cover more taps than the history
        holds, and four SRAMs do not fit the outline. At ``BANKS`` = 2 part
        of the history feeds nothing.
-     - The history depth, the sign history, the SRAM column, the outline and
-       the BIST flags all follow ``BANKS``.
-     - synthesis at the chosen ``BANKS`` with its cell count in runs/, and
-       elaboration at 2, 3 and 4 in CI
-     - not yet run
+     - ``BANKS`` is the count whose trial synthesis comes nearest to 25,000
+       cells, which is 2 (27,631 cells). The history depth, the sign history,
+       the SRAM column, the outline and the BIST flags all follow ``BANKS``.
+     - synthesis at the chosen ``BANKS``, with its cell count in the run
+       record Bank count, and elaboration at 2, 3 and 4 in CI
+       (``make elaborate``)
+     - synthesis at 2 gives 27,631 cells on the RTL of commit 3b5e96f.
+       ``make elaborate`` passes at 2, 3 and 4 on the RTL of commit
+       ea6b018.
    * - R6
      - moderate
      - The policy takes a step that adds more than 3 dB, the guard sets, all
@@ -80,7 +90,7 @@ been made.
      - After a guard event the policy records the step that caused it and
        walks down only to the setting before that step.
      - ``+test=policy``, one guard event and then a stable setting
-     - not yet run
+     - bench ``+test=policy`` passes on the RTL of commit ea6b018
    * - R7
      - moderate
      - ``rst_n`` in the middle of a packet, with the management engine not
@@ -92,7 +102,9 @@ been made.
        with an error.
      - ``+test=reset``, ``rst_n`` alone in mid-packet and an access in the
        first cycle after, and ``+test=config`` short and long packets
-     - not yet run
+     - bench ``+test=config`` passes on the RTL of commit ea6b018.
+       ``+test=reset`` fails there, with ``ec_valid`` asserted during
+       ``rst_n``, and passed on c963fdd.
    * - R8
      - moderate
      - BIST select was a constant in both ``func`` and ``bist``, so the
@@ -124,14 +136,15 @@ been made.
        its pairs other latencies than the rest.
      - Every pair has exactly one spine register each way.
      - ``+test=latency``, equal latency for all eight pairs
-     - not yet run
+     - bench ``+test=latency`` passes on the RTL of commit ea6b018, 13
+       cycles for every pair
    * - R12
      - minor
      - The monitor measured coefficient magnitude while the policy ranks by
        energy over cost.
      - The monitor sums the squares of the coefficients of each segment.
      - ``+test=policy``, ranking against the model
-     - not yet run
+     - bench ``+test=policy`` passes on the RTL of commit ea6b018
    * - S1
      - serious
      - The LMS reads a row, a configuration write to that row lands before
@@ -143,7 +156,7 @@ been made.
        the previous one is answered, and a write is answered after it lands
        (Gacrux-EC interface, section Where requests meet).
      - ``+test=config``, a write that collides with the LMS on one row
-     - not yet run
+     - bench ``+test=config`` passes on the RTL of commit ea6b018
    * - S2
      - serious
      - The top's IR-drop check had no stated load for the eight partitions,
@@ -152,7 +165,8 @@ been made.
        power at SS, with 6 mW for each SRAM, drawn at its M6 stitch points
        in the proportions of the partition's own analysis.
      - top sign-off ``ir``
-     - not built yet, the top's sign-off configuration will carry it
+     - not yet run. The top's sign-off configuration does not yet load the
+       partitions.
    * - S3
      - moderate
      - A packet that ends early makes the decoder drop words up to the next
@@ -161,4 +175,16 @@ been made.
        A last word that comes early gets an error reply, and the next word
        is a header (Gacrux-EC interface, section Errors).
      - ``+test=config``, a short packet followed by a good packet
-     - not yet run
+     - bench ``+test=config`` passes on the RTL of commit ea6b018
+   * - B1
+     - serious
+     - At ``BANKS`` = 2 the die is 622.944 x 231.66 um. A bump array that
+       starts at (25, 25) um then has 12 x 4 bumps, with 47.9 um east and
+       56.7 um north of the last bumps, and the top's drop estimate is 1.93%,
+       over the top's 1.4%.
+     - The bump array is the largest that fits the die, centred on it, so
+       13 x 5 bumps from (11.472, 15.83) um. The estimate is then 0.85%
+       (Gacrux-EC plan, section Bumps).
+     - the plan's mesh estimate, then top sign-off ``ir``
+     - The estimate gives 0.85%. The top's settings still lay the bumps from
+       (25, 25) um, and sign-off is not yet run.
