@@ -1,7 +1,7 @@
 Gacrux-EC integration
 =====================
 
-``gacrux_ec`` is a hard block of 454.200 x 325.44 um that serves two ports of
+``gacrux_ec`` is a hard block of 622.944 x 231.66 um that serves two ports of
 the PHY. The chip carries four of them. Its pins are on three sides: the
 receive DSP on the west, the PCS on the east, and the management engine,
 clock, reset and test on the north. The south edge has no pins. The block
@@ -26,16 +26,17 @@ Supply
 ------
 
 The block takes its supply from the chip's bump array at 50 um pitch, with
-the bump at (25 + 50i, 25 + 50j) um from the block's lower-left corner being
-VDD where i + j is even and VSS where it is odd. Over this block that is 27
-VDD and 27 VSS bumps, each landing on the block's M9 straps under a 20 um
-pad. The chip's package and bump design must keep this origin and pitch,
-because the block's M9 straps are placed under these bump columns.
+the bump at (11.472 + 50i, 15.83 + 50j) um from the block's lower-left corner
+being VDD where i + j is even and VSS where it is odd. Over this block that is
+13 columns and 5 rows, 33 VDD and 32 VSS bumps, each landing on the block's M9
+straps under a 20 um pad. The chip's package and bump design must keep this
+origin and pitch, because the block's M9 straps are placed under these bump
+columns.
 
 The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
-budget. The peak power is estimated at about 280 mW at SS and is replaced by
+budget. The peak power is estimated at about 240 mW at SS and is replaced by
 the sign-off figure once the top is signed off.
 
 Neighbour timing
@@ -72,6 +73,8 @@ Gacrux-EC interface, section Configuration stream. Note these points:
   answered within the bound of Gacrux-EC interface, section Reply time.
 * While a pair's bit of ``POLICY_EN`` is set, writes of its ``SEG_MODE``
   registers are refused.
+* Each pair has 10 segments of 16 coefficients, so its segment registers run
+  from k = 0 to 9 and its coefficients take addresses 0x100 to 0x19F.
 
 Test access
 -----------
@@ -90,10 +93,11 @@ for scan.
 Memory BIST
 -----------
 
-BIST is started from the TAP with ``BIST_RUN`` and runs March C- over all 24
+BIST is started from the TAP with ``BIST_RUN`` and runs March C- over all 16
 SRAMs at once, in under 700 cycles. While it runs, ``ec_valid`` is low and
 coefficient accesses are refused. Read the result with ``BIST_STATUS`` from
-the TAP or from the top registers.
+the TAP or from the top registers. Bit 2p + b is the fail flag of bank b of
+pair p, and bits 23 to 16 read 0.
 
 BIST leaves every coefficient at zero. After a run the canceller has no echo
 model, so you must write the coefficients again, or let the LMS adapt from
