@@ -23,31 +23,23 @@ module gacrux_ec_west (
   logic [1:0]  port_afe_valid;
   logic [1:0]  port_err_valid;
   logic [7:0]  spine_ec_valid;
-  logic [1:0]  pin_reset_n;
+
+  // Register the west pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_afe_valid <= '0;
+      port_err_valid <= '0;
+    end else begin
+      port_afe_valid <= afe_valid;
+      port_err_valid <= err_valid;
+    end
+  end
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic        afe_clk;
     logic        err_clk;
     logic [47:0] afe;
     logic [39:0] err;
-
-    // Repeat the reset beside the port's pin registers
-    // The synchronized reset reaches the west edge only through this register,
-    // because its own net spans the die.
-    always_ff @(posedge clk) begin
-      pin_reset_n[port] <= rst_n;
-    end
-
-    // Register the west pins
-    always_ff @(posedge clk) begin
-      if (!pin_reset_n[port]) begin
-        port_afe_valid[port] <= 1'b0;
-        port_err_valid[port] <= 1'b0;
-      end else begin
-        port_afe_valid[port] <= afe_valid[port];
-        port_err_valid[port] <= err_valid[port];
-      end
-    end
 
     // Take samples only when the port marks them valid
     ec_clock_gate u_gate_afe (
@@ -77,7 +69,7 @@ module gacrux_ec_west (
 
     // Drive the port's valid from its first partition
     always_ff @(posedge clk) begin
-      if (!pin_reset_n[port]) begin
+      if (!rst_n) begin
         ec_valid[port] <= 1'b0;
       end else begin
         ec_valid[port] <= spine_ec_valid[4*port];
@@ -99,6 +91,8 @@ module gacrux_ec_west (
     logic        spine_reset_n;
 
     // Repeat the reset beside the spine registers
+    // The output registers at the pins keep the synchronized reset, so that ec_valid and
+    // ec_sample still clear on the third edge after rst_n falls.
     always_ff @(posedge clk) begin
       spine_reset_n <= rst_n;
     end
@@ -127,7 +121,7 @@ module gacrux_ec_west (
     // Open the output branch during reset so that it clears
     ec_clock_gate u_gate_out (
       .clk       (clk),
-      .enable    (spine_ec_valid[p] | !pin_reset_n[PORT]),
+      .enable    (spine_ec_valid[p] | !rst_n),
       .test_mode (test_mode),
       .gated_clk (out_clk)
     );
@@ -166,7 +160,7 @@ module gacrux_ec_west (
 
     // Output register driving the pins
     always_ff @(posedge out_clk) begin
-      if (!pin_reset_n[PORT]) begin
+      if (!rst_n) begin
         out <= '0;
       end else begin
         out <= ec;
