@@ -200,7 +200,7 @@ module gacrux_ec_decoder #(
             error <= 1'b1;
             state <= WRITE_NEXT;
           end else begin
-            pair_req[pair] <= 1'b1;
+            pair_req <= 8'd1 << pair;
             state <= WRITE_WAIT;
           end
         end
@@ -230,7 +230,7 @@ module gacrux_ec_decoder #(
           if (is_top) begin
             top_req <= 1'b1;
           end else begin
-            pair_req[pair] <= 1'b1;
+            pair_req <= 8'd1 << pair;
           end
           state <= READ_WAIT;
         end

@@ -117,7 +117,11 @@ module gacrux_ec_tap (
       endcase
     end else if (state == SHIFT_DR) begin
       dr <= {1'b0, dr[31:1]};
-      dr[dr_last] <= tdi;
+      for (int i = 0; i < 32; i++) begin
+        if (dr_last == 5'(i)) begin
+          dr[i] <= tdi;
+        end
+      end
     end
   end
 
