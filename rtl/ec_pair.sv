@@ -281,9 +281,11 @@ module ec_pair #(
     .gated_clk (history_clk)
   );
 
+  // Keep the update branch running to the end of a processed frame
+  // Rows 3 and 4 reach their write buffer after the frame's job is set, and ADAPT_EN may drop in between.
   ec_clock_gate lms_gate (
     .clk       (clk),
-    .enable    (adapt_enable | coef_busy | (|energy_busy) | ~reset_n),
+    .enable    (adapt_enable | frame_processed | coef_busy | (|energy_busy) | ~reset_n),
     .test_mode (test_mode),
     .gated_clk (lms_clk)
   );
