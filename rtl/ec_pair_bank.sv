@@ -55,6 +55,9 @@ module ec_pair_bank (
 
   // SRAM port registers
   logic         sram_ce;
+  logic         sram_optional;
+  logic         sram_skip;
+  logic         sram_enable;
   logic         sram_we;
   logic [5:0]   sram_addr;
   logic         sram_bist;
@@ -124,16 +127,21 @@ module ec_pair_bank (
   logic                issue_landing;
 
   // Clock the macro only for an access
+  // The speculative read of row 4 is dropped in its own cycle when no symbol came, because
+  // the input register already holds this frame's tx_valid there. Row 3 is read one cycle too early for that.
+  assign sram_skip = sram_optional & ~tx_valid & ~history_live;
+  assign sram_enable = sram_ce & ~sram_skip;
+
   ec_clock_gate sram_gate (
     .clk       (clk),
-    .enable    (sram_ce),
+    .enable    (sram_enable),
     .test_mode (test_mode),
     .gated_clk (sram_clk)
   );
 
   ec_sram sram (
     .clk        (sram_clk),
-    .ce         (sram_ce),
+    .ce         (sram_enable),
     .we         (sram_we),
     .addr       (sram_addr),
     .write_data (write_data),
@@ -154,6 +162,7 @@ module ec_pair_bank (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sram_ce <= 1'b0;
+      sram_optional <= 1'b0;
       sram_we <= 1'b0;
       sram_bist <= 1'b0;
       issue_read <= 1'b0;
@@ -161,6 +170,7 @@ module ec_pair_bank (
       issue_landing <= 1'b0;
     end else if (bist_sel) begin
       sram_ce <= bist_op;
+      sram_optional <= 1'b0;
       sram_we <= bist_we;
       sram_bist <= 1'b1;
       issue_read <= 1'b0;
@@ -168,6 +178,7 @@ module ec_pair_bank (
       issue_landing <= 1'b0;
     end else begin
       sram_ce <= decide_write ? job_due : (decide_read & (read_filter | read_config));
+      sram_optional <= decide_read & read_speculative & (decide_row == 3'd4);
       sram_we <= decide_write & job_due;
       sram_bist <= 1'b0;
       issue_read <= decide_read & (read_filter | read_config);
@@ -204,7 +215,7 @@ module ec_pair_bank (
       data_read <= 1'b0;
       data_bist_read <= 1'b0;
     end else begin
-      data_read <= issue_read;
+      data_read <= issue_read & ~sram_skip;
       data_bist_read <= issue_bist_read;
     end
   end
