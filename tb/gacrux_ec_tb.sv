@@ -1744,6 +1744,8 @@ module gacrux_ec_tb;
       cfg_read1(9, 'h10, register_value);
     endtask
 
+    localparam int STUCK_PAIR = 5;
+
     task automatic run_bist_test();
       logic [31:0] values[$];
       logic [31:0] value;
@@ -1751,8 +1753,9 @@ module gacrux_ec_tb;
       string path;
       int bank;
       int bit_index;
-      if (!$value$plusargs("stuck_path=%s", path)) path = "u_pair5.banks[1].";
-      if (!$value$plusargs("stuck_bank=%d", bank)) bank = 1;
+      // Fault an SRAM outside pair 0, whose partition a gate netlist can replace with other names
+      bank = BANKS - 1;
+      path = $sformatf("u_pair%0d.banks[%0d].", STUCK_PAIR, bank);
       bit_index = 37;
 
       note("bist: TCK stopped and trst_n never asserted, traffic with every segment gated");
@@ -1779,7 +1782,7 @@ module gacrux_ec_tb;
       note($sformatf("bist: SRAM %s read with bit %0d stuck at 0", path, bit_index));
       fakeram7_fault_pkg::stuck_path = path;
       fakeram7_fault_pkg::stuck_bit = bit_index;
-      model.stuck_pair = 5;
+      model.stuck_pair = STUCK_PAIR;
       model.stuck_bank = bank;
       model.stuck_bit = bit_index;
       model.stuck_value = 0;
@@ -1790,9 +1793,9 @@ module gacrux_ec_tb;
       start_traffic(0, 0);
       start_traffic(1, 5);
       wait_frames(20);
-      run_bist(24'(1) << (BANKS * 5 + bank), 1);
+      run_bist(24'(1) << (BANKS * STUCK_PAIR + bank), 1);
       tap_read_bist_status(status);
-      if (status !== {2'b01, 24'(1) << (BANKS * 5 + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
+      if (status !== {2'b01, 24'(1) << (BANKS * STUCK_PAIR + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
       values.delete();
       for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h3);
       cfg_write(8, 'h020, values);
