@@ -38,8 +38,8 @@ module gacrux_ec (
 );
 
   // Bank count of every partition
-  // It must equal the default of ec_pair, which takes no override. No reader accepts a
-  // parameter across the hierarchy in a constant, so a mismatch shows only as a width warning on bist_fail.
+  // It must equal the default of ec_pair, which takes no override. The sign-off's SystemVerilog reader refuses
+  // a parameter taken across the hierarchy in a constant, so a mismatch shows only as a width warning on bist_fail.
   localparam int BANKS = 2;
   localparam int SRAMS = 8 * BANKS;
 
