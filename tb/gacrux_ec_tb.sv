@@ -1133,6 +1133,47 @@ module gacrux_ec_tb;
       cfg_read(3, 'h060, SEGMENTS, values);
       cfg_read(6, 'h060, SEGMENTS, values);
 
+      // Enable adaptation in traffic soon after the ports wake, at shifted cycles of the frame
+      // Every window has an error, but the sign history is still invalid, so no coefficient may move.
+      note("lms: adaptation switched on in traffic while the sign history is invalid");
+      set_errors(0, ERR_NONE, 0, 15);
+      set_errors(1, ERR_NONE, 0, 15);
+      foreach (err_fixed[pair]) err_fixed[pair] = (pair % 2) ? -300 : 300;
+      err_every_cycle[0] = 1;
+      err_every_cycle[1] = 1;
+      for (int round = 0; round < 6; round++) begin
+        logic [31:0] value;
+
+        // Run with valid signs and read a coefficient of the pairs under test
+        start_traffic(0, 0);
+        start_traffic(1, 2);
+        wait_frames(24);
+        cfg_read1(0, 'h100 + round, value);
+        cfg_read1(4, 'h100 + round, value);
+        port_active[0] = 0;
+        port_active[1] = 0;
+        wait_quiet();
+
+        // Wake both ports in their old phase and enable adaptation within the first frames
+        start_traffic(0, 0);
+        start_traffic(1, 2);
+        wait_cycles(7 * round);
+        cfg_write1(0, 'h000, pair_ctrl(1, 15, 7));
+        cfg_write1(4, 'h000, pair_ctrl(1, 15, 7));
+        wait_frames(6);
+        port_active[0] = 0;
+        port_active[1] = 0;
+        wait_quiet();
+        cfg_write1(0, 'h000, pair_ctrl(0, 15, 7));
+        cfg_write1(4, 'h000, pair_ctrl(0, 15, 7));
+      end
+      err_every_cycle[0] = 0;
+      err_every_cycle[1] = 0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        cfg_read(0, 'h100 + TAPS * k, 2, values);
+        cfg_read(4, 'h100 + TAPS * k, 2, values);
+      end
+
       // Stop adaptation in traffic, so that each pair's write lands at another cycle of the frame
       // The last frames before the write may or may not adapt, so the samples are left unchecked and
       // each coefficient read back is held to the steps that it can have taken since the last read.
@@ -1903,7 +1944,7 @@ module gacrux_ec_tb;
   // Watchdog
   initial begin
     longint limit;
-    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 60000;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 90000;
     #(limit * 0.833333);
     $display("BENCH FAIL watchdog after %0d cycles", bench.cycle);
     $finish;
