@@ -31,7 +31,7 @@ been made.
        Reply time).
      - ``+test=config``, reads and writes to a gated segment and to a quiet
        port, each reply within the bound
-     - bench ``+test=config`` passes on the RTL of commit ea6b018, with 105
+     - bench ``+test=config`` passes on the RTL of commit 45013e0, with 107
        replies checked against the bound
    * - R2
      - serious
@@ -43,9 +43,8 @@ been made.
        copy is loaded during ``rst_n``.
      - ``+test=bist`` and ``+test=reset`` with ``tck`` stopped, and netlist
        runs from random and all-ones start states
-     - bench ``+test=bist`` passes on the RTL of commit ea6b018.
-       ``+test=reset`` fails there, with ``ec_valid`` asserted during
-       ``rst_n``, and passed on c963fdd. Netlist runs not yet run.
+     - bench ``+test=bist`` and ``+test=reset`` pass on the RTL of commit
+       45013e0. Netlist runs not yet run.
    * - R3
      - serious
      - After a quiet period the history still holds the symbols sent before
@@ -55,7 +54,7 @@ been made.
        invalid after reset and after a frame without ``tx_valid``. The
        partition's input registers stay on the free clock.
      - ``+test=idle``, every sample of each refresh burst against the model
-     - bench ``+test=idle`` passes on the RTL of commit ea6b018, with 8
+     - bench ``+test=idle`` passes on the RTL of commit 45013e0, with 8
        refresh bursts
    * - R4
      - moderate
@@ -66,7 +65,7 @@ been made.
        The first frame after a change of phase is not used.
      - ``+test=latency``, steady traffic and the first symbol after a port
        turns active
-     - bench ``+test=latency`` passes on the RTL of commit ea6b018, 13
+     - bench ``+test=latency`` passes on the RTL of commit 45013e0, 13
        cycles
    * - R5
      - moderate
@@ -81,7 +80,7 @@ been made.
        (``make elaborate``)
      - synthesis at 2 gives 27,631 cells on the RTL of commit 3b5e96f.
        ``make elaborate`` passes at 2, 3 and 4 on the RTL of commit
-       ea6b018.
+       45013e0.
    * - R6
      - moderate
      - The policy takes a step that adds more than 3 dB, the guard sets, all
@@ -90,7 +89,7 @@ been made.
      - After a guard event the policy records the step that caused it and
        walks down only to the setting before that step.
      - ``+test=policy``, one guard event and then a stable setting
-     - bench ``+test=policy`` passes on the RTL of commit ea6b018
+     - bench ``+test=policy`` passes on the RTL of commit 45013e0
    * - R7
      - moderate
      - ``rst_n`` in the middle of a packet, with the management engine not
@@ -102,9 +101,8 @@ been made.
        with an error.
      - ``+test=reset``, ``rst_n`` alone in mid-packet and an access in the
        first cycle after, and ``+test=config`` short and long packets
-     - bench ``+test=config`` passes on the RTL of commit ea6b018.
-       ``+test=reset`` fails there, with ``ec_valid`` asserted during
-       ``rst_n``, and passed on c963fdd.
+     - bench ``+test=reset`` and ``+test=config`` pass on the RTL of commit
+       45013e0
    * - R8
      - moderate
      - BIST select was a constant in both ``func`` and ``bist``, so the
@@ -136,7 +134,7 @@ been made.
        its pairs other latencies than the rest.
      - Every pair has exactly one spine register each way.
      - ``+test=latency``, equal latency for all eight pairs
-     - bench ``+test=latency`` passes on the RTL of commit ea6b018, 13
+     - bench ``+test=latency`` passes on the RTL of commit 45013e0, 13
        cycles for every pair
    * - R12
      - minor
@@ -144,7 +142,7 @@ been made.
        energy over cost.
      - The monitor sums the squares of the coefficients of each segment.
      - ``+test=policy``, ranking against the model
-     - bench ``+test=policy`` passes on the RTL of commit ea6b018
+     - bench ``+test=policy`` passes on the RTL of commit 45013e0
    * - S1
      - serious
      - The LMS reads a row, a configuration write to that row lands before
@@ -156,7 +154,7 @@ been made.
        the previous one is answered, and a write is answered after it lands
        (Gacrux-EC interface, section Where requests meet).
      - ``+test=config``, a write that collides with the LMS on one row
-     - bench ``+test=config`` passes on the RTL of commit ea6b018
+     - bench ``+test=config`` passes on the RTL of commit 45013e0
    * - S2
      - serious
      - The top's IR-drop check had no stated load for the eight partitions,
@@ -175,7 +173,7 @@ been made.
        A last word that comes early gets an error reply, and the next word
        is a header (Gacrux-EC interface, section Errors).
      - ``+test=config``, a short packet followed by a good packet
-     - bench ``+test=config`` passes on the RTL of commit ea6b018
+     - bench ``+test=config`` passes on the RTL of commit 45013e0
    * - B1
      - serious
      - At ``BANKS`` = 2 the die is 622.944 x 231.66 um. A bump array that
