@@ -284,34 +284,50 @@ PAD = 20.0
 BUMP = 50.0
 
 
-# Centre the largest array whose pads fit on the die
-def bump_array(x0=None, y0=None):
-    count_x = math.floor((die_w - PAD) / BUMP) + 1
-    count_y = math.floor((die_h - PAD) / BUMP) + 1
-    if x0 is None:
-        x0 = round((die_w - BUMP * (count_x - 1)) / 2, 3)
-        y0 = round((die_h - BUMP * (count_y - 1)) / 2, 3)
-    sites = [(i, j) for i in range(count_x) for j in range(count_y)
-             if x0 + BUMP * i + PAD / 2 <= die_w and y0 + BUMP * j + PAD / 2 <= die_h]
-    vdd = [(x0 + BUMP * i, y0 + BUMP * j) for i, j in sites if (i + j) % 2 == 0]
-    vss = [(x0 + BUMP * i, y0 + BUMP * j) for i, j in sites if (i + j) % 2 == 1]
-    return x0, y0, vdd, vss
+BUMP_ORIGIN = (25.0, 25.0)
+
+
+# Take every bump whose pad overlaps the die, or only those whose pad lies wholly on it
+def bump_array(whole_pads=False):
+    x0, y0 = BUMP_ORIGIN
+
+    def kept(centre, edge):
+        if whole_pads:
+            return centre - PAD / 2 >= 0 and centre + PAD / 2 <= edge
+        return centre - PAD / 2 < edge and centre + PAD / 2 > 0
+
+    xs = [x0 + BUMP * i for i in range(int(die_w / BUMP) + 2)]
+    ys = [y0 + BUMP * j for j in range(int(die_h / BUMP) + 2)]
+    sites = [(i, j) for i, x in enumerate(xs) if kept(x, die_w) for j, y in enumerate(ys) if kept(y, die_h)]
+    vdd = [(xs[i], ys[j]) for i, j in sites if (i + j) % 2 == 0]
+    vss = [(xs[i], ys[j]) for i, j in sites if (i + j) % 2 == 1]
+    return vdd, vss
+
+
+def pad_on_die(bx, by):
+    return max(bx - PAD / 2, 0.0), min(bx + PAD / 2, die_w), max(by - PAD / 2, 0.0), min(by + PAD / 2, die_h)
 
 
 say("bumps")
-bump_x0, bump_y0, vdd_bumps, vss_bumps = bump_array()
+vdd_bumps, vss_bumps = bump_array()
 bump_xs = sorted({x for x, _ in vdd_bumps + vss_bumps})
 bump_ys = sorted({y for _, y in vdd_bumps + vss_bumps})
-say(f"  origin {bump_x0:.3f}, {bump_y0:.3f} um, {len(bump_xs)} columns by {len(bump_ys)} rows: "
+say(f"  origin {BUMP_ORIGIN[0]:.0f}, {BUMP_ORIGIN[1]:.0f} um, {len(bump_xs)} columns by {len(bump_ys)} rows "
+    f"(x {bump_xs[0]:.0f} to {bump_xs[-1]:.0f} um, y {bump_ys[0]:.0f} to {bump_ys[-1]:.0f} um): "
     f"{len(vdd_bumps)} VDD, {len(vss_bumps)} VSS")
-say(f"  last bump centre to the die edge {die_w - bump_xs[-1]:.2f} um east, {die_h - bump_ys[-1]:.2f} um north")
+for bx in bump_xs:
+    x_from, x_to, _, _ = pad_on_die(bx, bump_ys[0])
+    if x_to - x_from < PAD:
+        say(f"  column at x {bx:.0f} um: pad {x_from:.3f} to {x_to:.3f} um on the die, {x_to - x_from:.2f} um of {PAD:.0f}")
+for by in bump_ys:
+    _, _, y_from, y_to = pad_on_die(bump_xs[0], by)
+    if y_to - y_from < PAD:
+        say(f"  row at y {by:.0f} um: pad {y_from:.2f} to {y_to:.2f} um on the die, {y_to - y_from:.2f} um of {PAD:.0f}")
+whole_vdd, whole_vss = bump_array(whole_pads=True)
+say(f"  pads wholly on the die: {len({x for x, _ in whole_vdd + whole_vss})} columns by "
+    f"{len({y for _, y in whole_vdd + whole_vss})} rows, {len(whole_vdd)} VDD, {len(whole_vss)} VSS")
 corners = {"south-west": (0, 0), "south-east": (len(bump_xs) - 1, 0),
            "north-west": (0, len(bump_ys) - 1), "north-east": (len(bump_xs) - 1, len(bump_ys) - 1)}
-_, _, old_vdd, old_vss = bump_array(25.0, 25.0)
-old_xs = sorted({x for x, _ in old_vdd + old_vss})
-old_ys = sorted({y for _, y in old_vdd + old_vss})
-say(f"  from 25, 25 um: {len(old_xs)} columns by {len(old_ys)} rows, last bump centre "
-    f"{die_w - old_xs[-1]:.2f} um from the east edge, {die_h - old_ys[-1]:.2f} um from the north edge")
 say("  corner bumps " + ", ".join(f"{name} {'VDD' if (i + j) % 2 == 0 else 'VSS'}" for name, (i, j) in corners.items()))
 
 
@@ -364,47 +380,50 @@ def top_mesh(bumps, bump_columns, m9_offsets, m8_pitch, mirrored):
             for row in range(ny):
                 load[index[row, k]] = density_at(x, m8_y[row], mirrored) * STITCH * m8_pitch
 
-    # Feed points under each pad
+    # Feed the rail's M9 straps under the part of each pad that lies on the die
     fixed = np.zeros(nx * ny, dtype=bool)
     for bx, by in bumps:
+        x_from, x_to, y_from, y_to = pad_on_die(bx, by)
         for k, (x, layer) in enumerate(lines):
-            if layer == "M9" and abs(x - bx) <= PAD / 2:
+            if layer == "M9" and x_from <= x <= x_to:
                 for row in range(ny):
-                    if abs(m8_y[row] - by) <= PAD / 2:
+                    if y_from <= m8_y[row] <= y_to:
                         fixed[index[row, k]] = True
     free = ~fixed
     drop = np.zeros(nx * ny)
     drop[free] = np.linalg.solve(g[np.ix_(free, free)], load[free])
-    supplied = load.sum()
-    return drop.max(), supplied, fixed.sum()
+    worst = int(drop.argmax())
+    row, k = divmod(worst, nx)
+    return drop[worst], (lines[k][0], m8_y[row]), load.sum(), fixed.sum()
 
 
-def top_drop(m8_pitch, mirrored, report, origin=(None, None)):
+def top_drop(mirrored=MIRRORED_COLUMNS, m8_pitch=M8_PITCH, whole_pads=False, report=False):
     m7_span = strap_drop(sram_density, STITCH, RHO["M7"], M7_W, m8_pitch)
-    _, _, vdd, vss = bump_array(*origin)
+    vdd, vss = bump_array(whole_pads)
     bump_columns = sorted({x for x, _ in vdd + vss})
     worst = 0.0
     for name, bumps in (("VDD", vdd), ("VSS", vss)):
         offsets = M9_OFFSETS if name == "VDD" else tuple(d + M9_SHIFT for d in M9_OFFSETS)
-        mesh, amps, points = top_mesh(bumps, bump_columns, offsets, m8_pitch, mirrored)
+        mesh, (x, y), amps, points = top_mesh(bumps, bump_columns, offsets, m8_pitch, mirrored)
         total = mesh + m7_span
         worst = max(worst, total)
         if report:
             say(f"  {name}: {len(bumps)} bumps, {1e3 * amps:.0f} mA from {points} feed points, "
-                f"M9 and M8 {1e3 * mesh:.2f} mV, "
-                f"M7 between M8 straps {1e3 * m7_span:.2f} mV, {100 * total / VDD:.2f}%")
+                f"M9 and M8 {1e3 * mesh:.2f} mV, M7 between M8 straps {1e3 * m7_span:.2f} mV, "
+                f"{100 * total / VDD:.2f}%, worst at {x:.0f}, {y:.0f} um")
     return worst
 
 
+def share(drop):
+    return f"{100 * drop / VDD:.2f}%"
+
+
 say("top drop, per rail")
-worst_top = top_drop(M8_PITCH, MIRRORED_COLUMNS, True)
-say(f"  top worst {100 * worst_top / VDD:.2f}% against {100 * top_share:.1f}%")
-unmirrored = top_drop(M8_PITCH, (), False)
-say(f"  without the mirrored column {100 * unmirrored / VDD:.2f}%")
-sparse = top_drop(2 * M8_PITCH, MIRRORED_COLUMNS, False)
-say(f"  with M8 at {2 * M8_PITCH:.2f} um {100 * sparse / VDD:.2f}%")
-corner_origin = top_drop(M8_PITCH, MIRRORED_COLUMNS, False, (25.0, 25.0))
-say(f"  with the bumps from 25, 25 um {100 * corner_origin / VDD:.2f}%")
+worst_top = top_drop(report=True)
+say(f"  top worst {share(worst_top)} against {100 * top_share:.1f}%")
+say(f"  without the mirrored column {share(top_drop(mirrored=()))}")
+say(f"  with M8 at {2 * M8_PITCH:.2f} um {share(top_drop(m8_pitch=2 * M8_PITCH))}")
+say(f"  from the bumps whose pads lie wholly on the die {share(top_drop(whole_pads=True))}")
 
 if pair_drop / VDD > pair_share or worst_top / VDD > top_share:
     say("FAIL: an estimated drop is over its share")
