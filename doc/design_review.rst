@@ -180,9 +180,13 @@ been made.
        starts at (25, 25) um then has 12 x 4 bumps, with 47.9 um east and
        56.7 um north of the last bumps, and the top's drop estimate is 1.93%,
        over the top's 1.4%.
-     - The bump array is the largest that fits the die, centred on it, so
-       13 x 5 bumps from (11.472, 15.83) um. The estimate is then 0.85%
-       (Gacrux-EC plan, section Bumps).
+     - The bump array keeps the architecture's origin at (25, 25) um. Every
+       bump whose 20 um pad overlaps the die feeds its rail's M9 straps under
+       the part of its pad that lies on the die, so 13 x 5 bumps, with the
+       east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
+       plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
-     - The estimate gives 0.85%. The top's settings still lay the bumps from
-       (25, 25) um, and sign-off is not yet run.
+     - The estimate gives 0.82%. The flow's feed-point script still takes
+       only the bumps whose pads lie wholly on the die, so the top's
+       sign-off feed points must follow this rule before the top's ``ir``
+       is run. Sign-off is not yet run.
