@@ -26,12 +26,15 @@ Supply
 ------
 
 The block takes its supply from the chip's bump array at 50 um pitch, with
-the bump at (11.472 + 50i, 15.83 + 50j) um from the block's lower-left corner
-being VDD where i + j is even and VSS where it is odd. Over this block that is
-13 columns and 5 rows, 33 VDD and 32 VSS bumps, each landing on the block's M9
-straps under a 20 um pad. The chip's package and bump design must keep this
-origin and pitch, because the block's M9 straps are placed under these bump
-columns.
+the bump at (25 + 50i, 25 + 50j) um from the block's lower-left corner being
+VDD where i + j is even and VSS where it is odd. The block draws from every
+bump whose 20 um pad overlaps it, through the M9 straps under the part of the
+pad that lies on the block. Over the 622.944 x 231.66 um block that is 13
+columns (x = 25 to 625 um) and 5 rows (y = 25 to 225 um), 33 VDD and 32 VSS
+bumps. The pads of the east column and the north row reach past the block's
+edge onto the rest of the chip. The chip's package and bump design must keep
+this origin and pitch, because the block's M9 straps are placed under these
+bump columns.
 
 The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
