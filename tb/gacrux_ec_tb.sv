@@ -113,6 +113,7 @@ module gacrux_ec_tb;
     sent_frame sent[PORTS][$];
     int afe_override[PAIRS];
     bit afe_override_on;
+    bit afe_quiet;
 
     // Sample checking
     int held[PAIRS];
@@ -236,8 +237,10 @@ module gacrux_ec_tb;
       end
       pins.tx_symbol[16*port +: 16] = symbols;
       pins.tx_valid[port] = 1;
-      afe_due[port].push_back(cycle + afe_offset[port]);
-      afe_due_data[port].push_back(samples);
+      if (!afe_quiet) begin
+        afe_due[port].push_back(cycle + afe_offset[port]);
+        afe_due_data[port].push_back(samples);
+      end
       sent[port].push_back(frame);
     endfunction
 
@@ -717,6 +720,32 @@ module gacrux_ec_tb;
       if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
     endtask
 
+    // Shift two bits, wait in Pause-IR, then shift the other two through Exit2-IR
+    task automatic tap_instruction_paused(logic [3:0] code);
+      bit out;
+      logic [3:0] captured;
+      tap_step(1, 0, out);
+      tap_step(1, 0, out);
+      tap_step(0, 0, out);
+      tap_step(0, 0, out);
+      tap_step(0, code[0], out);
+      captured[0] = out;
+      tap_step(1, code[1], out);
+      captured[1] = out;
+      tap_step(0, 0, out);
+      tap_step(0, 0, out);
+      tap_step(0, 0, out);
+      tap_step(1, 0, out);
+      tap_step(0, 0, out);
+      tap_step(0, code[2], out);
+      captured[2] = out;
+      tap_step(1, code[3], out);
+      captured[3] = out;
+      tap_step(1, 0, out);
+      tap_step(0, 0, out);
+      if (captured !== 4'b0001) fail($sformatf("paused instruction scan captured %b, expected 0001", captured));
+    endtask
+
     task automatic tap_data(int bits, logic [63:0] value_in, output logic [63:0] value_out, output longint update_cycle);
       bit out;
       value_out = 0;
@@ -793,6 +822,9 @@ module gacrux_ec_tb;
             if (reply.words.size() != 1 || reply.words[0][31:28] != 4'h1) fail("coefficient read during BIST did not fail");
             cfg_read1(2, 'h002, value);
           end
+        end else if (status[24] && !seen_running) begin
+          // Take done only after running, since an earlier run's done stays until this run starts
+          continue;
         end else if (status[24]) begin
           seen_done = 1;
           if (status[23:0] !== expected_flags)
@@ -1270,29 +1302,29 @@ module gacrux_ec_tb;
       start_up();
       build_channel(8.0, 0.8);
 
-      // Pair 2 ranks by energy alone, pair 6 has one segment at 12 bits so its cost decides
+      // Pair 6 has one segment at 12 bits so its cost decides, the others rank by energy alone
+      // Energies 36 and 49 differ by less than bit 4 of 49, so a lost bit of the energy changes the choice.
       for (int k = 0; k < SEGMENTS; k++) begin
         energies2[k] = 33 + (7 * k) % 23;
         energies6[k] = 34 + (5 * k) % 19;
       end
-      energies2[LOWEST_BY_ENERGY] = 12;
+      energies2[LOWEST_BY_ENERGY] = 6;
+      energies2[0] = 7;
       energies6[LOWEST_BY_COST] = 14;
       energies6[SEGMENTS - 1] = 12;
-      write_energies(2, energies2);
-      write_energies(6, energies6);
+      for (int p = 0; p < PAIRS; p++) write_energies(p, p == 6 ? energies6 : energies2);
       cfg_write1(6, 'h020 + LOWEST_BY_COST, 2);
       cfg_write1(2, 'h002, 5000);
       cfg_write1(6, 'h002, 5000);
-      cfg_write1(2, 'h000, pair_ctrl(1, 0, 0));
-      cfg_write1(6, 'h000, pair_ctrl(1, 0, 0));
-      cfg_write1(9, 'h01, 32'h44);
+      cfg_write1(8, 'h000, pair_ctrl(1, 0, 0));
+      cfg_write1(9, 'h01, 32'hFF);
       cfg_read1(9, 'h01, value);
       afe_offset[0] = 3;
       afe_offset[1] = 4;
       foreach (err_fixed[p]) err_fixed[p] = 0;
       err_every_cycle[0] = 1;
       err_every_cycle[1] = 1;
-      note("policy: pairs 2 and 6 under the policy, one error every cycle");
+      note("policy: every pair under the policy, one error every cycle");
       start_traffic(0, 1);
       start_traffic(1, 2);
       wait_frames(12);
@@ -1305,6 +1337,7 @@ module gacrux_ec_tb;
       if (model.policy_last_segment[2] != LOWEST_BY_ENERGY || model.policy_last_segment[6] != LOWEST_BY_COST)
         fail($sformatf("the bench's energy table no longer ranks segments %0d and %0d lowest", LOWEST_BY_ENERGY, LOWEST_BY_COST));
       check_policy("window 1");
+      for (int p = 0; p < PAIRS; p++) cfg_read(p, 'h003, 2, values);
       cfg_read1(2, 'h003, value);
       cfg_read1(2, 'h004, value);
 
@@ -1524,27 +1557,31 @@ module gacrux_ec_tb;
       values = '{32'h3, 32'h3, 32'h3};
       cfg_write(6, 'h020, values);
 
-      note("config: energies of full-scale rows on pair 0");
+      // Load rows 4 and 3 of every pair and all rows of pair 0 with -32768 and large magnitudes on every lane
+      note("config: energies of full-scale rows");
       for (int k = 0; k < SEGMENTS; k++) begin
         values.delete();
         for (int j = 0; j < TAPS; j++) begin
           int magnitude;
           magnitude = (j % 5 == 4) ? 32767 : $urandom_range(8192, 32767);
-          if ((j + k) % 3 == 0) values.push_back(32'h8000);
+          if ((j + k / BANKS) % 2 == 0) values.push_back(32'h8000);
           else values.push_back(32'($urandom_range(0, 1) ? magnitude : -magnitude));
         end
-        cfg_write(0, 'h100 + TAPS * k, values);
+        cfg_write(k < 2 * BANKS ? 8 : 0, 'h100 + TAPS * k, values);
       end
-      cfg_write1(0, 'h000, pair_ctrl(1, 0, 0));
+      cfg_write1(8, 'h000, pair_ctrl(1, 0, 0));
       start_traffic(0, 4);
+      start_traffic(1, 1);
       wait_frames(2 * ROWS + 2);
-      stop_traffic(0);
-      cfg_write1(0, 'h000, pair_ctrl(0, 0, 0));
-      cfg_read(0, 'h060, SEGMENTS, values);
+      port_active[0] = 0;
+      port_active[1] = 0;
+      wait_quiet();
+      cfg_write1(8, 'h000, pair_ctrl(0, 0, 0));
+      for (int p = 0; p < PAIRS; p++) cfg_read(p, 'h060, SEGMENTS, values);
       for (int k = 0; k < SEGMENTS; k++) begin
         values.delete();
         for (int j = 0; j < TAPS; j++) values.push_back(32'h0);
-        cfg_write(0, 'h100 + TAPS * k, values);
+        cfg_write(k < 2 * BANKS ? 8 : 0, 'h100 + TAPS * k, values);
       end
 
       note("config: accesses under traffic with both streams stalling");
@@ -1690,9 +1727,17 @@ module gacrux_ec_tb;
       expect_register(9, 'h10, 32'h0, "BIST_STATUS after rst_n with the request high");
       cfg_read(0, 'h000, 5, values);
       cfg_read(1, 'h100, 3, values);
+
+      // Send the first symbols after rst_n without AFE samples, so the held sample is its reset value
+      note("reset: samples after rst_n before any AFE sample");
+      afe_quiet = 1;
       start_burst(0, 5, 1);
       start_burst(1, 0, 1);
       wait_quiet();
+      start_burst(0, 5, 3);
+      start_burst(1, 0, 3);
+      wait_quiet();
+      afe_quiet = 0;
       cfg_write1(8, 'h000, pair_ctrl(1, 1, 3));
       start_traffic(0, 5);
       start_traffic(1, 0);
@@ -1763,6 +1808,11 @@ module gacrux_ec_tb;
       if (value[4:0] !== 5'h06) fail($sformatf("code 0101 shifted out %h, expected BYPASS", value[4:0]));
       tap_read_bist_status(status);
       if (status !== {2'b01, 24'h0}) fail($sformatf("BIST_STATUS through the TAP %h", status));
+
+      note("tap: an instruction shifted in two halves with Pause-IR between them");
+      tap_instruction(IR_BYPASS);
+      tap_instruction_paused(IR_IDCODE);
+      tap_read_idcode("after a paused instruction scan");
 
       note("tap: trst_n alone in mid-traffic, then a TAP access in the first cycle after");
       tap_instruction(IR_BYPASS);
@@ -1852,6 +1902,24 @@ module gacrux_ec_tb;
           break;
         end
       end
+
+      // Fail every SRAM, then check that rst_n clears every flag
+      note("bist: every SRAM read with a stuck bit, then rst_n");
+      values.delete();
+      for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h0);
+      cfg_write(8, 'h020, values);
+      fakeram7_fault_pkg::stuck_path = "u_pair";
+      model.stuck_pair = -1;
+      run_bist(24'((longint'(1) << SRAMS) - 1), 0);
+      fakeram7_fault_pkg::stuck_path = "";
+      reset_drive = 0;
+      wait_cycles(20);
+      reset_drive = 1;
+      wait_cycles(12);
+      cfg_read1(9, 'h00, value);
+      expect_register(9, 'h10, 32'h0, "BIST_STATUS after rst_n that follows a failing run");
+      tap_read_bist_status(status);
+      if (status !== 26'h0) fail($sformatf("BIST_STATUS through the TAP %h after rst_n", status));
     endtask
 
     // Main sequence
