@@ -27,15 +27,20 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Position along a serpentine through rows of bins, so neighbours in a chain sit close
+# Position along a serpentine through rows of bins from the pin edge, so neighbours in a chain sit close
 proc serpentine {inst} {
   lassign [$inst getLocation] x y
-  set row [expr {int(($y - [$::core yMin]) / ($::scan_bin * 1000))}]
+  set row [expr {int(($::pin_edge_y - $y) * $::pin_side / ($::scan_bin * 1000))}]
   if {$row % 2} {
     set x [expr {[$::core xMax] - $x}]
   }
   return [expr {$row * 1e7 + $x}]
 }
+
+# Count the serpentine's rows from the edge that holds the scan pins
+set pin_y [[[$block findBTerm "scan_in\[[lindex $scan_chains 1 0]\]"] getBBox] yMax]
+set pin_side [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
+set pin_edge_y [expr {$pin_side > 0 ? [$core yMax] : [$core yMin]}]
 
 # Place a new cell where it is needed; detailed placement makes it legal
 proc place_at {inst x y} {
@@ -51,7 +56,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
-  dict lappend flops [clock_root $clock_net] [list $edge [serpentine $inst] $inst [$clock_net getName]]
+  dict lappend flops [clock_root $clock_net] [list $edge [lindex [$inst getLocation] 0] $inst [$clock_net getName]]
 }
 dict for {root records} $flops {
   puts "  $root: [llength $records] flops"
@@ -66,7 +71,7 @@ dict for {root chains} $scan_chains {
   step "stitch chains [join $chains ,] of $root"
   set records [dict get $flops $root]
 
-  # Take falling-edge flops first, then each clock branch whole, branches in serpentine order
+  # Take falling-edge flops first, then each clock branch whole, branches and their flops from west to east
   set ordered {}
   foreach edge {L H} {
     set branches [dict create]
@@ -97,9 +102,51 @@ dict for {root chains} $scan_chains {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
 
-    # Keep a synchronizer's first stage off the chain's end
-    while {$sync_first_stage ne "" && [string match $sync_first_stage [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # Split the chain into runs of one clock branch
+    set runs {}
+    set run {}
+    foreach inst $members {
+      if {[llength $run] > 0 && [[[lindex $run end] findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $inst
+    }
+    lappend runs $run
+
+    # Halve the longest run by x where the count is odd, so that the chain can return to the pin edge
+    if {[llength $runs] % 2} {
+      set longest 0
+      for {set index 1} {$index < [llength $runs]} {incr index} {
+        if {[llength [lindex $runs $index]] > [llength [lindex $runs $longest]]} {
+          set longest $index
+        }
+      }
+      set by_x [lmap record [lsort -integer -index 0 [lmap inst [lindex $runs $longest] {
+        list [lindex [$inst getLocation] 0] $inst}]] {lindex $record 1}]
+      set half [expr {[llength $by_x] / 2}]
+      set runs [lreplace $runs $longest $longest [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+    }
+
+    # Run away from the pin edge and back in turn, so that the chain starts and ends near its pins
+    set members {}
+    set index 0
+    foreach run $runs {
+      set path [lmap record [lsort -real -index 0 [lmap inst $run {list [serpentine $inst] $inst}]] {lindex $record 1}]
+      if {$index % 2} {
+        set path [lreverse $path]
+      }
+      lappend members {*}$path
+      incr index
+    }
+
+    # Keep synchronizer first stages off the chain's end by moving the last other flop there
+    set last [expr {[llength $members] - 1}]
+    while {$sync_first_stage ne "" && $last > 0 && [string match $sync_first_stage [[lindex $members $last] getName]]} {
+      incr last -1
+    }
+    if {$last < [llength $members] - 1} {
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
 
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
