@@ -15,3 +15,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 6,ec_pair,trial synthesis at BANKS=4,22,,,,,6981.9,,52476,0.0,banks.rst
 7,ec_pair,synthesis,3,,,,,3656.5,,27631,0.0,banks.rst
 7,gacrux_ec,synthesis,1,,,,,1021.7,,6596,0.0,banks.rst
+7,ec_pair,global placement,-3.3,-3.3,-6.7,0.099,not run,4142.0,54.9,28791,4.7,placement_two_banks.rst
+7,ec_pair,detailed placement,31.1,0.0,-6.6,,not run,4152.1,55.0,28772,11.0,placement_two_banks.rst
+7,gacrux_ec,global placement,-112.5,-428.6,7.2,,not run,1426.7,4.8,9424,4.7,placement_two_banks.rst
+7,gacrux_ec,detailed placement,20.7,0.0,7.3,,not run,,,9787,5.7,placement_two_banks.rst
+8,ec_pair,synthesis,4,,,,,3767.8,,28194,0.0,placement_two_banks.rst
+8,gacrux_ec,synthesis,1,,,,,1029.4,,6656,0.0,placement_two_banks.rst
+8,ec_pair,global placement,4.7,0.0,-6.8,0.100,not run,4269.5,54.9,29393,5.9,placement_two_banks.rst
+8,ec_pair,detailed placement,38.3,0.0,-6.6,,not run,4284.3,55.0,29437,9.8,placement_two_banks.rst
+8,gacrux_ec,global placement,-69.2,-245.3,8.9,0.099,not run,1457.8,4.8,9756,5.8,placement_two_banks.rst
+8,gacrux_ec,detailed placement,36.7,0.0,-0.5,,not run,1561.2,5.2,10696,4.8,placement_two_banks.rst
+8,ec_pair,floorplan check,,,,,,,55.0,,,floorplan_check.rst
