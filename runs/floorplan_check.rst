@@ -10,6 +10,10 @@ four chains of 1,619 flops, each from ``scan_in[k]`` to ``scan_out[k]``::
   ...
   check_floorplan: pass
 
+At two banks (run 8, commit 45013e0) it passed again with four chains of
+1,177 flops and 55.0% placed, and the copy with a utilization of 0.60 failed
+with the same two targets missed.
+
 To see it fail, ``make check-floorplan-bad`` runs it on a copy of the
 settings with a utilization of 0.60. It stopped with exit 1 on both the
 setting and the placed design::
@@ -30,4 +34,4 @@ setting and the placed design::
 
 ``make ci-flow`` runs both, together with the placement checks and the
 equivalence proof, and took 1 min 15 s from an empty partition build folder on
-eight threads. Sign-off's own checks of the same targets were not run here.
+eight threads. At two banks, on a placed partition, it took 28 s. Sign-off's own checks of the same targets were not run here.
