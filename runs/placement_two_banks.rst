@@ -70,6 +70,11 @@ scan ports inside the partition became faster:
      - 135.8
      - 127.5
 
+The first try of this order hung in the top's ``tck`` chain, which now ended
+in two synchronizer first stages. The step that keeps such a stage off the
+chain's end swapped the two for ever, until the 900 s time-out. It now moves
+the last other flop to the end instead.
+
 The top's scan ports are timed at speed in ``func``, at 40% of the period.
 On run 7's global placement the new stitching moved the top's worst placed
 slack from 20.9 ps to 32.9 ps, where scan_out paths had been the worst. The
