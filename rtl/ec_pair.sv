@@ -83,6 +83,7 @@ module ec_pair #(
   logic        parity;
   logic        frame_used;
   logic        frame_processed;
+  logic        adapt_loaded;
   logic        used_now;
   logic        processed_now;
   logic [2:0]  lms_row;
@@ -200,7 +201,7 @@ module ec_pair #(
   // Run the frame counter
   // A symbol in another cycle than phase 3 moves the phase, and that frame is not used.
   assign used_now = tx_valid_reg & (phase == 3'd3);
-  assign processed_now = used_now & adapt_enable & ~bist_sel_reg;
+  assign processed_now = used_now & adapt_enable & adapt_loaded & ~bist_sel_reg;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -225,6 +226,16 @@ module ec_pair #(
       if (processed_now) begin
         lms_row <= (lms_row == 3'd4) ? 3'd0 : lms_row + 3'd1;
       end
+    end
+  end
+
+  // Note whether the update directions were loaded with adaptation on
+  // A frame adapts only when ADAPT_EN was set at the load, since the update branch does not run while it is clear.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      adapt_loaded <= 1'b0;
+    end else if (phase == 3'd5) begin
+      adapt_loaded <= adapt_enable;
     end
   end
 
