@@ -6,7 +6,8 @@ scan flops, clock gates, 5% derates, 10% on the SRAMs and 25 ps of setup
 uncertainty, at the slow corner and with ideal clocks. Run 7 used the RTL of
 commit 3b5e96f, and its top was placed from the working tree while the
 policy unit was being edited. Run 8 used the RTL of commit 45013e0 and the
-scan stitching that starts and ends every chain near its pins.
+scan stitching that starts and ends every chain near its pins, and run 9 the
+RTL of commit 2943655 with the same flow.
 
 Outline and die
 ---------------
@@ -19,17 +20,20 @@ by 2.5 um. The height stays set by the two SRAMs::
   die 632.934 x 231.660 um, spine centre at y 115.830 um
   top cells 1189.0 um2 in 30090.1 um2 of spine and channels, 4.0%
 
-Both levels meet after repair and detailed placement, with 38.3 ps at the
-partition and 36.7 ps at the top.
+Run 9 gave 27,915 cells, a core of 140.940 x 95.850 um, an outline of
+143.100 x 98.010 um and a die of 632.286 x 231.660 um. Both levels meet
+after repair and detailed placement, with 28.3 ps at the partition and
+42.9 ps at the top (run 8: 38.3 ps and 36.7 ps).
 
 Partition
 ---------
 
-The partition meets at global placement too, and its worst paths run from
-the lane operands into the pair sums of one bank::
+The partition stays within the 42 ps allowed at global placement, and its
+worst paths run from the lane operands into the pair sums of one bank, or
+through the energy squares (run 9)::
 
-   4.67  banks[1].bank_unit.pair_sum[42]            -> banks[1].bank_unit.bank_sum[16]
-  38.34  banks[0].bank_unit.operand_tap[79]         -> banks[0].bank_unit.pair_sum[162]   (detailed)
+  -10.31  banks[1].bank_unit.operand_coefficient[128]  -> banks[1].bank_unit.pair_sum[104]
+   28.34  banks[1].bank_unit.energy_unit.square[81]    -> banks[1].bank_unit.energy_unit.total[8]   (detailed)
 
 Scan chains
 -----------
@@ -84,13 +88,15 @@ run 8 no scan_in path of ``clk`` is among the 20 worst of either stage.
 Top
 ---
 
-At global placement the top misses by 69.2 ps, past the 42 ps allowed, on
-the west input registers of port 1 and the west output registers of port 1's
-pairs::
+At global placement the top misses past the 42 ps allowed, in run 8 by
+69.2 ps on the west input registers of port 1 and the west output registers
+of port 1's pairs, and in run 9 by 56.1 ps on the output registers alone::
 
   -69.20  afe_sample[54]              -> u_west.g_port[1].afe[6]
   -36.01  u_west.g_pair[5].out[11]    -> ec_sample[81]
   -30.30  u_west.g_pair[4].out[0]     -> ec_sample[56]
+  -56.14  u_west.g_pair[7].out[1]     -> ec_sample[99]    (run 9)
+  -45.04  u_west.g_pair[4].out[6]     -> ec_sample[62]    (run 9)
 
 In RTL these are ``afe <= afe_sample[48*port +: 48]`` in ``g_port[1]`` of
 ``gacrux_ec_west``, whose register feeds the spine registers of pairs 4 to 7
@@ -104,12 +110,16 @@ again, and after detailed placement the worst paths are::
   36.65  err_valid[1]                -> u_west.port_err_valid[1]
   45.77  u_west.g_pair[7].out[8]     -> ec_sample[106]
   47.42  u_pair7                     -> scan_out[30]
+  42.93  u_pair5                     -> scan_out[21]      (run 9)
 
 If the miss at global placement has to go, the west input and output
 registers of ``gacrux_ec_west`` can be held in a region along the west
 channel. Run 7's top missed by 112.5 ps at global placement, and by 304.5 ps
 after the policy unit changed, on ``u_west.pair_err_valid[7]`` to
-``u_pair7``, so this stage swings widely between runs.
+``u_pair7``, so this stage swings widely between runs. On run 8's netlist
+the placer's net weighting moved it between -34.4 ps and -78.2 ps
+(``-timing_driven_nets_percentage`` 20, 30 and 50), with no trend, so no
+setting was taken from that.
 
 .. list-table:: Worst setup slack, ps
    :header-rows: 1
@@ -118,25 +128,30 @@ after the policy unit changed, on ``u_west.pair_err_valid[7]`` to
      - stage
      - run 7
      - run 8
+     - run 9
    * - ``ec_pair``
      - global placement
      - -3.3
      - 4.7
+     - -10.3
    * - ``ec_pair``
      - detailed placement
      - 31.1
      - 38.3
+     - 28.3
    * - ``gacrux_ec``
      - global placement
      - -112.5
      - -69.2
+     - -56.1
    * - ``gacrux_ec``
      - detailed placement
      - 20.7
      - 36.7
+     - 42.9
 
-SLVT cells are 9.8% of the partition's cells and 4.8% of the top's, against
-the limit of 35%.
+SLVT cells are 9.5% of the partition's cells and 4.8% of the top's in
+run 9, against the limit of 35%.
 
 Not checked here
 ----------------

@@ -26,3 +26,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 8,gacrux_ec,global placement,-69.2,-245.3,8.9,0.099,not run,1457.8,4.8,9756,5.8,placement_two_banks.rst
 8,gacrux_ec,detailed placement,36.7,0.0,-0.5,,not run,1561.2,5.2,10696,4.8,placement_two_banks.rst
 8,ec_pair,floorplan check,,,,,,,55.0,,,floorplan_check.rst
+9,ec_pair,synthesis,4,,,,,3762.0,,27915,0.0,placement_two_banks.rst
+9,gacrux_ec,synthesis,1,,,,,1029.4,,6656,0.0,placement_two_banks.rst
+9,ec_pair,global placement,-10.3,-26.7,-6.7,0.099,not run,4270.0,55.0,29233,4.6,placement_two_banks.rst
+9,ec_pair,detailed placement,28.3,0.0,-6.7,,not run,4281.9,55.0,29238,9.5,placement_two_banks.rst
+9,gacrux_ec,global placement,-56.1,-190.4,9.8,0.100,not run,1444.3,4.8,9572,5.3,placement_two_banks.rst
+9,gacrux_ec,detailed placement,42.9,0.0,0.1,,not run,1482.4,4.9,9887,4.8,placement_two_banks.rst
