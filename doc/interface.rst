@@ -178,6 +178,7 @@ holds the echo of x(n) must be at the west pins with ``afe_valid`` in one of
 cycles 1 to 6. A sample there in cycle 6 is the latest that still meets the
 subtraction at cycle 10. The partition holds the last sample that arrived,
 so an AFE that delivers outside this window gives a(n) of another symbol.
+The held sample is 0 after ``rst_n``.
 
 One cancelled sample leaves each pair every six cycles (200 MS/s).
 
@@ -196,6 +197,11 @@ cycles (k = 0) up to 92 to 97 cycles (k = 15) after ``ec_sample`` for that
 symbol left the west pins. A frame without a fresh error in that window makes
 no coefficient change but still counts its row and measures its energy. If
 two errors arrive in one window, the later is used.
+
+The update directions of a frame are loaded at cycle 5 of the frame before
+it, and a frame adapts only if ``ADAPT_EN`` was set both then and at its own
+cycle 3. A write of ``ADAPT_EN`` therefore takes effect within two frames,
+and a frame during which it changes may adapt or not.
 
 For each coefficient c_k,j of a processed segment::
 
@@ -224,7 +230,9 @@ Guard
 
 The window is 3 dB wide, from ``ERR_FLOOR`` at its bottom to 2 x
 ``ERR_FLOOR`` at its top. When the running error power of the current window
-exceeds the top, the guard sets. While it is set every segment's control
+exceeds the top, the guard sets. The comparison is made as each error is
+added, so a write of ``ERR_FLOOR`` alone never sets the guard. While it is
+set every segment's control
 register says full precision, whatever its mode register says. It stays set
 until a write of 1 to ``GUARD`` bit 0 clears it. The guard is an output of
 the partition and a status bit of the top.
@@ -401,7 +409,8 @@ registers, in ps.
      - out
      - 1
      - tck
-     - changes on the falling edge of ``tck``
+     - changes on the falling edge of ``tck``, 0 outside Shift-IR and
+       Shift-DR
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -455,10 +464,14 @@ Errors
 
    * - case
      - outcome
-   * - invalid operation, target or count, broadcast read, address outside
-       the map
+   * - invalid operation, target or count, broadcast read, or a packet whose
+       addresses run past the register space (0x3FF for a pair, 0xFF for
+       the top)
      - the words of the packet are dropped up to its last word; one error
        reply
+   * - a read header without the last flag
+     - taken as too long: no register is read, the words are dropped up to
+       and including the next last word, then one error reply
    * - last flag earlier than the count says (too short)
      - the data words that came are written; one error reply; the word after
        the last flag is a header
@@ -472,12 +485,19 @@ Errors
      - that word's access is not made, and the reply is an error
    * - write of ``SEG_MODE`` while the policy owns the pair
      - that word's access is not made, and the reply is an error
+   * - an address inside the register space that the map does not list
+     - that word's access answers with an error, as above
 
-An error reply is the status word alone. A read that fails part-way stops
-there: the data words already sent stay, and the final word of the reply is
-an error status word with the last flag. Broadcast writes go to every pair
-in turn. ``cfg_in_ready`` may be low for any number of cycles, and the
-decoder holds a reply word until ``cfg_out_ready`` is high.
+An error reply is the status word alone. Its bits [27:0] repeat those of the
+word that the decoder took as the header, which after ``rst_n`` can be a data
+word. In a write packet a refused word is skipped, the later words are still
+written, and the reply is an error. A read that fails part-way stops there:
+the data words already sent stay, and the final word of the reply is an
+error status word with the last flag. A read whose first access fails gets
+the error status word alone. Broadcast writes go to every pair in turn, and
+a pair that refuses does not stop the others. The decoder takes at most one
+input word every second cycle. ``cfg_in_ready`` may be low for any number of
+cycles, and the decoder holds a reply word until ``cfg_out_ready`` is high.
 
 Reply time
 ~~~~~~~~~~
@@ -487,8 +507,7 @@ coefficient access within 24 cycles of its request at the partition. The
 decoder adds its own pipeline of at most 8 cycles, so the reply to a
 single-word coefficient read starts at most 32 cycles after the decoder took
 its header, provided ``cfg_out_ready`` is high. A coefficient access makes
-its own SRAM read, issued even for a gated segment, during BIST-free
-operation, on a quiet port, or with adaptation frozen, so it never waits for
+its own SRAM read, issued even for a gated segment, on a quiet port, or with adaptation frozen, so it never waits for
 the filter.
 
 Where requests meet
@@ -634,7 +653,9 @@ Top registers
      - ``POLICY_STEP[p]``
      - RO
      - 0
-     - [5:0] steps in force at the last window, [13:8] record
+     - [5:0] steps in force after the last window's action (0 after a
+       guard event), [13:8] record; writing 1 to the pair's bit of
+       ``POLICY_RECORD`` clears both the flag and the record
    * - 0x10
      - ``BIST_STATUS``
      - RO
