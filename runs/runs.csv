@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 9,ec_pair,detailed placement,28.3,0.0,-6.7,,not run,4281.9,55.0,29238,9.5,placement_two_banks.rst
 9,gacrux_ec,global placement,-56.1,-190.4,9.8,0.100,not run,1444.3,4.8,9572,5.3,placement_two_banks.rst
 9,gacrux_ec,detailed placement,42.9,0.0,0.1,,not run,1482.4,4.9,9887,4.8,placement_two_banks.rst
+9,ec_pair,floorplan check,,,,,,,55.0,,,floorplan_check.rst
