@@ -7,9 +7,9 @@ was synthesized at 2, 3 and 4 banks with the flow's own synthesis script and
 settings (slow corner, RVT and LVT, registers kept), on the RTL of commit
 aee70be with ``BANKS`` set as a parameter override::
 
-  BANKS=2  [FLOW-040] 27631 cells, 4506 of them registers, area 6768.7; the clock of 833 ps is met with 3 ps to spare
-  BANKS=3  [FLOW-040] 41011 cells, 6546 of them registers, area 10068.9; the clock of 833 ps is met with 9 ps to spare
-  BANKS=4  [FLOW-040] 52476 cells, 8587 of them registers, area 13206.3; the clock of 833 ps is met with 22 ps to spare
+  BANKS=2  27,631 cells, 4,506 registers, 6768.7 um2 with SRAMs, slack +3 ps (estimate)
+  BANKS=3  41,011 cells, 6,546 registers, 10068.9 um2 with SRAMs, slack +9 ps (estimate)
+  BANKS=4  52,476 cells, 8,587 registers, 13206.3 um2 with SRAMs, slack +22 ps (estimate)
 
 .. list-table:: Partition size by bank count, against 25,000 cells
    :header-rows: 1
@@ -62,8 +62,8 @@ Commit 3b5e96f made two banks the RTL's default. The flow's synthesis of the
 partition gave the same figures as the trial run. The top's own logic is
 about the same size as at three banks (6,615 cells)::
 
-  ec_pair    [FLOW-040] 27631 cells, 4506 of them registers, area 6768.7; the clock of 833 ps is met with 3 ps to spare
-  gacrux_ec  [FLOW-040] 6596 cells, 2172 of them registers, area 1021.7; the clock of 833 ps is met with 1 ps to spare
+  ec_pair    27,631 cells, 4,506 registers, 6768.7 um2 with SRAMs, slack +3 ps (estimate)
+  gacrux_ec  6,596 cells, 2,172 registers, 1021.7 um2, slack +1 ps (estimate)
 
 Outline and die
 ---------------

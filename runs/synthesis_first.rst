@@ -6,8 +6,8 @@ above the 25,000 of the plan, and the top 6,615 cells of its own against
 10,000. Both met 833.333 ps by synthesis's estimate of the layout, at the slow
 corner with RVT and LVT cells only::
 
-  ec_pair    [FLOW-040] 41619 cells, 7061 of them registers, area 10370.0; the clock of 833 ps is met with 9 ps to spare
-  gacrux_ec  [FLOW-040] 6615 cells, 2182 of them registers, area 1027.4; the clock of 833 ps is met with 1 ps to spare
+  ec_pair    41,619 cells, 7,061 registers, 10370.0 um2 with SRAMs, slack +9 ps (estimate)
+  gacrux_ec  6,615 cells, 2,182 registers, 1027.4 um2, slack +1 ps (estimate)
 
 The partition's area includes the three SRAMs (4,668 um2), so its cells take
 5,702 um2, about twice the 2,750 um2 that the plan assumed. Registers are
