@@ -38,23 +38,25 @@ for banks, cells in TRIAL_CELLS.items():
         f"{5 * banks} segments, {16 * (5 * banks - 6)} echo taps, {8 * banks} SRAMs")
 say(f"  chosen BANKS {BANKS}, {8 * BANKS} SRAMs against {REQUIRED_SRAMS} in the requirements")
 
+# Flow's run 9 at this BANKS, RTL of commit 2943655, from the run record Placement at two banks and the
+# floorplan's log: cells, their area, the area with scan flops, core, die, spine centre, and the top's cells
+BUILT_PAIR_CELLS = 27915
+BUILT_SYNTH_AREA = 3762.0
+BUILT_CELL_AREA = 4182.6
+BUILT_CORE = (140.940, 95.85)
+BUILT_DIE = (632.286, 231.66)
+BUILT_SPINE_Y = 115.83
+BUILT_TOP_CELLS = 6656
+BUILT_TOP_CELL_AREA = 1189.0
+PAIR_CELLS = BUILT_PAIR_CELLS or TRIAL_CELLS[BANKS]
+TOP_CELLS = BUILT_TOP_CELLS or 10000
+
 # Cell area from the first synthesis at BANKS = 3, and the growth when the flow counts flops as scan flops
-PAIR_CELLS = TRIAL_CELLS[BANKS]
-TOP_CELLS = 10000
 CELL_AREA = 5701.7 / 41619
 SCAN_GROWTH = 5941.0 / 5353.1
 UTILIZATION = 0.54
 SRAM_W = 33.25
 SRAM_H = 46.8
-
-# Flow's run at this BANKS, from the run record Bank count: cells, their area, the area with scan flops,
-# core, die and the top's cells with scan flops
-BUILT_PAIR_CELLS = 27631
-BUILT_SYNTH_AREA = 3656.5
-BUILT_CELL_AREA = 4062.4
-BUILT_CORE = (138.618, 95.85)
-BUILT_DIE = (622.944, 231.66)
-BUILT_TOP_CELL_AREA = 1180.0
 
 # Halos and margins
 CORE_MARGIN = 1.08
@@ -135,8 +137,11 @@ channel_area = die_area - 8 * pair_w * pair_h
 top_cell_area = BUILT_TOP_CELL_AREA or TOP_CELLS * CELL_AREA * SCAN_GROWTH
 column_pitch = (die_w - CHANNEL - 4 * pair_w) / 4 + pair_w
 say(f"  die {die_w:.3f} x {die_h:.2f} um, {die_area:.0f} um2, column pitch {column_pitch:.2f} um")
-say(f"  spine and channels {channel_area:.0f} um2 against {top_cell_area:.0f} um2 of top cells, "
+say(f"  spine and channels {channel_area:.0f} um2 against {TOP_CELLS} top cells in {top_cell_area:.0f} um2, "
     f"{100 * top_cell_area / channel_area:.1f}%, {CHANNEL * pair_w:.0f} um2 of spine along a column")
+PARTITION_HALO = 1.08
+halo_free = die_area - 8 * (pair_w + 2 * PARTITION_HALO) * (pair_h + 2 * PARTITION_HALO)
+say(f"  outside the partition halos {halo_free:.0f} um2, {100 * top_cell_area / halo_free:.1f}%")
 say(f"  south channel {die_w * SOUTH_CHANNEL:.0f} um2, {100 * die_w * SOUTH_CHANNEL / die_area:.1f}% of the die")
 
 
@@ -145,7 +150,7 @@ def pair_origin(column, row):
 
 
 # Clock pins and long wires
-spine_y = SOUTH_CHANNEL + pair_h + CHANNEL / 2
+spine_y = BUILT_SPINE_Y or SOUTH_CHANNEL + pair_h + CHANNEL / 2
 centre_x = die_w / 2
 pin_x = [pair_origin(c, 0)[0] + pair_w / 2 for c in range(4)]
 trunk = die_h - spine_y
@@ -228,10 +233,10 @@ say(f"  full load cells {full_cells:.0f} mW, ungated clock alone {clock_all:.0f}
 say(f"  idle: leakage {leak_all:.1f}, ungated branches {ungated:.1f}, refresh {refresh:.1f} mW, "
     f"{idle:.1f} mW, {100 * idle / full_cells:.1f}% of full load")
 
-# Registers from synthesis at this BANKS, the top's tck chain taken as part of its count
+# Flip-flops from the cell reports of run 9's synthesis, the top's tck chain taken as part of its count
 say("scan")
-PAIR_REGISTERS = 4506
-TOP_REGISTERS = 2172
+PAIR_REGISTERS = 4709
+TOP_REGISTERS = 2190
 pair_chain = PAIR_REGISTERS / 4
 say(f"  partition chain {pair_chain:.0f} flops, top clk chain at most {TOP_REGISTERS}, "
     f"{max(pair_chain, TOP_REGISTERS) * 10e-3:.1f} us a load at 100 MHz")

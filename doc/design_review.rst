@@ -176,17 +176,18 @@ been made.
      - bench ``+test=config`` passes on the RTL of commit 45013e0
    * - B1
      - serious
-     - At ``BANKS`` = 2 the die is 622.944 x 231.66 um. A bump array that
-       starts at (25, 25) um then has 12 x 4 bumps, with 47.9 um east and
-       56.7 um north of the last bumps, and the top's drop estimate is 1.93%,
-       over the top's 1.4%.
+     - At ``BANKS`` = 2 the die is 632.286 x 231.66 um (run 9, RTL of
+       commit 2943655). A bump array that starts at (25, 25) um then has
+       12 x 4 bumps whose pads lie wholly on the die, with 57.3 um east and
+       56.7 um north of the last bumps, and the top's drop estimate from
+       these is 2.26%, over the top's 1.4%.
      - The bump array keeps the architecture's origin at (25, 25) um. Every
        bump whose 20 um pad overlaps the die feeds its rail's M9 straps under
        the part of its pad that lies on the die, so 13 x 5 bumps, with the
        east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
        plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
-     - The estimate gives 0.82%. The flow's feed-point script still takes
+     - The estimate gives 0.73%. The flow's feed-point script still takes
        only the bumps whose pads lie wholly on the die, so the top's
        sign-off feed points must follow this rule before the top's ``ir``
        is run. Sign-off is not yet run.

@@ -1,7 +1,7 @@
 Gacrux-EC integration
 =====================
 
-``gacrux_ec`` is a hard block of 622.944 x 231.66 um that serves two ports of
+``gacrux_ec`` is a hard block of 632.286 x 231.66 um that serves two ports of
 the PHY. The chip carries four of them. Its pins are on three sides: the
 receive DSP on the west, the PCS on the east, and the management engine,
 clock, reset and test on the north. The south edge has no pins. The block
@@ -29,7 +29,7 @@ The block takes its supply from the chip's bump array at 50 um pitch, with
 the bump at (25 + 50i, 25 + 50j) um from the block's lower-left corner being
 VDD where i + j is even and VSS where it is odd. The block draws from every
 bump whose 20 um pad overlaps it, through the M9 straps under the part of the
-pad that lies on the block. Over the 622.944 x 231.66 um block that is 13
+pad that lies on the block. Over the 632.286 x 231.66 um block that is 13
 columns (x = 25 to 625 um) and 5 rows (y = 25 to 225 um), 33 VDD and 32 VSS
 bumps. The pads of the east column and the north row reach past the block's
 edge onto the rest of the chip. The chip's package and bump design must keep
