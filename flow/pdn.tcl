@@ -48,12 +48,12 @@ if {$level eq "gacrux_ec"} {
   add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset [expr {$pitch / 4}] \
     -spacing [expr {$pitch / 2 - $width}]
 
-  # Lay a band of M9 straps, both rails in turn, under each bump column
+  # Lay a band of M9 straps under every bump column whose pad overlaps the die, centred on the column, VDD first.
+  # The offset is to a strap's centre line. Straps that would reach past the die edge are not drawn.
   lassign $m9_strap width step count
-  for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    set band_start [expr {$x - (($count - 1) * $step + $width) / 2}]
-    add_pdn_stripe -grid core -layer M9 -width $width -pitch [expr {2 * $step}] -offset $band_start \
-      -spacing [expr {$step - $width}] -number_of_straps [expr {$count / 2}]
+  for {set x $bump_offset} {$x - $pad_size / 2 < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    add_pdn_stripe -grid core -layer M9 -width $width -pitch [expr {2 * $step}] -offset [expr {$x - ($count - 1) * $step / 2}] \
+      -spacing [expr {$step - $width}] -number_of_straps [expr {$count / 2}] -starts_with POWER
   }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

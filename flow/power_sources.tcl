@@ -27,6 +27,28 @@ proc straps {layer} {
   return $found
 }
 
+# Key the via centres on a bottom layer by net and position, in um
+proc via_centres {layer} {
+  set found [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq $layer} {
+          dict set found $name [format %.3f,%.3f [expr {([$wire xMin] + [$wire xMax]) / 2000.0}] [expr {([$wire yMin] + [$wire yMax]) / 2000.0}]] 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set points [dict create VDD {} VSS {}]
 if {$level eq "ec_pair"} {
   # Feed each M6 strap where the top's M7 straps cross it, VDD on the centre line and VSS half a pitch off
@@ -43,20 +65,54 @@ if {$level eq "ec_pair"} {
     }
   }
 } else {
-  # Feed the M9 straps of each bump's rail under its pad, VDD where i + j is even
+  # Feed each bump's rail at the M8 crossings of its M9 straps, under the part of its pad that lies on the die.
+  # A bump whose pad only overlaps the die still feeds, because the chip's bump array runs on past the block.
   step "bump feed points"
-  for {set i 0} {$bump_offset + $i * $bump_pitch + $pad_size / 2 <= $die_width} {incr i} {
-    for {set j 0} {$bump_offset + $j * $bump_pitch + $pad_size / 2 <= $die_height} {incr j} {
+  set m9_straps [straps M9]
+  set m8_straps [straps M8]
+  set vias [via_centres M8]
+  set bumps [dict create VDD 0 VSS 0]
+  set fed_straps [dict create VDD 0 VSS 0]
+  set missing 0
+  for {set i 0} {$bump_offset + $i * $bump_pitch - $pad_size / 2 < $die_width} {incr i} {
+    for {set j 0} {$bump_offset + $j * $bump_pitch - $pad_size / 2 < $die_height} {incr j} {
       set bump_x [expr {$bump_offset + $i * $bump_pitch}]
       set bump_y [expr {$bump_offset + $j * $bump_pitch}]
       set rail [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-      foreach strap [straps M9] {
-        lassign $strap net x y_from y_to
-        if {$net eq $rail && abs($x - $bump_x) <= $pad_size / 2 && $bump_y > $y_from && $bump_y < $y_to} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $x $bump_y]
+      set x_from [expr {max($bump_x - $pad_size / 2, 0.0)}]
+      set x_to [expr {min($bump_x + $pad_size / 2, $die_width)}]
+      set y_from [expr {max($bump_y - $pad_size / 2, 0.0)}]
+      set y_to [expr {min($bump_y + $pad_size / 2, $die_height)}]
+      dict incr bumps $rail
+      set points_here 0
+      foreach strap $m9_straps {
+        lassign $strap net x strap_from strap_to
+        if {$net ne $rail || $x < $x_from || $x > $x_to} {
+          continue
+        }
+        dict incr fed_straps $rail
+        foreach crossing $m8_straps {
+          lassign $crossing m8_net y m8_from m8_to
+          if {$m8_net eq $rail && $y >= $y_from && $y <= $y_to && $y > $strap_from && $y < $strap_to && $x > $m8_from && $x < $m8_to} {
+            if {![dict exists $vias $rail [format %.3f,%.3f $x $y]]} {
+              puts [format "  no M8 to M9 via on %s at %.3f %.3f" $rail $x $y]
+              incr missing
+            }
+            dict lappend points $rail [format {["M9", %.3f, %.3f]} $x $y]
+            incr points_here
+          }
         }
       }
+      if {$points_here == 0} {
+        error [format "power sources: the %s bump at %.1f %.1f has no feed point" $rail $bump_x $bump_y]
+      }
     }
+  }
+  foreach net {VDD VSS} {
+    puts [format "  %s: %d bumps, %d straps under their pads" $net [dict get $bumps $net] [dict get $fed_straps $net]]
+  }
+  if {$missing > 0} {
+    error "power sources: $missing feed points without an M8 to M9 via"
   }
 }
 
