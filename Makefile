@@ -7,7 +7,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
-  elaborate crossing
+  elaborate crossing route-pair
 
 BUILD := build
 STAMP := flow/stamp.sh
@@ -36,6 +36,12 @@ $(call refresh,$(1),picture,$(BUILD)/$(1)/place_detail.stamp flow/picture.tcl fl
 endef
 $(eval $(call refresh_level,ec_pair))
 $(eval $(call refresh_level,gacrux_ec,$(BUILD)/ec_pair/abstract.stamp))
+define refresh_route
+$(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl)
+$(call refresh,$(1),route_global,$(BUILD)/$(1)/cts.stamp $(call stage_inputs,$(1)) flow/route_global.tcl)
+$(call refresh,$(1),route_detail,$(BUILD)/$(1)/route_global.stamp $(call stage_inputs,$(1)) flow/route_detail.tcl)
+endef
+$(eval $(call refresh_route,ec_pair))
 
 all: pair top pictures
 pair: $(BUILD)/ec_pair/abstract.done
@@ -82,6 +88,22 @@ $(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
 $(BUILD)/%/abstract.done: $(BUILD)/%/abstract.stamp $(BUILD)/%/place_detail.odb
 	$(foreach corner,SS TT FF,$(call pnr,$*,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log,CORNER=$(corner)) && ) touch $@
 
+# Clock tree, then timing repair at both corners
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/place_detail.odb
+	$(call pnr,$*,flow/cts.tcl,$(BUILD)/$*/cts.log)
+	touch $@
+
+# Global route and antenna repair
+$(BUILD)/%/route_global.odb: $(BUILD)/%/route_global.stamp $(BUILD)/%/cts.odb
+	$(call pnr,$*,flow/route_global.tcl,$(BUILD)/$*/route_global.log)
+	touch $@
+
+# Detailed route
+$(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.stamp $(BUILD)/%/route_global.odb
+	$(call pnr,$*,flow/route_detail.tcl,$(BUILD)/$*/route_detail.log)
+	touch $@
+$(BUILD)/%/route_detail.def: $(BUILD)/%/route_detail.odb ;
+
 # The top places the partition's abstract
 $(BUILD)/gacrux_ec/floorplan.odb: $(BUILD)/ec_pair/abstract.done
 
@@ -107,6 +129,10 @@ place_detail-%: $(BUILD)/%/place_detail.odb ;
 abstract-%: $(BUILD)/%/abstract.done ;
 picture-%: doc/pictures/%.png ;
 power_sources-%: $(BUILD)/%/power_sources.toml ;
+cts-%: $(BUILD)/%/cts.odb ;
+route_global-%: $(BUILD)/%/route_global.odb ;
+route_detail-%: $(BUILD)/%/route_detail.odb ;
+route-pair: $(BUILD)/ec_pair/route_detail.odb
 
 # Checks of the placed partition: constraints, macros and supplies, then equivalence and the floorplan targets
 checks-%: $(BUILD)/%/place_detail.odb

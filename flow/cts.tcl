@@ -1,0 +1,141 @@
+# Clock tree
+
+set stage_input place_detail
+source flow/setup.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Read the other corners' libraries, since none can be read once scenes are defined
+proc corner_libraries {name} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} $::lib_date {
+      set lib $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_$date.lib
+      if {![file exists $lib]} {
+        set lib $lib.gz
+      }
+      lappend files $lib
+    }
+  }
+  return [concat $files [dict get $::extra_libs $name]]
+}
+
+set repair_corners {SS FF}
+step "corners $repair_corners"
+foreach name {FF TT} {
+  if {$name ne $corner} {
+    foreach lib [corner_libraries $name] {
+      read_liberty $lib
+    }
+  }
+}
+foreach name $repair_corners {
+  define_scene $name -liberty [corner_libraries $name]
+}
+
+# Report timing at each corner
+proc report_corners {label} {
+  foreach name $::repair_corners {
+    puts [format "  %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $name \
+      [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] \
+      [sta::worst_slack -min -scene $name] [sta::total_negative_slack -min -scene $name]]
+  }
+}
+
+# Read the latency range and skew of the register clock pins
+proc clock_latency {scene} {
+  sta::redirect_string_begin
+  report_clock_latency -scenes $scene
+  set text [sta::redirect_string_end]
+  if {![regexp {([0-9.]+) +([0-9.]+) latency\s+([0-9.]+) skew} $text - early late skew]} {
+    error "no clock latency in the report at $scene"
+  }
+  return [list $early $late $skew]
+}
+
+# Keep skew within the 30 ps that sign-off allows registers on port paths
+step "clock tree"
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew 30
+
+detailed_placement
+estimate_parasitics -placement
+
+# Budget the ports from the tree's mean arrival
+step "constraints with the built tree"
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners "tree"
+report_checks -path_delay max -group_path_count 20 -fields {fanout} > $build/cts_tree_paths.rpt
+
+step "repair timing"
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+report_corners "setup repair"
+
+# Pad hold by 6 ps, which flat timing of the top takes off a partition's paths
+step "repair hold"
+set cells_before [llength [get_cells *]]
+repair_timing -hold -hold_margin 6
+set hold_cells [expr {[llength [get_cells *]] - $cells_before}]
+puts "  hold repair added $hold_cells cells"
+detailed_placement
+improve_placement
+check_placement -verbose
+
+step "clock tree timing"
+estimate_parasitics -placement
+report_corners "final"
+report_design_area
+foreach name $repair_corners {
+  lassign [clock_latency $name] early late skew
+  puts "  clock latency $name $early to $late, skew $skew"
+  report_checks -path_delay max -scenes $name -group_path_count 20 -fields {fanout} > $build/cts_paths_$name.rpt
+  report_checks -path_delay min -scenes $name -group_path_count 20 > $build/cts_hold_$name.rpt
+}
+write_summary cts
+set summary [open $build/cts.summary a]
+puts $summary "hold_cells $hold_cells"
+foreach name $repair_corners {
+  lassign [clock_latency $name] early late skew
+  puts $summary "latency_${name}_ps $early-$late"
+  puts $summary "skew_${name}_ps $skew"
+  puts $summary [format "wns_%s_ps %.1f" $name [sta::worst_slack -max -scene $name]]
+  puts $summary [format "tns_%s_ps %.1f" $name [sta::total_negative_slack -max -scene $name]]
+  puts $summary [format "hold_%s_ps %.1f" $name [sta::worst_slack -min -scene $name]]
+}
+close $summary
+
+write_db $build/cts.odb
+step "wrote $build/cts.odb"
+
+# Measure the tree at the typical corner
+step "tree at TT"
+define_scene TT -liberty [corner_libraries TT]
+estimate_parasitics -placement
+lassign [clock_latency TT] early late skew
+puts "  clock latency TT $early to $late, skew $skew"
+set worst_slew 0.0
+set worst_pin ""
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
+foreach pin $sram_clock_pins {
+  puts [format "  %s: latest rising edge %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+foreach pin [concat [all_registers -clock_pins] $sram_clock_pins] {
+  sta::redirect_string_begin
+  report_slews -scenes TT $pin
+  set line [sta::redirect_string_end]
+  foreach {- slew} [regexp -all -inline {:([0-9.]+)} $line] {
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "  clock pin slew at TT %.1f at %s" $worst_slew $worst_pin]
+set summary [open $build/cts.summary a]
+puts $summary "latency_TT_ps $early-$late"
+puts $summary "skew_TT_ps $skew"
+puts $summary [format "clock_slew_TT_ps %.1f" $worst_slew]
+close $summary
