@@ -1,0 +1,80 @@
+# Global route
+
+set stage_input cts
+source flow/setup.tcl
+
+# Read the other corners' libraries, since none can be read once scenes are defined
+proc corner_libraries {name} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} $::lib_date {
+      set lib $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_$date.lib
+      if {![file exists $lib]} {
+        set lib $lib.gz
+      }
+      lappend files $lib
+    }
+  }
+  return [concat $files [dict get $::extra_libs $name]]
+}
+
+set repair_corners {SS FF}
+step "corners $repair_corners"
+foreach lib [corner_libraries FF] {
+  read_liberty $lib
+}
+foreach name $repair_corners {
+  define_scene $name -liberty [corner_libraries $name]
+}
+
+# Report timing at each corner
+proc report_corners {label} {
+  foreach name $::repair_corners {
+    puts [format "  %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $name \
+      [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] \
+      [sta::worst_slack -min -scene $name] [sta::total_negative_slack -min -scene $name]]
+  }
+}
+
+# Budget the ports from the tree's mean arrival
+step "constraints with the built tree"
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Cut M2 and M3 most, where the pins are reached, to spread the wires around the crowded gcells by (66, 65) um
+step "global route"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.1
+global_route -congestion_report_file $build/route_global_congestion.rpt -verbose
+
+step "antennas"
+repair_antennas
+set antenna_nets [check_antennas -report_file $build/route_global_antennas.rpt]
+puts "  $antenna_nets nets break the antenna rules"
+
+step "global route timing"
+estimate_parasitics -global_routing
+report_corners "routed"
+foreach name $repair_corners {
+  report_checks -path_delay max -scenes $name -group_path_count 20 -fields {fanout} > $build/route_global_paths_$name.rpt
+  report_checks -path_delay min -scenes $name -group_path_count 20 > $build/route_global_hold_$name.rpt
+}
+report_design_area
+write_summary route_global
+
+# Stop ahead of detailed routing where timing misses by over 1% of the period
+set limit [expr {-0.01 * [get_property [get_clocks clk] period]}]
+foreach name $repair_corners {
+  foreach side {max min} {
+    if {[sta::worst_slack -$side -scene $name] < $limit} {
+      error "route_global: $side slack at $name is under $limit ps, so detailed routing would not pay"
+    }
+  }
+}
+
+write_db $build/route_global.odb
+step "wrote $build/route_global.odb"
