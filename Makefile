@@ -40,6 +40,7 @@ define refresh_route
 $(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl)
 $(call refresh,$(1),route_global,$(BUILD)/$(1)/cts.stamp $(call stage_inputs,$(1)) flow/route_global.tcl)
 $(call refresh,$(1),route_detail,$(BUILD)/$(1)/route_global.stamp $(call stage_inputs,$(1)) flow/route_detail.tcl)
+$(call refresh,$(1),fill,$(BUILD)/$(1)/route_detail.stamp $(call stage_inputs,$(1)) flow/fill.tcl)
 endef
 $(eval $(call refresh_route,ec_pair))
 
@@ -104,6 +105,12 @@ $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.stamp $(BUILD)/%/route_glob
 	touch $@
 $(BUILD)/%/route_detail.def: $(BUILD)/%/route_detail.odb ;
 
+# Fillers and a fresh rule check
+$(BUILD)/%/fill.odb: $(BUILD)/%/fill.stamp $(BUILD)/%/route_detail.odb
+	$(call pnr,$*,flow/fill.tcl,$(BUILD)/$*/fill.log)
+	touch $@
+$(BUILD)/%/fill.def: $(BUILD)/%/fill.odb ;
+
 # The top places the partition's abstract
 $(BUILD)/gacrux_ec/floorplan.odb: $(BUILD)/ec_pair/abstract.done
 
@@ -132,7 +139,8 @@ power_sources-%: $(BUILD)/%/power_sources.toml ;
 cts-%: $(BUILD)/%/cts.odb ;
 route_global-%: $(BUILD)/%/route_global.odb ;
 route_detail-%: $(BUILD)/%/route_detail.odb ;
-route-pair: $(BUILD)/ec_pair/route_detail.odb
+fill-%: $(BUILD)/%/fill.odb ;
+route-pair: $(BUILD)/ec_pair/fill.odb
 
 # Checks of the placed partition: constraints, macros and supplies, then equivalence and the floorplan targets
 checks-%: $(BUILD)/%/place_detail.odb
