@@ -37,7 +37,7 @@ endef
 $(eval $(call refresh_level,ec_pair))
 $(eval $(call refresh_level,gacrux_ec,$(BUILD)/ec_pair/abstract.stamp))
 define refresh_route
-$(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl)
+$(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl $(wildcard tools/cts_options.tcl))
 $(call refresh,$(1),route_global,$(BUILD)/$(1)/cts.stamp $(call stage_inputs,$(1)) flow/route_global.tcl)
 $(call refresh,$(1),route_detail,$(BUILD)/$(1)/route_global.stamp $(call stage_inputs,$(1)) flow/route_detail.tcl)
 $(call refresh,$(1),fill,$(BUILD)/$(1)/route_detail.stamp $(call stage_inputs,$(1)) flow/fill.tcl)

@@ -24,7 +24,7 @@ foreach lib [corner_libraries FF] {
   read_liberty $lib
 }
 foreach name $repair_corners {
-  define_scene $name -liberty [corner_libraries $name]
+  define_scene $name -mode default -liberty [corner_libraries $name]
 }
 
 # Report timing at each corner
