@@ -33,3 +33,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 9,gacrux_ec,global placement,-56.1,-190.4,9.8,0.100,not run,1444.3,4.8,9572,5.3,placement_two_banks.rst
 9,gacrux_ec,detailed placement,42.9,0.0,0.1,,not run,1482.4,4.9,9887,4.8,placement_two_banks.rst
 9,ec_pair,floorplan check,,,,,,,55.0,,,floorplan_check.rst
+10,ec_pair,global placement,-10.3,-26.7,-6.7,0.099,not run,4270.0,55.0,29233,4.6,west_fence.rst
+10,ec_pair,detailed placement,28.3,0.0,-6.7,,not run,4281.9,55.0,29238,9.5,west_fence.rst
+10,gacrux_ec,global placement without the fence,-138.0,-1158.6,7.8,0.099,not run,1446.1,4.8,9610,4.9,west_fence.rst
+10,gacrux_ec,detailed placement without the fence,41.7,0.0,0.3,,not run,1487.0,4.9,9935,5.4,west_fence.rst
+10,gacrux_ec,global placement,-135.7,-1689.3,-6.8,0.092,not run,1497.7,5.0,10274,4.2,west_fence.rst
+10,gacrux_ec,detailed placement,13.2,0.0,-6.7,,not run,1650.3,5.5,11232,5.2,west_fence.rst
+9,ec_pair,clock tree with the SRAM clock pins detached,4.1,0.0,7.0,,not run,4824.5,59.1,34478,9.1,routing_first.rst
+9,ec_pair,clock tree,10.7,0.0,3.7,,not run,4398.7,55.9,30298,8.8,routing_first.rst
+9,ec_pair,global route without layer adjustment,11.0,0.0,2.1,0,not run,4398.7,55.9,30298,8.8,routing_first.rst
+9,ec_pair,global route,7.8,0.0,3.2,0,not run,4398.7,55.9,30298,8.8,routing_first.rst
+9,ec_pair,detailed route,,,,,3,4398.7,55.9,30298,8.8,routing_first.rst
+10,ec_pair,trial global route with the SRAMs 96 nm apart,5.8,0.0,3.7,0,not run,4401.7,55.9,30402,9.1,routing_first.rst
+10,ec_pair,trial detailed route with the SRAMs 96 nm apart,,,,,0,4401.7,55.9,30402,9.1,routing_first.rst
