@@ -44,5 +44,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 9,ec_pair,global route without layer adjustment,11.0,0.0,2.1,0,not run,4398.7,55.9,30298,8.8,routing_first.rst
 9,ec_pair,global route,7.8,0.0,3.2,0,not run,4398.7,55.9,30298,8.8,routing_first.rst
 9,ec_pair,detailed route,,,,,3,4398.7,55.9,30298,8.8,routing_first.rst
-10,ec_pair,trial global route with the SRAMs 96 nm apart,5.8,0.0,3.7,0,not run,4401.7,55.9,30402,9.1,routing_first.rst
-10,ec_pair,trial detailed route with the SRAMs 96 nm apart,,,,,0,4401.7,55.9,30402,9.1,routing_first.rst
+11,ec_pair,trial global route with the SRAMs 96 nm apart,5.8,0.0,3.7,0,not run,4401.7,55.9,30402,9.1,routing_first.rst
+11,ec_pair,trial detailed route with the SRAMs 96 nm apart,,,,,0,4401.7,55.9,30402,9.1,routing_first.rst
