@@ -87,6 +87,9 @@ its pad.
 Not checked
 -----------
 
-The plan's bump table and drop estimate were derived for a die of 622.944 um,
-with 452 VDD and 440 VSS points. The die is now 632.286 um wide, and the
-estimate was not run again for it. The top's sign-off ``ir`` was not run.
+The Gacrux-EC plan (section Top drop) counts 462 VDD and 456 VSS points on
+the same die. Its mesh ends with an M8 row at y = 224.4 um, while the grid
+has M8 straps of VDD at 227.04 um and of VSS at 229.68 um, so each strap
+under the north row gets three crossings here and two in the plan. That
+accounts for the 27 and 24 extra points. The drop estimate was not run again
+on the grid's rows, and the top's sign-off ``ir`` was not run.
