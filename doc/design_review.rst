@@ -187,7 +187,6 @@ been made.
        east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
        plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
-     - The estimate gives 0.73%. The flow's feed-point script still takes
-       only the bumps whose pads lie wholly on the die, so the top's
-       sign-off feed points must follow this rule before the top's ``ir``
-       is run. Sign-off is not yet run.
+     - The estimate gives 0.73%. The flow's grid and feed points follow
+       the rule since commit ab65c14 (33 VDD and 32 VSS bumps, 489 and 480
+       feed points). The top's sign-off ``ir`` is not yet run.

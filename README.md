@@ -48,9 +48,9 @@ Open, in the order of the work:
 
 - Clock trees, routing, antenna repair, fill, GDS and the partition's views
   from the routed database. No sign-off check that needs a layout has run.
-- The top's bump feed points. The plan (section Bumps) feeds from every bump
-  whose pad overlaps the die, while `flow/power_sources.tcl` still takes only
-  the pads that lie wholly on it.
+- The top's IR drop. The grid and the feed points follow the plan's bump
+  map (section Bumps), but the sign-off's `ir` check has not run, and the
+  partitions' loads at the top are not configured yet.
 - The top's placement before repair: -56.1 ps at global placement on the
   west output registers, which the placer leaves halfway between their pins
   and the spine. Detailed placement with repair meets the period.
