@@ -4,7 +4,7 @@ set stage_input place_detail
 source flow/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Read the other corners' libraries, since none can be read once scenes are defined
+# Liberty files of a corner
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -19,20 +19,17 @@ proc corner_libraries {name} {
   return [concat $files [dict get $::extra_libs $name]]
 }
 
+# Read FF and TT now, since no library can be read once scenes are defined
 set repair_corners {SS FF}
 step "corners $repair_corners"
-foreach name {FF TT} {
-  if {$name ne $corner} {
-    foreach lib [corner_libraries $name] {
-      read_liberty $lib
-    }
-  }
+foreach lib [concat [corner_libraries FF] [corner_libraries TT]] {
+  read_liberty $lib
 }
 foreach name $repair_corners {
   define_scene $name -mode default -liberty [corner_libraries $name]
 }
 
-# Report timing at each corner
+# Slack at each corner
 proc report_corners {label} {
   foreach name $::repair_corners {
     puts [format "  %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $name \
@@ -41,7 +38,7 @@ proc report_corners {label} {
   }
 }
 
-# Read the latency range and skew of the register clock pins
+# Latency range and skew at the register clock pins
 proc clock_latency {scene} {
   sta::redirect_string_begin
   report_clock_latency -scenes $scene
@@ -72,7 +69,7 @@ estimate_parasitics -placement
 report_corners "tree"
 report_checks -path_delay max -group_path_count 20 -fields {fanout} > $build/cts_tree_paths.rpt
 
-step "repair timing"
+step "repair setup"
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
@@ -114,7 +111,7 @@ close $summary
 write_db $build/cts.odb
 step "wrote $build/cts.odb"
 
-# Measure the tree at the typical corner
+# Tree at the typical corner
 step "tree at TT"
 define_scene TT -mode default -liberty [corner_libraries TT]
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 set stage_input cts
 source flow/setup.tcl
 
-# Read the other corners' libraries, since none can be read once scenes are defined
+# Liberty files of a corner
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -18,6 +18,7 @@ proc corner_libraries {name} {
   return [concat $files [dict get $::extra_libs $name]]
 }
 
+# Read FF now, since no library can be read once scenes are defined
 set repair_corners {SS FF}
 step "corners $repair_corners"
 foreach lib [corner_libraries FF] {
@@ -25,15 +26,6 @@ foreach lib [corner_libraries FF] {
 }
 foreach name $repair_corners {
   define_scene $name -mode default -liberty [corner_libraries $name]
-}
-
-# Report timing at each corner
-proc report_corners {label} {
-  foreach name $::repair_corners {
-    puts [format "  %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $name \
-      [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] \
-      [sta::worst_slack -min -scene $name] [sta::total_negative_slack -min -scene $name]]
-  }
 }
 
 # Budget the ports from the tree's mean arrival
@@ -58,8 +50,10 @@ puts "  $antenna_nets nets break the antenna rules"
 
 step "global route timing"
 estimate_parasitics -global_routing
-report_corners "routed"
 foreach name $repair_corners {
+  puts [format "  routed %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $name \
+    [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] \
+    [sta::worst_slack -min -scene $name] [sta::total_negative_slack -min -scene $name]]
   report_checks -path_delay max -scenes $name -group_path_count 20 -fields {fanout} > $build/route_global_paths_$name.rpt
   report_checks -path_delay min -scenes $name -group_path_count 20 > $build/route_global_hold_$name.rpt
 }
