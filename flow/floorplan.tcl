@@ -39,7 +39,11 @@ if {$level eq "ec_pair"} {
   # Stack the banks in one column, so the core is the column's height and its halo
   set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
   set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
-  set core_height [snap_up [expr {[llength $macros] * $sram_height + 2 * $sram_halo}] $row_height]
+
+  # Keep the SRAMs two M4 pitches apart, because the upper one's rd_out[0] lies too close to the lower one's obstruction
+  set m4_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / 1000.0}]
+  set sram_gap [expr {2 * $m4_pitch}]
+  set core_height [snap_up [expr {[llength $macros] * ($sram_height + $sram_gap) - $sram_gap + 2 * $sram_halo}] $row_height]
   set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
@@ -60,7 +64,7 @@ if {$level eq "ec_pair"} {
     place_macro -macro_name $name -location [list $sram_x $y] -orientation $sram_orient -exact
     [$block findInst $name] setPlacementStatus FIRM
     puts [format "  %s at %.3f %.3f %s" $name $sram_x $y $sram_orient]
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
   }
 
   # Keep rows clear of the SRAM pins, and of the halo at the column's ends
