@@ -1,0 +1,47 @@
+#!/bin/bash
+# Four-state reset simulation on bad inputs
+set -u
+cd "$(dirname "$0")/../.."
+
+work=build/own/reset_bad
+mkdir -p "$work"
+failures=0
+
+# Expect the reset check to fail and to name unknown outputs
+expect_fail() {
+  local label=$1
+  shift
+  echo "reset_bad: $label"
+  if RESET_WORK="$work/$label" "$@" > "$work/$label.log" 2>&1; then
+    echo "  the check passed, but must fail"
+    failures=$((failures + 1))
+  elif ! grep -q "^reset: at .* unknown" "$work/$label.log"; then
+    echo "  the check failed without naming an unknown output, last lines:"
+    tail -n 5 "$work/$label.log" | sed 's/^/  | /'
+    failures=$((failures + 1))
+  else
+    grep -E "^reset: at |with an unknown output|FAIL" "$work/$label.log" | head -n 4 | sed 's/^/  /'
+  fi
+}
+
+# Remove the partitions' reset: the pipeline drives them out of reset from the start
+sed 's/pair_rst_n <= {8{clk_rst_n}};/pair_rst_n <= {8{1'"'"'b1}};/' rtl/gacrux_ec_reset.sv > "$work/gacrux_ec_reset.sv"
+if cmp -s rtl/gacrux_ec_reset.sv "$work/gacrux_ec_reset.sv"; then
+  echo "reset_bad: FAIL, the reset pipeline's line was not found"
+  exit 1
+fi
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] if f == "rtl/gacrux_ec_reset.sv" else f for f in json.load(open("design.json"))["files"]))' \
+  "$work/gacrux_ec_reset.sv" > "$work/no_pair_reset.f"
+expect_fail no_pair_reset env RESET_RTL="$work/no_pair_reset.f" tests/reset/run.sh
+
+# Hold rst_n for two edges, too few to reach the partitions before the watch starts
+expect_fail short_reset tests/reset/run.sh +reset_cycles=2
+
+# Hold trst_n for one tck edge, too few for the TAP's synchronizer
+expect_fail short_trst tests/reset/run.sh +trst_cycles=1
+
+if [ $failures -ne 0 ]; then
+  echo "reset_bad: FAIL, $failures bad inputs passed"
+  exit 1
+fi
+echo "reset_bad: PASS, the check failed on every bad input"
