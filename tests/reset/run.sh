@@ -1,27 +1,47 @@
 #!/bin/bash
-# Four-state reset simulation of the top level's RTL
+# Four-state reset simulation of the top level
 set -u
 cd "$(dirname "$0")/../.."
 
-# Take extra plusargs and, in RESET_RTL, a list of sources that replaces the design's
-work=${RESET_WORK:-build/own/reset}
+# Take the design as RTL (the default) or as netlists: run.sh [rtl | gates PAIR_NETLIST TOP_NETLIST] [+PLUSARG ...]
+# RESET_RTL may name a list of RTL sources that replaces the design's.
+mode=rtl
+if [ "${1:-}" = rtl ]; then
+  shift
+elif [ "${1:-}" = gates ]; then
+  mode=gates
+  pair=${2:?gates needs the partition and top netlists}
+  top=${3:?gates needs the partition and top netlists}
+  shift 3
+fi
+work=${RESET_WORK:-build/own/reset/$mode}
 sim=${SIM:-tools/sim.sh}
 mkdir -p "$work"
 
-# List the sources: the SRAM model, the clock gate cell's model, the RTL and the bench
+# List the sources: the SRAM model, the cells' models, the design and the bench
+if [ $mode = gates ]; then
+  scripts/cell_models.sh build/own/models || exit 1
+fi
 {
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
-  echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  if [ -n "${RESET_RTL:-}" ]; then
-    cat "$RESET_RTL"
+  if [ $mode = gates ]; then
+    echo build/own/models/primitives.v
+    ls build/own/models/cells_*.v
+    echo "$pair"
+    echo "$top"
   else
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    if [ -n "${RESET_RTL:-}" ]; then
+      cat "$RESET_RTL"
+    else
+      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    fi
   fi
   echo tests/reset/reset_tb.sv
 } > "$work/files.f" || exit 1
 
-echo "reset: simulating gacrux_ec in $work"
+echo "reset: simulating gacrux_ec as $mode in $work"
 SIM_TIMEOUT=${SIM_TIMEOUT:-900} "$sim" reset_tb "$work/files.f" "${SEED:-1}" "$@" 2>&1 | tee "$work/sim.log" \
   | grep --line-buffered "^reset: \|FIGURE\|RESET\|rror"
 status=${PIPESTATUS[0]}

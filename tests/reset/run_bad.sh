@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+# Take the partition and top netlists for the gate-level case
+pair=${1:-build/ec_pair/place_detail.v}
+top=${2:-build/gacrux_ec/place_detail.v}
 work=build/own/reset_bad
 mkdir -p "$work"
 failures=0
@@ -20,7 +23,7 @@ expect_fail() {
     tail -n 5 "$work/$label.log" | sed 's/^/  | /'
     failures=$((failures + 1))
   else
-    grep -E "^reset: at |with an unknown output|FAIL" "$work/$label.log" | head -n 4 | sed 's/^/  /'
+    { grep "^reset: at " "$work/$label.log" | head -n 2; grep -E "with an unknown output|FAIL" "$work/$label.log"; } | sed 's/^/  /'
   fi
 }
 
@@ -39,6 +42,19 @@ expect_fail short_reset tests/reset/run.sh +reset_cycles=2
 
 # Hold trst_n for one tck edge, too few for the TAP's synchronizer
 expect_fail short_trst tests/reset/run.sh +trst_cycles=1
+
+# Remove partition 0's reset from the top's netlist: its pipeline flop takes a constant that means released
+# The flop holds the complement, which an inverter turns back, so a 1 on D releases the partition.
+awk '
+  /^ *[A-Za-z0-9]+_ASAP7_75t_[RLS]+ \\u_reset\.pair_rst_n\[0\]/ { found = 1 }
+  found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b1)"); found = 0 }
+  { print }
+' "$top" > "$work/top_no_pair0_reset.v"
+if cmp -s "$top" "$work/top_no_pair0_reset.v"; then
+  echo "reset_bad: FAIL, partition 0's reset flop was not found in $top"
+  exit 1
+fi
+expect_fail no_pair0_reset_gates tests/reset/run.sh gates "$pair" "$work/top_no_pair0_reset.v"
 
 if [ $failures -ne 0 ]; then
   echo "reset_bad: FAIL, $failures bad inputs passed"
