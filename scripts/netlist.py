@@ -66,7 +66,7 @@ def bits(expression, widths):
 
 
 def read(path):
-    """Read a netlist into a dictionary of modules; any statement that is not understood raises NetlistError"""
+    """Read a netlist into a dictionary of modules, raising NetlistError on any statement not understood"""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)

@@ -142,6 +142,8 @@ def main():
         print(f"scan_chains: tracing {arguments.netlist}", flush=True)
         (_, module), = netlist.read(arguments.netlist).items()
         chains = run(module, partition, partition_chains)
+        if arguments.bench:
+            write_bench(arguments.bench, module, chains)
     except (OSError, ValueError, netlist.NetlistError, ChainError) as error:
         print(f"scan_chains: FAIL, {error}")
         return 1
@@ -157,8 +159,6 @@ def main():
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump({"module": module.name, "chains": chains}, handle, indent=1)
-    if arguments.bench:
-        write_bench(arguments.bench, module, chains)
     if on_chains != own:
         print("scan_chains: FAIL, some scan flops are on no chain")
         return 1
