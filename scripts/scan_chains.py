@@ -8,6 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(__file__))
 import netlist  # noqa: E402
 

@@ -6,6 +6,7 @@ import re
 import sys
 from collections import Counter
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 import netlist  # noqa: E402
 

@@ -14,20 +14,21 @@ elif [ "${1:-}" = gates ]; then
   top=${3:?gates needs the partition and top netlists}
   shift 3
 fi
-work=${RESET_WORK:-build/own/reset/$mode}
+work=${RESET_WORK:-${CHECK_WORK:-build/own}/reset/$mode}
 sim=${SIM:-tools/sim.sh}
+models=${CHECK_WORK:-build/own}/models
 mkdir -p "$work"
 
 # List the sources: the SRAM model, the cells' models, the design and the bench
 if [ $mode = gates ]; then
-  scripts/cell_models.sh build/own/models || exit 1
+  scripts/cell_models.sh "$models" || exit 1
 fi
 {
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
   if [ $mode = gates ]; then
-    echo build/own/models/primitives.v
-    ls build/own/models/cells_*.v
+    echo "$models/primitives.v"
+    ls "$models"/cells_*.v
     echo "$pair"
     echo "$top"
   else

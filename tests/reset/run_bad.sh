@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 # Take the partition and top netlists for the gate-level case
 pair=${1:-build/ec_pair/place_detail.v}
 top=${2:-build/gacrux_ec/place_detail.v}
-work=build/own/reset_bad
+work=${CHECK_WORK:-build/own}/reset_bad
 mkdir -p "$work"
 failures=0
 

@@ -7,12 +7,13 @@ cd "$(dirname "$0")/../.."
 level=${1:?usage: run.sh ec_pair|gacrux_ec [PARTITION_NETLIST [TOP_NETLIST]]}
 pair=${2:-build/ec_pair/place_detail.v}
 top=${3:-build/gacrux_ec/place_detail.v}
-work=${SCAN_WORK:-build/own/scan/$level}
+work=${SCAN_WORK:-${CHECK_WORK:-build/own}/scan/$level}
 sim=${SIM:-tools/sim.sh}
+models=${CHECK_WORK:-build/own}/models
 mkdir -p "$work"
 
 # Write the cell models outside the repository
-scripts/cell_models.sh build/own/models || exit 1
+scripts/cell_models.sh "$models" || exit 1
 
 # Trace the chains and write the bench's table
 case $level in
@@ -28,8 +29,8 @@ grep -q "^scan_chains: PASS" "$work/trace.log" || exit 1
 # List the sources
 {
   echo "-I$work"
-  echo build/own/models/primitives.v
-  ls build/own/models/cells_*.v
+  echo "$models/primitives.v"
+  ls "$models"/cells_*.v
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
   printf '%s\n' "${netlists[@]}"

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 pair=${1:-build/ec_pair/place_detail.v}
-work=build/own/scan_bad
+work=${CHECK_WORK:-build/own}/scan_bad
 mkdir -p "$work"
 failures=0
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 pair=${1:-build/ec_pair/place_detail.v}
 top=${2:-build/gacrux_ec/place_detail.v}
-work=build/own/slvt_bad
+work=${CHECK_WORK:-build/own}/slvt_bad
 mkdir -p "$work"
 failures=0
 
