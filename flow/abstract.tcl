@@ -1,14 +1,21 @@
 # Partition abstract
 
-# Leave out the driving cells, which the timing model would count into every arc
-rename set_driving_cell ""
-proc set_driving_cell {args} {}
+# Time the views from the common constraints alone, because a driving cell on clk would be counted into every arc
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set view_sdc [open $build/abstract.sdc w]
+puts $view_sdc "set constraint_mode func"
+puts $view_sdc "source [file normalize constraints/${level}_common.sdc]"
+close $view_sdc
+set ::env(SDC_FILE) $build/abstract.sdc
 
-set stage_input place_detail
+set stage_input final
+set ::clock_tree_built 1
 source flow/setup.tcl
+set_propagated_clock [all_clocks]
 
 step "timing view $corner"
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 
 if {$corner eq "SS"} {

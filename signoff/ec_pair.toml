@@ -1,5 +1,5 @@
 # ec_pair partition sign-off
-include = "signoff/ec_pair.limits.toml"
+include = ["signoff/ec_pair.limits.toml", "signoff/ec_pair_power.toml"]
 design = "designs/ec_pair.json"
 
 [files]
