@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+# Lockup latches between the chains' sections
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the stitch holds the bit for half a cycle in a lockup latch where a chain passes from one clock branch to another"
+
 # Port budgets against the spine registers of the top
 [[timing.port]]
 name = ["*"]

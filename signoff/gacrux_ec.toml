@@ -61,3 +61,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's two chains are stitched by location after the first placement, and the partitions' chains pass through"
+
+# Lockup latches between the chains' sections
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the stitch holds the bit for half a cycle in a lockup latch where a chain passes from one clock branch to another"
