@@ -46,3 +46,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 9,ec_pair,detailed route,,,,,3,4398.7,55.9,30298,8.8,routing_first.rst
 11,ec_pair,trial global route with the SRAMs 96 nm apart,5.8,0.0,3.7,0,not run,4401.7,55.9,30402,9.1,routing_first.rst
 11,ec_pair,trial detailed route with the SRAMs 96 nm apart,,,,,0,4401.7,55.9,30402,9.1,routing_first.rst
+12,ec_pair,clock tree,9.6,0.0,5.6,,not run,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
+12,ec_pair,global route,5.7,0.0,7.0,0,not run,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
+12,ec_pair,detailed route,,,,,0,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
+12,ec_pair,final extracted at SS,56.3,0.0,3.5,,0,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
+12,ec_pair,final extracted at FF,314.8,0.0,-20.1,,0,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
+12,gacrux_ec,detailed placement,41.3,0.0,-1.6,,not run,1465.4,77.8,9666,3.0,signoff_ec_pair.rst
