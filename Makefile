@@ -7,6 +7,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
+  check-slvt check-slvt-bad check-scan check-scan-bad check-reset-rtl check-reset check-reset-bad own-checks \
   elaborate crossing route-pair final-pair gds-pair power-sources-pair check-power-sources
 
 BUILD := build
@@ -211,6 +212,28 @@ elaborate:
 # Error crossing to all segments on
 crossing:
 	tests/crossing/run.sh
+
+# Own checks on the placed netlists: SLVT share, scan shift, four-state reset
+PLACED := $(BUILD)/ec_pair/place_detail.v $(BUILD)/gacrux_ec/place_detail.v
+$(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
+export CHECK_WORK ?= $(BUILD)/checks
+check-slvt: $(PLACED)
+	tests/slvt/run.sh $(PLACED)
+check-slvt-bad: $(PLACED)
+	tests/slvt/run_bad.sh $(PLACED)
+check-scan: $(PLACED)
+	tests/scan/run.sh ec_pair $(BUILD)/ec_pair/place_detail.v
+	tests/scan/run.sh gacrux_ec $(PLACED)
+check-scan-bad: $(BUILD)/ec_pair/place_detail.v
+	tests/scan/run_bad.sh $(BUILD)/ec_pair/place_detail.v
+check-reset-rtl:
+	tests/reset/run.sh
+check-reset: $(PLACED)
+	tests/reset/run.sh
+	tests/reset/run.sh gates $(PLACED)
+check-reset-bad: $(PLACED)
+	tests/reset/run_bad.sh $(PLACED)
+own-checks: check-slvt check-slvt-bad check-scan check-scan-bad check-reset check-reset-bad
 
 ci:
 	scripts/ci.sh

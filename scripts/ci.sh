@@ -38,6 +38,9 @@ step elaborate make elaborate
 # Error crossing to all segments on
 step crossing make crossing
 
+# No control output unknown after reset, four-state
+step reset make check-reset-rtl
+
 # Partition flow through global placement, with its equivalence proof
 step pair_flow make ci-flow
 
