@@ -76,9 +76,16 @@ estimate_parasitics -placement
 report_corners "setup repair"
 
 # Pad hold by 6 ps, which flat timing of the top takes off a partition's paths
+# The test controls are freed for the repair, so that shift and capture paths from scan_en get hold buffers too.
 step "repair hold"
 set cells_before [llength [get_cells *]]
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+estimate_parasitics -placement
+report_corners "test controls free"
 repair_timing -hold -hold_margin 6
+report_corners "test controls free, repaired"
+set_case_analysis 0 $test_controls
 set hold_cells [expr {[llength [get_cells *]] - $cells_before}]
 puts "  hold repair added $hold_cells cells"
 detailed_placement

@@ -53,5 +53,15 @@ foreach name $timing_corners {
   report_checks -path_delay max -scenes $name -group_path_count 20 -fields {fanout} > $build/final_paths_$name.rpt
   report_checks -path_delay min -scenes $name -group_path_count 20 > $build/final_hold_$name.rpt
 }
+
+# Check hold with the test controls free
+step "hold with scan_en and test_mode free"
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach name $timing_corners {
+  set hold [sta::worst_slack -min -scene $name]
+  puts [format "  extracted %s, test controls free: hold WNS %.1f" $name $hold]
+  puts $summary [format "hold_free_%s_ps %.1f" $name $hold]
+  report_checks -path_delay min -scenes $name -group_path_count 20 > $build/final_hold_free_$name.rpt
+}
 close $summary
 step "wrote $build/final.odb"

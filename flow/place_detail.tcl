@@ -4,6 +4,16 @@ set stage_input scan_stitch
 source flow/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# Buffer every port
+# The test controls are freed for the call, because buffer_ports skips inputs under case analysis.
+step "port buffers"
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
+set_case_analysis 0 $test_controls
+detailed_placement
+puts "  [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
+
 # Repair slew, load and setup on the placed wires
 step "repair design"
 estimate_parasitics -placement
