@@ -45,6 +45,7 @@ $(call refresh,$(1),final,$(BUILD)/$(1)/fill.stamp $(call stage_inputs,$(1)) flo
 $(call refresh,$(1),abstract,$(BUILD)/$(1)/final.stamp $(call stage_inputs,$(1)) flow/abstract.tcl)
 endef
 $(eval $(call refresh_route,ec_pair))
+$(eval $(call refresh,gacrux_ec,cts,$(BUILD)/gacrux_ec/place_detail.stamp $(call stage_inputs,gacrux_ec) flow/cts.tcl $(wildcard tools/cts_options.tcl)))
 
 all: pair top pictures
 pair: $(BUILD)/ec_pair/abstract.done

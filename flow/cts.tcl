@@ -50,11 +50,69 @@ proc clock_latency {scene} {
 }
 
 # Take the tree builder's own options from the tools folder
-step "clock tree"
 set tree_options {}
 if {[file exists tools/cts_options.tcl]} {
   source tools/cts_options.tcl
 }
+
+# Top trunk: north pin, down the channel between columns 1 and 2, to the spine centre
+# The trunk buffers are placed by hand and fixed, so that the clock keeps to the channel. The tree builder keeps them and balances
+# everything below the spine buffer, gated branches included, against the partitions' clock latency from their views.
+if {$level eq "gacrux_ec"} {
+  step "clock trunk"
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Find the spine between the partition rows
+  lassign [[$block findBTerm clk] getFirstPinLocation] - pin_x pin_y
+  set south_top 0
+  set north_bottom [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] < $pin_y / 2} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+      } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      }
+    }
+  }
+  set spine_y [expr {($south_top + $north_bottom) / 2}]
+
+  # Chain three buffers from the pin to the spine centre
+  set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set clock_net [$block findNet clk]
+  set loads [$clock_net getITerms]
+  set driver_net $clock_net
+  set trunk_y [list [expr {$pin_y - 4 * $dbu}] [expr {($pin_y + $spine_y) / 2}] $spine_y]
+  foreach name {clk_trunk_north clk_trunk_middle clk_trunk_spine} y $trunk_y {
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {int($pin_x - [$trunk_master getWidth] / 2)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set driver_net $net
+  }
+
+  # Move every clock load to the spine buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+
+  # Legalize, then fix the trunk
+  detailed_placement
+  foreach name {clk_trunk_north clk_trunk_middle clk_trunk_spine} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    puts [format "  %s at %.2f %.2f" $name {*}[lmap v [$inst getLocation] {expr {$v / double($dbu)}}]]
+  }
+  puts [format "  spine centre at y %.2f um, %d loads moved to %s" [expr {$spine_y / double($dbu)}] [llength $loads] [$driver_net getName]]
+}
+
+step "clock tree"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L {*}$tree_options
 
 detailed_placement
@@ -126,7 +184,10 @@ lassign [clock_latency TT] early late skew
 puts "  clock latency TT $early to $late, skew $skew"
 set worst_slew 0.0
 set worst_pin ""
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
+set sram_clock_pins {}
+if {[info exists sram_master]} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
+}
 foreach pin $sram_clock_pins {
   puts [format "  %s: latest rising edge %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
