@@ -52,3 +52,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 12,ec_pair,final extracted at SS,56.3,0.0,3.5,,0,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
 12,ec_pair,final extracted at FF,314.8,0.0,-20.1,,0,4416.2,56.0,30460,9.6,signoff_ec_pair.rst
 12,gacrux_ec,detailed placement,41.3,0.0,-1.6,,not run,1465.4,77.8,9666,3.0,signoff_ec_pair.rst
+13,ec_pair,clock tree,7.5,0.0,6.0,,not run,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,ec_pair,global route,5.3,0.0,6.3,1,not run,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,ec_pair,detailed route,,,,,0,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,ec_pair,final extracted at SS,61.1,0.0,-1.4,,0,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,ec_pair,final extracted at FF,314.4,0.0,-18.0,,0,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,ec_pair,sign-off,21.6,0.0,5.5,,0,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
+13,gacrux_ec,detailed placement,49.8,0.0,24.9,,not run,1475.5,77.8,9828,4.5,clock_tree_top.rst
+13,gacrux_ec,clock tree,-27.2,-27.7,9.0,,not run,1535.6,77.8,10093,2.1,clock_tree_top.rst

@@ -102,3 +102,110 @@ the function group, power, ir (with the stitch points of
 not, so the verdict line is still to come. The top was placed again against
 the routed partition's views (setup 41.3 ps, hold -1.6 ps, 9,666 cells), and
 its clock tree, routing, GDS and sign-off were not reached.
+
+Port buffers and hold in shift mode
+===================================
+
+Run 13 rebuilt the partition from detailed placement to GDS and its views
+(RTL as in run 12, flow of commit 2d07940) to close the two pending items of
+run 12.
+
+The port buffers come from ``buffer_ports`` at the start of detailed
+placement, for inputs and outputs. It skips inputs under case analysis, and
+the functional SDC holds ``scan_en`` and ``test_mode`` at 0, so the stage
+lifts that case analysis around the call and sets it again afterwards. The
+stage then places 103 input and 57 output buffers, one on every port but
+``clk``, which the tree's root buffer serves. Each buffer drives what the
+port drove before, so the port registers and the reset and enable gates ahead
+of their D pins are unchanged.
+
+Hold is now repaired with ``scan_en`` and ``test_mode`` free, in the same
+session after setup repair, and both are held at 0 again before the reports.
+At SS the free controls show a setup miss of 237.5 ps (test paths timed at
+the functional period), which repair leaves alone and sign-off does not
+judge, since its shift mode runs at 10 ns. The final stage now also reports
+hold with the controls free (``final_hold_free_*.rpt``)::
+
+  test controls free SS: setup WNS -237.5 TNS -157699.8, hold WNS -26.5 TNS -762.0
+  test controls free, repaired SS: setup WNS -235.9 TNS -153781.0, hold WNS 26.7 TNS 0.0
+  hold repair added 995 cells
+  extracted SS: setup WNS 61.1 TNS 0.0, hold WNS -1.4
+  extracted FF: setup WNS 314.4 TNS 0.0, hold WNS -18.0
+
+The detailed router and the fill stage left no marker. Global routing ended
+with one track of overflow on one M4 gcell edge, which the detailed router
+cleared.
+
+Sign-off
+--------
+
+``signoff run signoff/ec_pair.toml -j 8`` on this layout, commit 2d07940::
+
+  FAIL  electrical   19 of 20 items passed, 521 s
+          fail pending/port_buffers: nothing fails under the pending row ec_pair:electrical:port_buffers: remove the row
+  FAIL  slack        54 of 55 items passed, 524 s
+          fail pending/hold/shift/*: nothing fails under the pending row ec_pair:slack:hold/shift/*: remove the row
+  FAIL  gatesim      18 of 20 items passed, 1212 s
+          fail synth/test=bist: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 4497: BIST flags 000000, expected 000800, ...
+          fail final/test=bist: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 4497: BIST flags 000000, expected 000800, ...
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for ec_pair: run once with --record, and commit it
+  SIGNOFF FAIL ec_pair (not signed off): 24 passed; failed: gatesim, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The other 24 checks passed, drc, ir, power and clocks among them. With the
+two rows removed from ``signoff/pending``, ``--only electrical,slack``
+passed (19 of 19 and 54 of 54). Sign-off's worst hold is now 25.1 ps at SS,
+15.2 ps at TT and 5.5 ps at FF, the same in ``func`` and ``shift``, and its
+worst setup in ``func`` is 21.6 ps at SS.
+
+The gate-level BIST test fails on the synthesized netlist as on the final
+one, so the layout is not its cause. The bench plants one stuck bit in
+``u_pair5.banks[1]`` and expects flag 11, but the netlists raise no flag,
+while the later test with a stuck bit in every SRAM raises them. It stands in
+``signoff/pending``.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13
+   * - input ports with no buffer (sign-off)
+     - 28
+     - 0
+   * - port buffers
+     - 0
+     - 160
+   * - sign-off hold in shift at SS, ps
+     - -44.2
+     - 25.1
+   * - sign-off hold in shift at FF, ps
+     - -28.2
+     - 5.5
+   * - setup WNS at SS after the tree, ps
+     - 9.6
+     - 7.5
+   * - hold WNS at FF after the tree, ps
+     - 5.6
+     - 6.0
+   * - setup WNS at SS, global route, ps
+     - 5.7
+     - 5.3
+   * - setup WNS at SS, extracted, ps
+     - 56.3
+     - 61.1
+   * - hold WNS at SS / FF, extracted, ps
+     - 3.5 / -20.1
+     - -1.4 / -18.0
+   * - hold cells
+     - 1,051
+     - 995
+   * - cells after the clock tree
+     - 30,460
+     - 30,570
+   * - signal wire, um
+     - 185,099
+     - 188,311
+   * - DRC markers after fill
+     - 0
+     - 0
