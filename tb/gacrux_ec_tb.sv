@@ -1846,7 +1846,7 @@ module gacrux_ec_tb;
       int bit_index;
       // Fault an SRAM outside pair 0, whose partition a gate netlist can replace with other names
       bank = BANKS - 1;
-      path = $sformatf("u_pair%0d.banks[%0d].", STUCK_PAIR, bank);
+      path = $sformatf("u_pair%0d.*banks[%0d].", STUCK_PAIR, bank);
       bit_index = 37;
 
       note("bist: TCK stopped and trst_n never asserted, traffic with every segment gated");
