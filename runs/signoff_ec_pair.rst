@@ -209,3 +209,27 @@ while the later test with a stuck bit in every SRAM raises them. It stands in
    * - DRC markers after fill
      - 0
      - 0
+
+Recorded sign-off
+-----------------
+
+With that row listed, a second whole run wrote the partition's first row set
+to ``runs/signoff.csv`` (``--record``, commit 18af52b, same layout)::
+
+  PASS  electrical   19 of 19 items passed, 267 s
+  PASS  slack        54 of 54 items passed, 269 s
+  FAIL  gatesim      18 of 20 items passed (both misses under the pending row)
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN ec_pair (not signed off): 26 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures include setup slack 21.6 ps, hold slack 5.5 ps,
+23.05 mW and 188,311 um of wire.
+
+Not checked
+-----------
+The partition was not rebuilt after the top's clock trunk was added to the
+clock tree stage. That change applies only to the top, but it renews the
+partition's stage stamps, so the next ``make pair`` repeats its stages from
+the clock tree. The gate-level BIST miss was not traced beyond its report,
+and the flow's extracted hold at SS (-1.4 ps, ``scan_in[3]`` into a scan
+input) disagrees with sign-off's 25.1 ps, as the FF figure did in run 12.
