@@ -159,7 +159,7 @@ passed (19 of 19 and 54 of 54). Sign-off's worst hold is now 25.1 ps at SS,
 worst setup in ``func`` is 21.6 ps at SS.
 
 The gate-level BIST test fails on the synthesized netlist as on the final
-one, so the layout is not its cause. The bench plants one stuck bit in
+one, so the layout is not its likely cause. The bench plants one stuck bit in
 ``u_pair5.banks[1]`` and expects flag 11, but the netlists raise no flag,
 while the later test with a stuck bit in every SRAM raises them. It stands in
 ``signoff/pending``.
@@ -218,11 +218,13 @@ to ``runs/signoff.csv`` (``--record``, commit 18af52b, same layout)::
 
   PASS  electrical   19 of 19 items passed, 267 s
   PASS  slack        54 of 54 items passed, 269 s
-  FAIL  gatesim      18 of 20 items passed (both misses under the pending row)
+  OPEN  gatesim      19 of 20 items passed, 1060 s
+          fail synth/test=bist: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 4497: BIST flags 000000, expected 000800, ...
   N/A   record       19 figures were written to runs/signoff.csv, not compared
   SIGNOFF OPEN ec_pair (not signed off): 26 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The recorded figures include setup slack 21.6 ps, hold slack 5.5 ps,
+In this run the final netlist passed the BIST test, so only the synthesized
+one still misses it. The recorded figures include setup slack 21.6 ps, hold slack 5.5 ps,
 23.05 mW and 188,311 um of wire.
 
 Not checked
