@@ -235,3 +235,13 @@ partition's stage stamps, so the next ``make pair`` repeats its stages from
 the clock tree. The gate-level BIST miss was not traced beyond its report,
 and the flow's extracted hold at SS (-1.4 ps, ``scan_in[3]`` into a scan
 input) disagrees with sign-off's 25.1 ps, as the FF figure did in run 12.
+
+The SRAM model and bench then changed (commit 3fcf08a, which faults the
+bench's SRAM by pair and bank alone), and ``--only gatesim`` on the same
+layout passed every test but reported the BIST row empty::
+
+  FAIL  gatesim      20 of 21 items passed, 420 s
+          fail pending/*/test=bist: nothing fails under the pending row ec_pair:gatesim:*/test=bist: remove the row
+
+The row is removed, so ``signoff/pending`` is empty. A whole run after that
+change has not been made.
