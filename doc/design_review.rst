@@ -44,7 +44,10 @@ been made.
      - ``+test=bist`` and ``+test=reset`` with ``tck`` stopped, and netlist
        runs from random and all-ones start states
      - bench ``+test=bist`` and ``+test=reset`` pass on the RTL of commit
-       45013e0. Netlist runs not yet run.
+       45013e0. The partition's sign-off ``gatesim`` passes ``+test=bist``
+       on the synthesized and routed netlists from three random starts and
+       from all ones (``--only gatesim`` on the layout of run 13, commit
+       3fcf08a).
    * - R3
      - serious
      - After a quiet period the history still holds the symbols sent before
@@ -110,7 +113,10 @@ been made.
      - ``func`` leaves BIST select free, and only ``bist`` holds it.
      - sign-off timing in ``func``, which must list the collar paths among
        its timed endpoints
-     - not yet run
+     - the partition's recorded sign-off run (run 13, commit 18af52b) times
+       the collar registers (``bist_fail``, ``issue_bist_read``,
+       ``data_bist_read`` of each bank) as data pins in ``func``, and its
+       slack passes in every mode at SS, TT and FF
    * - R9
      - moderate
      - The partition was fed at whole M6 pins and the top saw it only at
@@ -119,7 +125,9 @@ been made.
      - The plan fixes the stitch pitch at 10.24 um, and the partition's
        sign-off feeds its supply at the stitch points.
      - partition sign-off ``ir`` with the stitch points as sources
-     - not yet run
+     - 0.26% (1.67 mV) against the partition's 1.0%, fed at 286 VDD and 322
+       VSS stitch points, in the recorded sign-off run (run 13, commit
+       18af52b)
    * - R10
      - minor
      - The timer books the switching of the SRAM's read-data wires to the
