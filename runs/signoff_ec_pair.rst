@@ -245,3 +245,19 @@ layout passed every test but reported the BIST row empty::
 
 The row is removed, so ``signoff/pending`` is empty. A whole run after that
 change has not been made.
+
+Sign-off pass
+-------------
+
+A whole run on the layout of run 13, with the repository at commit 8137347
+(the bench's SRAM fault taken by pair and bank, and no pending row), passed
+every check that applies::
+
+  PASS  lock, size, structure, design, equiv, placement, grid, lvs, macros,
+        crossings, parasitics, electrical, corners, slack, routing, rtl,
+        bench, coverage, exceptions, constrained, clocks, sdc, drc, gatesim,
+        power, mutants, ir, record
+  N/A   frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS ec_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures equal the recorded run's within the record check's 2%.

@@ -12,8 +12,8 @@ SRAMs in all.
 <img src="doc/pictures/gacrux_ec.png" alt="gacrux_ec placed, eight partitions about the spine" width="640">
 
 The design is **not signed off**. The partition `ec_pair` is routed, streamed
-to GDS and has had a whole sign-off run; the top `gacrux_ec` is placed and has
-a first clock tree, but is not routed.
+to GDS and passes its whole sign-off run; the top `gacrux_ec` is placed and
+has a first clock tree, but is not routed.
 
 ## Targets and measured results
 
@@ -37,9 +37,11 @@ partition's views.
 
 The partition's recorded run ended SIGNOFF OPEN with 26 checks passed; its
 one open item, the bench's BIST test on the netlists, failed because the
-planted SRAM fault did not match the netlist's instance names, and passed
-once the fault path took a wildcard (commit 3fcf08a, `--only gatesim`).
-@FINAL_VERDICT@
+planted SRAM fault did not match the netlist's instance names. With the
+fault path taken by pair and bank (commit 3fcf08a), a whole run of the
+partition on commit 8137347 ended **SIGNOFF PASS ec_pair: 28 passed** (the
+rest not applicable), runs/signoff_ec_pair.rst. The top has no sign-off
+verdict yet, so the block as a whole is not signed off.
 
 ## What is closed and what is open
 
