@@ -118,7 +118,7 @@ $(BUILD)/%/fill.def: $(BUILD)/%/fill.odb ;
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp $(BUILD)/%/fill.odb
 	$(call pnr,$*,flow/final.tcl,$(BUILD)/$*/final.log)
 	touch $@
-$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # GDS from the final DEF and the kit's cells, the SRAM left as an empty cell since the kit has no layout of it
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -238,4 +238,7 @@ own-checks: check-slvt check-slvt-bad check-scan check-scan-bad check-reset chec
 
 ci:
 	scripts/ci.sh
+
+# Own checks that keep their rules beside their scripts
+include $(wildcard tests/*/rules.mk)
 

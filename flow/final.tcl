@@ -40,6 +40,7 @@ set_propagated_clock [all_clocks]
 
 step "extracted timing"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
 set summary [open $build/final.summary w]
 puts $summary "stage final"
 foreach name $timing_corners {
