@@ -64,6 +64,9 @@ module ec_pair #(
   logic        reset_n;
   logic [15:0] tx_symbol_reg;
   logic        tx_valid_reg;
+  logic        afe_clk;
+  logic        err_clk;
+  logic        csr_clk;
   logic [11:0] afe_reg;
   logic [9:0]  err_reg;
   logic        err_valid_reg;
@@ -167,7 +170,6 @@ module ec_pair #(
     if (!reset_n) begin
       tx_valid_reg <= 1'b0;
       err_valid_reg <= 1'b0;
-      afe_reg <= '0;
       csr_req_reg <= 1'b0;
       bist_sel_reg <= 1'b0;
       bist_op_reg <= 1'b0;
@@ -175,9 +177,6 @@ module ec_pair #(
     end else begin
       tx_valid_reg <= tx_valid;
       err_valid_reg <= err_valid;
-      if (afe_valid) begin
-        afe_reg <= afe_sample;
-      end
       csr_req_reg <= csr_req;
       bist_sel_reg <= bist_sel;
       bist_op_reg <= bist_op;
@@ -187,15 +186,51 @@ module ec_pair #(
 
   always_ff @(posedge clk) begin
     tx_symbol_reg <= tx_symbol;
-    if (err_valid) begin
-      err_reg <= err_sample;
-    end
-    csr_we_reg <= csr_we;
-    csr_addr_reg <= csr_addr;
-    csr_wdata_reg <= csr_wdata;
     bist_we_reg <= bist_we;
     bist_addr_reg <= bist_addr;
     bist_data_reg <= bist_data;
+  end
+
+  // Gate the sample, error and register-bus inputs on their strobes
+  // These registers are read only in the cycle after their strobe, so holding them in between changes no output and
+  // keeps about a tenth of the partition's flip-flops still in low-power idle.
+  ec_clock_gate afe_gate (
+    .clk       (clk),
+    .enable    (afe_valid | ~reset_n),
+    .test_mode (test_mode),
+    .gated_clk (afe_clk)
+  );
+
+  ec_clock_gate err_gate (
+    .clk       (clk),
+    .enable    (err_valid),
+    .test_mode (test_mode),
+    .gated_clk (err_clk)
+  );
+
+  ec_clock_gate csr_gate (
+    .clk       (clk),
+    .enable    (csr_req),
+    .test_mode (test_mode),
+    .gated_clk (csr_clk)
+  );
+
+  always_ff @(posedge afe_clk) begin
+    if (!reset_n) begin
+      afe_reg <= '0;
+    end else begin
+      afe_reg <= afe_sample;
+    end
+  end
+
+  always_ff @(posedge err_clk) begin
+    err_reg <= err_sample;
+  end
+
+  always_ff @(posedge csr_clk) begin
+    csr_we_reg <= csr_we;
+    csr_addr_reg <= csr_addr;
+    csr_wdata_reg <= csr_wdata;
   end
 
   // Run the frame counter
@@ -514,6 +549,7 @@ module ec_pair #(
   ) regs (
     .clk          (clk),
     .reset_n      (reset_n),
+    .test_mode    (test_mode),
     .request      (csr_req_reg),
     .write        (csr_we_reg),
     .address      (csr_addr_reg),
@@ -544,6 +580,7 @@ module ec_pair #(
   ) coef (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .test_mode           (test_mode),
     .start               (coef_start),
     .segment             (coef_segment),
     .lane                (csr_addr_reg[3:0]),

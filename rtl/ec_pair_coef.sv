@@ -5,6 +5,7 @@ module ec_pair_coef #(
 ) (
   input  logic                           clk,
   input  logic                           reset_n,
+  input  logic                           test_mode,
   input  logic                           start,
   input  logic [4:0]                     segment,
   input  logic [3:0]                     lane,
@@ -43,6 +44,8 @@ module ec_pair_coef #(
   logic                      slot;
   logic                      capture;
   logic [BANKS-1:0][15:0]    lane_hold;
+  logic                      request_clk;
+  logic                      capture_clk;
 
   // Locate the segment
   always_comb begin
@@ -111,15 +114,31 @@ module ec_pair_coef #(
     end
   end
 
+  // Gate the held request and the read lanes, which change only once an access
+  ec_clock_gate request_gate (
+    .clk       (clk),
+    .enable    (start & (state == IDLE)),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  ec_clock_gate capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
   // Hold the request
+  always_ff @(posedge request_clk) begin
+    bank <= start_bank;
+    row <= start_row;
+    config_write <= write;
+    config_lane <= lane;
+    config_data <= data;
+  end
+
   always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
-      bank <= start_bank;
-      row <= start_row;
-      config_write <= write;
-      config_lane <= lane;
-      config_data <= data;
-    end
     if (slot) begin
       config_parity <= parity ^ (row < 3'd2);
     end
@@ -129,11 +148,9 @@ module ec_pair_coef #(
   // The lane is chosen ahead of the bank, so the operand rows see only the settled lane select.
   assign capture = (state == READ) & ((config_captured & bank) != '0) & ~config_write;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int index = 0; index < BANKS; index++) begin
-        lane_hold[index] <= operand_coefficient[index][config_lane];
-      end
+  always_ff @(posedge capture_clk) begin
+    for (int index = 0; index < BANKS; index++) begin
+      lane_hold[index] <= operand_coefficient[index][config_lane];
     end
   end
 

@@ -6,6 +6,7 @@ module ec_pair_regs #(
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        test_mode,
   input  logic                        request,
   input  logic                        write,
   input  logic [9:0]                  address,
@@ -31,6 +32,8 @@ module ec_pair_regs #(
   output logic [31:0]                 csr_rdata
 );
 
+  logic                     write_clk;
+  logic                     answer_clk;
   logic [SEGMENTS-1:0][1:0] mode;
   logic [SEGMENTS-1:0][1:0] control;
   logic [4:0]               index;
@@ -71,8 +74,23 @@ module ec_pair_regs #(
   // Start a coefficient access outside BIST
   assign coef_start = request & select_coef & ~bist_sel;
 
+  // Gate the written registers and the read data on the requests that change them
+  ec_clock_gate write_gate (
+    .clk       (clk),
+    .enable    ((request & write) | ~reset_n),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  ec_clock_gate answer_gate (
+    .clk       (clk),
+    .enable    (request | coef_answer | ~reset_n),
+    .test_mode (test_mode),
+    .gated_clk (answer_clk)
+  );
+
   // Write the registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!reset_n) begin
       adapt_enable <= 1'b0;
       error_delay <= '0;
@@ -169,18 +187,25 @@ module ec_pair_regs #(
     if (!reset_n) begin
       csr_ack <= 1'b0;
       csr_err <= 1'b0;
-      csr_rdata <= '0;
     end else if (coef_answer) begin
       csr_ack <= 1'b1;
       csr_err <= coef_error;
-      csr_rdata <= {16'd0, coef_error ? 16'd0 : coef_data};
     end else if (request && !(select_coef && !bist_sel)) begin
       csr_ack <= 1'b1;
       csr_err <= ~known;
-      csr_rdata <= write ? 32'd0 : read_value;
     end else begin
       csr_ack <= 1'b0;
       csr_err <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge answer_clk) begin
+    if (!reset_n) begin
+      csr_rdata <= '0;
+    end else if (coef_answer) begin
+      csr_rdata <= {16'd0, coef_error ? 16'd0 : coef_data};
+    end else if (request && !(select_coef && !bist_sel)) begin
+      csr_rdata <= write ? 32'd0 : read_value;
     end
   end
 
