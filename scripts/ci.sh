@@ -29,8 +29,8 @@ step() {
 }
 
 # Function checks of both levels
-step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_pair"
-step top_function signoff run signoff/gacrux_ec.toml --only "${TOP_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top"
+step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_pair"
+step top_function signoff run signoff/gacrux_ec.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_top"
 
 # Elaboration at every legal bank count
 step elaborate make elaborate
