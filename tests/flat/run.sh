@@ -53,6 +53,9 @@ if [ $missing = 1 ]; then
   exit 1
 fi
 
+# Note the inputs' contents, since another build can replace them during the run
+hashes=$(sha256sum $inputs)
+
 # Time each mode in a session of its own
 echo "flat: $level, modes $modes, reports in $out"
 failed=""
@@ -72,13 +75,19 @@ for mode in $modes; do
   fi
 done
 
+# Fail if the files timed are no longer the ones named
+changed=0
+if [ "$(sha256sum $inputs)" != "$hashes" ]; then
+  echo "flat: the inputs changed during the run"
+  changed=1
+  failed="$failed inputs"
+fi
+
 # Gather the figures
 {
   echo "# Flat timing of $level, written by tests/flat/run.sh on $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo "# commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-  for file in $inputs; do
-    echo "# input $file sha256 $(sha256sum "$file" | cut -c1-16)"
-  done
+  echo "$hashes" | awk '{print "# input " $2 " sha256 " substr($1, 1, 16)}'
   echo "# SRAM: fakeram7_64x256.lib serves both corners; it is typical only, so SRAM figures are estimates"
   echo "# Slack in ps. Inside, boundary and own give the worst slack, among the 5000 worst endpoints, of paths inside"
   echo "# one partition, paths into or out of a partition, and paths of the level's own logic."
@@ -90,6 +99,7 @@ done
     grep -h "^flat_timing: " "$out/$mode.log" 2>/dev/null || echo "flat_timing: FAIL $mode, no verdict"
     grep -h "^  FAIL " "$out/$mode.log" 2>/dev/null | sed "s/^  FAIL /  $mode: /"
   done
+  [ $changed = 0 ] || echo "flat_timing: FAIL, the inputs changed during the run"
 } > "$out/summary.txt"
 echo "flat: summary in $out/summary.txt"
 

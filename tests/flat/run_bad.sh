@@ -26,15 +26,15 @@ expect_fail() {
   fi
 }
 
-# Shorten the clock period by 5%
+# Shift at half the functional period, where the partitions' own paths must fail
 mkdir -p "$work/constraints"
-cp constraints/gacrux_ec_func.sdc constraints/gacrux_ec_boundary.sdc "$work/constraints/"
-sed 's/set clk_period 833\.333$/set clk_period 791.666/' constraints/gacrux_ec_common.sdc > "$work/constraints/gacrux_ec_common.sdc"
-if ! grep -q "clk_period 791.666" "$work/constraints/gacrux_ec_common.sdc"; then
-  echo "flat_bad: the period line was not found in the constraints"
+cp constraints/gacrux_ec_shift.sdc constraints/gacrux_ec_boundary.sdc "$work/constraints/"
+sed 's/set clk_period 10000\.0$/set clk_period 416.667/' constraints/gacrux_ec_common.sdc > "$work/constraints/gacrux_ec_common.sdc"
+if ! grep -q "clk_period 416.667" "$work/constraints/gacrux_ec_common.sdc"; then
+  echo "flat_bad: the shift period was not found in the constraints"
   exit 1
 fi
-expect_fail short_period "FAIL setup at SS: WNS -" --constraints "$work/constraints"
+expect_fail short_period "FAIL setup at SS: WNS -" --modes shift --constraints "$work/constraints"
 
 # Rename every net of the partition's parasitics
 sed -E 's/^(\*[0-9]+ )_/\1renamed_/' "$pair_spef" > "$work/renamed_nets.spef"
