@@ -14,6 +14,8 @@ set synth_blackboxes {}
 
 # Floorplan
 set utilization 0.54
+# Outline fixed at RTL freeze from the synthesized cells and SRAMs of commit f13b9a0 at 54% utilization
+set fixed_core {141.210 96.120}
 set core_margin 1.08
 set sram_orient MY
 set sram_halo 1.08
@@ -47,3 +49,7 @@ set sync_first_stage {}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+
+# Routing
+# The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.
+set eco_margin 8

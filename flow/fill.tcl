@@ -1,6 +1,6 @@
 # Fill
 
-set stage_input route_detail
+set stage_input eco
 source flow/setup.tcl
 
 # Fill with plain fillers only, because decap cells placed after routing can break spacing to the wires

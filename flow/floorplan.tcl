@@ -45,6 +45,17 @@ if {$level eq "ec_pair"} {
   set sram_gap [expr {2 * $m4_pitch}]
   set core_height [snap_up [expr {[llength $macros] * ($sram_height + $sram_gap) - $sram_gap + 2 * $sram_halo}] $row_height]
   set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
+
+  # Keep the outline fixed at RTL freeze, and report how far the netlist has moved from it
+  if {[info exists fixed_core]} {
+    lassign $fixed_core fixed_width fixed_height
+    if {abs($fixed_height - $core_height) > 1e-6} {
+      error "floorplan: the SRAM column needs a core $core_height um high, the fixed outline is $fixed_height um"
+    }
+    puts [format "fixed core %.3f um wide at %.1f%% utilization, against %.3f um at %.0f%%" $fixed_width \
+      [expr {100 * ($cell_area + $macro_area) / ($fixed_width * $fixed_height)}] $core_width [expr {100 * $utilization}]]
+    set core_width $fixed_width
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -155,6 +166,9 @@ if {$level eq "gacrux_ec"} {
   set die_height [expr {floor(($north_y + $partition_height + $channel) / $row_height + 1e-6) * $row_height}]
   set spine_y [expr {($south_y + $partition_height + $north_y) / 2}]
   puts [format "die %.3f x %.3f um, spine centre at y %.3f um" $die_width $die_height $spine_y]
+  if {[info exists fixed_die] && (abs([lindex $fixed_die 0] - $die_width) > 1e-6 || abs([lindex $fixed_die 1] - $die_height) > 1e-6)} {
+    error "floorplan: the partitions and channels give a die of $die_width x $die_height um, the fixed die is $fixed_die um"
+  }
 
   step "initialize floorplan"
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
@@ -231,7 +245,13 @@ if {$level eq "gacrux_ec"} {
   # Enter the symbols at the east end of the spine
   set names [lmap port [get_ports {tx_symbol* tx_valid*}] {get_full_name $port}]
   set_io_pin_constraint -pin_names $names -region [format "right:%.2f-%.2f" [expr {$spine_y - 40}] [expr {$spine_y + 40}]]
-  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude bottom:*
+  # Keep the north pins clear of the M5 straps, whose via stacks reach the top rail at the die edge
+  lassign $m5_strap width pitch offset
+  set excludes [list bottom:*]
+  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2}]} {
+    lappend excludes [format "top:%.3f-%.3f" [expr {$x - $width}] [expr {$x + $width}]]
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}[concat {*}[lmap range $excludes {list -exclude $range}]]
 }
 
 write_db $build/floorplan.odb

@@ -17,12 +17,15 @@ set synth_blackboxes [list $partition]
 
 # Floorplan
 set channel 12.0
+# Die fixed at RTL freeze from the partitions' fixed outline and the channels
+set fixed_die {633.312 232.200}
 set core_margin 0.0
 set partition_halo 1.08
 set tap_distance 25
 set north_pin_span 60.0
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+# Pins keep to M3 and M4, which carry no supply straps, since pins on M5 and M6 at the die edge met the straps there
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M3}
 
 # Power grid
 set rail_width 0.018
@@ -46,3 +49,7 @@ set sync_first_stage {*u_sync*first*}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+
+# Routing
+# The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.
+set eco_margin 8

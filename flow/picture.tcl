@@ -18,7 +18,7 @@ read_def $::env(PICTURE_DEF)
 # Show cells, macros and the pin layers, without supply straps, signal wires and the blocks' obstructions
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
-set pin_layers [expr {$level eq "ec_pair" ? {M5} : {M4 M5 M6 M7}}]
+set pin_layers [expr {$level eq "ec_pair" ? {M5} : {M3 M4 M5}}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
   if {$layer ni $pin_layers} {
     lappend options -display_option [list Layers/$layer false]

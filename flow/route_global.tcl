@@ -48,6 +48,19 @@ repair_antennas
 set antenna_nets [check_antennas -report_file $build/route_global_antennas.rpt]
 puts "  $antenna_nets nets break the antenna rules"
 
+# Repair on the routed wires, where long top-level nets come out slower than the placement estimate
+# The test controls are freed for hold, as at the clock tree, so that shift paths keep their hold buffers.
+step "repair on global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+set test_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 $test_controls
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_global_incremental.rpt
+
 step "global route timing"
 estimate_parasitics -global_routing
 foreach name $repair_corners {
@@ -61,7 +74,12 @@ report_design_area
 write_summary route_global
 
 # Stop ahead of detailed routing where timing misses by over 1% of the period
+# ROUTE_SLACK_LIMIT (ps) lowers the bar for a trial that only has to reach the later stages.
 set limit [expr {-0.01 * [get_property [get_clocks clk] period]}]
+if {[info exists ::env(ROUTE_SLACK_LIMIT)]} {
+  set limit $::env(ROUTE_SLACK_LIMIT)
+  puts "  trial: detailed routing allowed down to $limit ps"
+}
 foreach name $repair_corners {
   foreach side {max min} {
     if {[sta::worst_slack -$side -scene $name] < $limit} {

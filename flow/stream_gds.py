@@ -34,9 +34,12 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A partition's GDS carries the kit's cells again, so a later copy of a cell replaces the earlier one instead of doubling its shapes
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for gds in args.gds:
     print(f"stream_gds: merging {gds}")
-    layout.read(gds)
+    layout.read(gds, merge)
 
 # Write the design's tree alone
 final = db.Layout()

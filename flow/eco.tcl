@@ -1,0 +1,124 @@
+# Timing ECO on the routed layout
+
+set stage_input route_detail
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# Liberty files of a corner
+proc corner_libraries {name} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} $::lib_date {
+      set lib $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_$date.lib
+      if {![file exists $lib]} {
+        set lib $lib.gz
+      }
+      lappend files $lib
+    }
+  }
+  return [concat $files [dict get $::extra_libs $name]]
+}
+
+set repair_corners {SS FF}
+step "corners $repair_corners"
+foreach lib [corner_libraries FF] {
+  read_liberty $lib
+}
+foreach name $repair_corners {
+  define_scene $name -mode default -liberty [corner_libraries $name]
+}
+
+step "constraints with the built tree"
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Slack on extracted wires, with the test controls free for hold as at the clock tree
+# The parasitics are written and read back, because the timer reads the extractor's own annotation differently from
+# its SPEF (55.5 against 20.5 ps of setup at SS on one partition), and sign-off times the SPEF.
+proc report_extracted {label} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/eco_$label.spef
+  read_spef $::build/eco_$label.spef
+  set test_controls [get_ports -quiet {scan_en test_mode}]
+  set worst {}
+  foreach name $::repair_corners {
+    set setup [sta::worst_slack -max -scene $name]
+    unset_case_analysis $test_controls
+    set hold [sta::worst_slack -min -scene $name]
+    set_case_analysis 0 $test_controls
+    puts [format "  %s %s: setup WNS %.1f, hold WNS %.1f with the test controls free" $label $name $setup $hold]
+    lappend worst $setup $hold
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+step "extracted timing"
+set worst [report_extracted "routed"]
+
+# Each cell's master and place, to find what the repair touched
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set eco_cells 0
+set rerouted 0
+if {$worst < $eco_margin} {
+  step "repair on extracted wires"
+  set before [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  set test_controls [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  repair_timing -hold -hold_margin $eco_margin
+  set_case_analysis 0 $test_controls
+  detailed_placement
+  check_placement -verbose
+
+  # Take the wires off every net that meets a new, resized or moved cell, and route those nets again
+  set after [cell_places]
+  set touched {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      incr eco_cells
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set rerouted [dict size $touched]
+  puts "  $eco_cells cells added, resized or moved, $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+  step "detailed route of the changed nets"
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build/eco_drc.rpt -verbose 1
+
+  step "extracted timing after the repair"
+  report_extracted "repaired"
+} else {
+  puts "  no repair needed: every slack is at least $eco_margin ps"
+}
+
+set summary [open $build/eco.summary w]
+puts $summary "stage eco"
+puts $summary "eco_cells $eco_cells"
+puts $summary "rerouted_nets $rerouted"
+close $summary
+
+write_db $build/eco.odb
+step "wrote $build/eco.odb"
