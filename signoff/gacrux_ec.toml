@@ -1,5 +1,5 @@
 # gacrux_ec top-level sign-off
-include = "signoff/gacrux_ec.limits.toml"
+include = ["signoff/gacrux_ec.limits.toml", "signoff/gacrux_ec_power.toml"]
 design = "design.json"
 
 [files]
@@ -26,6 +26,8 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_fault_pkg.sv", "sim/fakeram7_64x256.sv"]   # the kit ships an empty stub
 
 # Partition, one view per corner
+# Its load in power and ir is its own sign-off run's power at SS, which counts 6 mW for each of its SRAMs, drawn at its
+# M6 supply pins under the M7 stitch straps.
 [[macro]]
 name = "ec_pair"
 lef = "build/ec_pair/ec_pair.lef"
