@@ -1,0 +1,113 @@
+#!/bin/bash
+# Memory BIST on the whole netlist
+set -u
+cd "$(dirname "$0")/../.."
+
+# Take the routed netlists: run.sh [TOP_NETLIST PARTITION_NETLIST]
+# FAULT_EXPECT names the SRAM that the bench's planted fault must flag, as PAIR:BANK, or none.
+top=${1:-build/gacrux_ec/final.v}
+pair=${2:-build/ec_pair/final.v}
+work=${BIST_WORK:-${CHECK_WORK:-build/own}/bist}
+gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
+starts=${BIST_STARTS:-random:1 random:2 random:3 ones}
+fault_expect=${FAULT_EXPECT:-5:1}
+pairs=8
+banks=2
+mkdir -p "$work"
+start=$SECONDS
+failures=0
+
+fail() {
+  echo "bist: FAIL, $1"
+  failures=$((failures + 1))
+}
+
+# Build the netlist once for every gate-level run
+tests/gates/netlist.sh "$top" "$pair" "$gates" || { echo "bist: FAIL, no netlist to simulate"; exit 1; }
+{
+  cat "$gates/design.f"
+  echo tb/ec_model_pkg.sv
+  echo tb/gacrux_ec_pins.sv
+  echo tb/gacrux_ec_tb.sv
+  echo tests/bist/sram_probe.sv
+} > "$work/files.f"
+
+# Flags word that an SRAM list sets, each SRAM as PAIR:BANK
+flags_of() {
+  local word=0 sram
+  if [ "$1" = all ]; then
+    word=$(((1 << (pairs * banks)) - 1))
+  elif [ "$1" != none ]; then
+    for sram in $1; do
+      word=$((word | 1 << (banks * ${sram%%:*} + ${sram##*:})))
+    done
+  fi
+  printf '%06x' "$word"
+}
+
+# Check one run against the flags that each of its BIST runs must end with: check NAME TEST START FLAGS...
+# The bench judges its own run too; this check reads the flags it printed and every SRAM's probe.
+check() {
+  local name=$1 test=$2 start_state=$3
+  shift 3
+  local expected=("$@")
+  local log=$work/$name.log
+  local status flags seen_srams=0 begin=$SECONDS
+  echo "bist: $name, +test=$test, cells starting $start_state"
+  SIM_START=$start_state SIM_TIMEOUT=${SIM_TIMEOUT:-900} tools/sim.sh gacrux_ec_tb "$work/files.f" 1 +test="$test" > "$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
+    grep "BENCH FAIL" "$log" | head -n 5 | sed 's/^/  /'
+    fail "$name: the bench did not pass (simulator exit $status), log in $log"
+  fi
+  mapfile -t flags < <(awk '/BIST done after/ {print $NF}' "$log")
+  echo "  $((SECONDS - begin)) s, BIST runs ended with flags ${flags[*]:-none}, expected ${expected[*]}"
+  if [ "${flags[*]}" != "${expected[*]}" ]; then
+    fail "$name: BIST flags ${flags[*]:-none}, expected ${expected[*]}"
+  fi
+
+  # Report each SRAM by pair and bank: the rows that March C- wrote with ones and zeros and read, and its flag in each BIST run
+  printf '  %-4s %-4s %-4s %-5s %-4s %-7s %-8s %s\n' pair bank ones zeros read flags expected instance
+  while read -r path ones zeros reads; do
+    local pair_index bank_index bit word seen="" wanted=""
+    if [[ ! $path =~ u_pair([0-9]+)\..*banks\[([0-9]+)\] ]]; then
+      fail "$name: SRAM $path is in no partition bank"
+      continue
+    fi
+    pair_index=${BASH_REMATCH[1]}
+    bank_index=${BASH_REMATCH[2]}
+    bit=$((banks * pair_index + bank_index))
+    for word in "${flags[@]}"; do
+      if [[ $word =~ ^[0-9a-f]+$ ]]; then
+        seen+=$(((16#$word >> bit) & 1))
+      else
+        seen+=x
+      fi
+    done
+    for word in "${expected[@]}"; do
+      wanted+=$(((16#$word >> bit) & 1))
+    done
+    printf '  %-4s %-4s %-4s %-5s %-4s %-7s %-8s %s\n' "$pair_index" "$bank_index" "$ones" "$zeros" "$reads" "${seen:--}" "$wanted" "$path"
+    seen_srams=$((seen_srams + 1))
+    if [ "$ones" -ne 64 ] || [ "$zeros" -ne 64 ] || [ "$reads" -ne 64 ]; then
+      fail "$name: SRAM of pair $pair_index bank $bank_index did not have every row written with ones and zeros and read"
+    fi
+  done < <(awk '$1 == "SRAM" && $3 == "ones" {sub(/\.probe$/, "", $2); print $2, $4, $6, $8}' "$log" | sort -V)
+  if [ "$seen_srams" -ne $((pairs * banks)) ]; then
+    fail "$name: $seen_srams SRAMs reported, expected $((pairs * banks))"
+  fi
+}
+
+# Run the start-up BIST of the bench's TAP test, which must end clean, then the bench's BIST test, which plants a stuck
+# bit in one SRAM and then fails every SRAM at once
+for start_state in $starts; do
+  check "clean_${start_state/:/}" tap "$start_state" "$(flags_of none)"
+  check "fault_${start_state/:/}" bist "$start_state" "$(flags_of "$fault_expect")" "$(flags_of all)"
+done
+
+echo "bist: $((SECONDS - start)) s in all, logs in $work"
+if [ $failures -ne 0 ]; then
+  echo "bist: FAIL, $failures problems"
+  exit 1
+fi
+echo "bist: PASS, 16 SRAMs flagged as expected with and without the planted fault"
