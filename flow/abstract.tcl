@@ -15,7 +15,10 @@ source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
 step "timing view $corner"
+# Read the written SPEF back, since the timer gives the extractor's in-session annotation no wire delay
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 
 if {$corner eq "SS"} {

@@ -39,7 +39,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 step "extracted timing"
-# Time the written SPEF, as sign-off does, since the timer reads the extractor's own annotation differently
+# Time the written SPEF, as sign-off does, since the timer gives the in-session annotation no wire delay
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
