@@ -70,12 +70,17 @@ puts "power: drivers without parasitics $unannotated_drivers, partly without $pa
 
 # Annotate the pins from the activity file
 step "activity from $activity"
-read_saif -scope $scope $activity
+if {[catch {read_saif -scope $scope $activity} message]} {
+  fail "activity not read: $message"
+}
 sta::redirect_string_begin
 report_activity_annotation
 set text [sta::redirect_string_end]
-if {![regexp -line {^saif\s+(\d+)} $text -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $text -> missing]} {
+if {![regexp -line {^unannotated\s+(\d+)} $text -> missing]} {
   fail "activity annotation report not understood: $text"
+}
+if {![regexp -line {^saif\s+(\d+)} $text -> annotated]} {
+  set annotated 0
 }
 set pins [expr {$annotated + $missing}]
 puts [format "power: annotated %d of %d pins, %.2f%%" $annotated $pins [expr {100.0 * $annotated / max(1, $pins)}]]
