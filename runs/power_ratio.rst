@@ -3,17 +3,19 @@ Idle to full-load power
 
 The specification's target for low-power idle is at most 15% of the
 standard-cell power at full load, at SS, from the testbench's idle and
-sustained runs (plan, section Test and low-power idle). This record holds
-the first measurement on netlists of the whole design. It is **above the
-target: 15.3%**.
+sustained runs (Gacrux-EC plan, section Test and low-power idle). On the
+routed netlists of the whole design, idle takes **13.58%** of full load,
+which meets the target. The first measurement, before the partition gated
+its input and register branches, gave 15.34%.
 
-How it was measured
--------------------
+How it is measured
+------------------
 
-Both runs simulate the netlist of the whole design: the top and all eight
-copies of the partition as gates, with the 16 SRAMs in their simulation
-model. Fillers, decaps and taps are left out, since they have no function.
-The cells start from random states (seed 1), and the bench's own seed is 1.
+``tests/power/run.sh`` (commit afee70c) simulates the netlist of the whole
+design: the top and all eight copies of the partition as gates, with the 16
+SRAMs in their simulation model. Fillers, decaps and taps are left out, since
+they have no function. The cells start from random states (seed 1), and the
+bench's own seed is 1.
 
 .. list-table::
    :header-rows: 1
@@ -30,80 +32,134 @@ The cells start from random states (seed 1), and the bench's own seed is 1.
      - ``+test=workload +cycles=6000``
      - ``workload_from_ns`` plus 20 frames (100 ns) to ``workload_to_ns``,
        1,938 to 6,936 ns
-     - 5,998 cycles
+     - 5,997 cycles
 
-Each run was simulated once without recording to find its window and see
-``BENCH PASS``, then again with the activity of every net recorded over the
-window. The simulator writes activity by net, so each cell pin was given the
-activity of its net (``tests/power/saif_pins.py``), which annotates all
-1,015,896 pins. Power was then reported at SS with the SS libraries of all
-three Vt flavours and the functional constraints, propagated clocks, and the
-partition's extracted parasitics read into each copy
-(``tests/power/power.tcl``).
+Each run is simulated once to find its window and see ``BENCH PASS``, then
+again up to the window's end with the activity of every net recorded over
+the window. The simulator writes activity by net, so each cell pin is given
+the activity of its net (``tests/power/saif_pins.py``). Power is reported at
+SS with the SS libraries of all three Vt flavours, the functional
+constraints, propagated clocks, the top's SPEF and the partition's SPEF read
+into each of its eight copies (``tests/power/power.tcl``). Standard-cell
+power is the sum of the sequential, combinational and clock groups; the
+SRAMs are the macro group and are given apart.
 
-Inputs:
-
-- top: the netlist of the top after its clock tree (``cts.odb``), written by
-  ``write_verilog``, with no parasitics, because the top was not yet routed
-- partition: the routed netlist ``final.v`` and its ``final.spef`` from the
-  final stage at commit 80ab4fe
-- scripts: commit 2bb90f1 with the two scripts above, which were committed
-  with this record
+Inputs were the final views in the build folder, copied at the start of the
+run: the top's ``final.v`` and ``final.spef`` (sha256 4c346a32e3bb1b43 and
+9a89c6a7faf50efb) and the partition's ``final.v`` and ``final.spef``
+(9d9415a79bbc1b0e and 0f7e255e98e2c95f). The partition's RTL includes the
+clock gates of commit f13b9a0. All 1,038,445 pins were annotated from the
+activity. Every driver has parasitics but for 198 full-adder ``CON`` outputs
+that drive no net and one tie cell in each partition.
 
 Figures
 -------
 
+The run printed::
+
+  power: idle: standard cells 13.325 mW, of which clock network 4.475 mW (33.6%), SRAM macros 11.551 mW apart, 100.00% of pins annotated
+  power: full load: standard cells 98.106 mW, of which clock network 15.517 mW (15.8%), SRAM macros 56.398 mW apart, 100.00% of pins annotated
+  FIGURE idle_ratio_pct 13.58
+  power: PASS, idle 13.58% of full load, at most 15%
+
 .. list-table:: Power at SS, mW
    :header-rows: 1
 
-   * - group
-     - idle
-     - full load
+   * - figure
+     - first measurement, idle
+     - first measurement, full load
+     - routed, idle
+     - routed, full load
    * - sequential
      - 5.663
      - 35.343
+     - 3.724
+     - 33.619
    * - combinational
      - 4.761
      - 46.005
+     - 5.127
+     - 48.970
    * - clock network
      - 4.346
      - 14.908
+     - 4.475
+     - 15.517
    * - **standard cells**
      - **14.770**
      - **96.256**
-   * - clock network share of the standard cells
+     - **13.325**
+     - **98.106**
+   * - clock network share
      - 29.4%
      - 15.5%
+     - 33.6%
+     - 15.8%
    * - SRAM macros, not counted
      - 11.552
      - 56.472
+     - 11.551
+     - 56.398
+   * - **idle / full load**
+     - **15.34%**
+     -
+     - **13.58%**
+     -
 
-Idle is 14.770 / 96.256 = **15.34%** of full load. A workload run of the
-bench's full 30,000 cycles (window 1,938 to 26,928 ns) gave 96.741 mW of
-standard-cell power at full load, 0.5% more, and a ratio of 15.27%, so the
-shorter run is kept for the check.
+The first measurement took the top's netlist from its clock tree stage, with
+no parasitics, and the partition's routed netlist and SPEF from the final
+stage at commit 80ab4fe, before commit f13b9a0. Its steps were those of the
+check, run by hand with the scripts of commits 2bb90f1 and df6a7eb.
+
+On the first views, the bench's full 30,000-cycle workload (1,938 to
+26,928 ns) gave 96.741 mW at full load, 0.5% more than the 6,000-cycle run,
+so the check keeps the shorter run.
 
 Where idle power goes
 ---------------------
 
-By instance, 13.5 mW of the 14.8 mW in idle is inside the partitions and
-1.25 mW in the top's own cells. In the partitions, flip-flops take 5.2 mW,
-buffers and inverters 5.5 mW (most of them in the clock tree) and other
-logic 2.7 mW.
+In the routed idle run, 11.83 mW is inside the partitions and 1.49 mW in the
+top's own cells. In the partitions, buffers and inverters take 5.54 mW, most
+of them in the clock tree, flip-flops 3.28 mW and other logic 2.95 mW.
+Leakage is 2.80 mW of the 13.33 mW.
 
-Counting the flip-flops whose clock pin toggles on every cycle of the idle
-window, 440 of the 4,709 in each partition and 358 of the top's 2,190 run
-free. The plan's estimate (10.8%) assumed about 250 per partition on the free
-branch. Another 2,288 per partition and 676 in the top are clocked part of
-the time, during the refresh bursts.
+.. list-table:: Flip-flops whose clock toggles in every idle cycle
+   :header-rows: 1
+
+   * - level
+     - flip-flops
+     - first measurement
+     - routed
+   * - each partition
+     - 4,709
+     - 440
+     - 225
+   * - top
+     - 2,190
+     - 358
+     - 358
+
+A further 2,300 flip-flops in each partition and 676 in the top are clocked
+part of the time, during the refresh bursts.
+
+Times
+-----
+
+On the routed views the check took 410 s with four simulator threads: the
+netlist build 16 s, each window run about 5 s, the idle activity run 3 min
+16 s and the full-load one 1 min 41 s, each pin conversion about 25 s and
+each power report about 19 s. The activity files are 14 MB by net and 55 MB
+by pin. ``tests/power/run_bad.sh`` fails the check as it must, in 6 min
+25 s on a busy machine: with the workload's window measured as idle (``idle
+is 100.00% of full load``) and with the activity read one level too high
+(``only 0.00% of pins annotated``).
 
 What was not measured
 ---------------------
 
-- The top's wires: its netlist came from the clock tree stage, with no
-  extracted parasitics, so the top's own wire load is left out of both runs.
-  This will raise both figures a little.
-- 650 nets of the partition's SPEF do not reach every pin of the netlist
-  (the timing tool warns that the SPEF's net lacks a hold buffer's input), so their
-  wire load is partly missing in every copy.
-- Only the slow corner, and one seed.
+- Glitches: the cells run at zero delay, so combinational power counts only
+  the settled toggles, in both runs.
+- Only the slow corner, and one seed for the bench and for the start state.
+- ``make power-ratio`` itself: the target would have rebuilt the layouts
+  from the working tree first, so the script was run directly on the same
+  views with the arguments that the target gives.
