@@ -150,9 +150,8 @@ class Writer:
         return scope.nets.get(net)
 
     def module(self, scope, module, modules, partition, label):
-        ports = [name for name in module.ports]
         self.handle.write("(NET\n")
-        for port in ports:
+        for port in module.ports:
             for bit in netlist.bits(port, module.widths):
                 if bit in scope.nets:
                     self.entry(bit, scope.nets[bit])
@@ -214,7 +213,7 @@ def main():
     modules.update(partition_modules)
 
     duration = int(header["DURATION"])
-    net_count = sum(1 for _ in scope.nets)
+    net_count = len(scope.nets)
     try:
         with open(arguments.out, "w") as handle:
             handle.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN )\n(PROGRAM_NAME "saif_pins")\n')
