@@ -54,9 +54,17 @@ proc corner_libraries {corner} {
   return $files
 }
 
+# Name the partition copy that holds a pin
+# A partition timed by itself counts as one copy, so that its ports mark its boundary.
 proc partition_of {name} {
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  if {$::partition eq ""} {
+    return self
+  }
   set head [lindex [split $name /] 0]
-  if {[string first / $name] > 0 && [dict exists $::partition_instances $head]} {
+  if {[dict exists $::partition_instances $head]} {
     return $head
   }
   return ""
@@ -172,7 +180,7 @@ foreach line [split [string trimright $text] \n] {
     set partial $count
   } elseif {[regexp {^ (\S+)$} $line - name]} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {[llength $net] && [llength [sta::net_load_pins $net]]} {
+    if {[llength $net] && $net ne "NULL" && [llength [sta::net_load_pins $net]]} {
       lappend loaded $name
     }
   } else {

@@ -90,7 +90,8 @@ fi
   echo "$hashes" | awk '{print "# input " $2 " sha256 " substr($1, 1, 16)}'
   echo "# SRAM: fakeram7_64x256.lib serves both corners; it is typical only, so SRAM figures are estimates"
   echo "# Slack in ps. Inside, boundary and own give the worst slack, among the 5000 worst endpoints, of paths inside"
-  echo "# one partition, paths into or out of a partition, and paths of the level's own logic."
+  echo "# one partition, paths into or out of a partition, and paths of the level's own logic. A partition timed by"
+  echo "# itself counts as one copy of it, so its port paths are boundary paths."
   echo "mode corner check wns tns failing inside boundary own"
   for mode in $modes; do
     cat "$out/$mode.summary" 2>/dev/null || echo "$mode not timed"
