@@ -6,7 +6,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all pair top pictures ci ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
+.PHONY: all pair top pictures ci signoff ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
   check-slvt check-slvt-bad check-scan check-scan-bad check-reset-rtl check-reset check-reset-bad own-checks \
   elaborate crossing route-pair final-pair gds-pair route-top final-top gds-top power-sources-pair power-sources-top check-power-sources
 
@@ -86,7 +86,7 @@ $(BUILD)/%/scan_stitch.odb: $(BUILD)/%/scan_stitch.stamp $(BUILD)/%/place_global
 # Detailed placement and repair
 $(BUILD)/%/place_detail.odb: $(BUILD)/%/place_detail.stamp $(BUILD)/%/scan_stitch.odb
 	$(call pnr,$*,flow/place_detail.tcl,$(BUILD)/$*/place_detail.log)
-	touch $@
+	touch $@ $(BUILD)/$*/place_detail.def $(BUILD)/$*/place_detail.v
 $(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
 
 # Partition abstract from the routed layout: LEF and a timing view per corner, each corner in a session of its own
@@ -106,7 +106,7 @@ $(BUILD)/%/route_global.odb: $(BUILD)/%/route_global.stamp $(BUILD)/%/cts.odb
 # Detailed route
 $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.stamp $(BUILD)/%/route_global.odb
 	$(call pnr,$*,flow/route_detail.tcl,$(BUILD)/$*/route_detail.log)
-	touch $@
+	touch $@ $(BUILD)/$*/route_detail.def
 $(BUILD)/%/route_detail.def: $(BUILD)/%/route_detail.odb ;
 
 # Timing repair on the extracted routed layout, with the changed nets routed again
@@ -117,13 +117,14 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/route_detail.odb
 # Fillers and a fresh rule check
 $(BUILD)/%/fill.odb: $(BUILD)/%/fill.stamp $(BUILD)/%/eco.odb
 	$(call pnr,$*,flow/fill.tcl,$(BUILD)/$*/fill.log)
-	touch $@
+	touch $@ $(BUILD)/$*/fill.def
 $(BUILD)/%/fill.def: $(BUILD)/%/fill.odb ;
 
 # Final database, DEF and netlist, then timing on extracted wires
+# Each stage touches its side files with its database, so that they never look older than it.
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp $(BUILD)/%/fill.odb
 	$(call pnr,$*,flow/final.tcl,$(BUILD)/$*/final.log)
-	touch $@
+	touch $@ $(BUILD)/$*/final.def $(BUILD)/$*/final.v $(BUILD)/$*/final.spef
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # GDS from the final DEF and the kit's cells, the SRAM left as an empty cell since the kit has no layout of it
@@ -231,30 +232,34 @@ elaborate:
 crossing:
 	tests/crossing/run.sh
 
-# Own checks on the placed netlists: SLVT share, scan shift, four-state reset
-PLACED := $(BUILD)/ec_pair/place_detail.v $(BUILD)/gacrux_ec/place_detail.v
+# Own checks on the routed netlists: SLVT share, scan shift, four-state reset
+ROUTED := $(BUILD)/ec_pair/final.v $(BUILD)/gacrux_ec/final.v
 $(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
 export CHECK_WORK ?= $(BUILD)/checks
-check-slvt: $(PLACED)
-	tests/slvt/run.sh $(PLACED)
-check-slvt-bad: $(PLACED)
-	tests/slvt/run_bad.sh $(PLACED)
-check-scan: $(PLACED)
-	tests/scan/run.sh ec_pair $(BUILD)/ec_pair/place_detail.v
-	tests/scan/run.sh gacrux_ec $(PLACED)
-check-scan-bad: $(BUILD)/ec_pair/place_detail.v
-	tests/scan/run_bad.sh $(BUILD)/ec_pair/place_detail.v
+check-slvt: $(ROUTED)
+	tests/slvt/run.sh $(ROUTED)
+check-slvt-bad: $(ROUTED)
+	tests/slvt/run_bad.sh $(ROUTED)
+check-scan: $(ROUTED)
+	tests/scan/run.sh ec_pair $(BUILD)/ec_pair/final.v
+	tests/scan/run.sh gacrux_ec $(ROUTED)
+check-scan-bad: $(BUILD)/ec_pair/final.v
+	tests/scan/run_bad.sh $(BUILD)/ec_pair/final.v
 check-reset-rtl:
 	tests/reset/run.sh
-check-reset: $(PLACED)
+check-reset: $(ROUTED)
 	tests/reset/run.sh
-	tests/reset/run.sh gates $(PLACED)
-check-reset-bad: $(PLACED)
-	tests/reset/run_bad.sh $(PLACED)
+	tests/reset/run.sh gates $(ROUTED)
+check-reset-bad: $(ROUTED)
+	tests/reset/run_bad.sh $(ROUTED)
 own-checks: check-slvt check-slvt-bad check-scan check-scan-bad check-reset check-reset-bad
 
 ci:
 	scripts/ci.sh
+
+# Rebuild every level to GDS, sign each off and run the own checks
+signoff:
+	scripts/signoff.sh
 
 # Own checks that keep their rules beside their scripts
 include $(wildcard tests/*/rules.mk)

@@ -80,6 +80,7 @@ if {$level eq "gacrux_ec"} {
   set spine_y [expr {($south_top + $north_bottom) / 2}]
 
   # Chain three buffers from the pin to the spine centre
+  # Each net is named apart from its driver, since sign-off found no parasitics on nets that shared a buffer's name.
   set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set clock_net [$block findNet clk]
   set loads [$clock_net getITerms]
@@ -87,7 +88,7 @@ if {$level eq "gacrux_ec"} {
   set trunk_y [list [expr {$pin_y - 4 * $dbu}] [expr {($pin_y + $spine_y) / 2}] $spine_y]
   foreach name {clk_trunk_north clk_trunk_middle clk_trunk_spine} y $trunk_y {
     set inst [odb::dbInst_create $block $trunk_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $driver_net
     [$inst findITerm Y] connect $net

@@ -209,10 +209,38 @@ if {$level eq "gacrux_ec"} {
   step "place pins"
   set centre_x [expr {[lindex $column_x 1] + $partition_width + ([lindex $column_x 2] - [lindex $column_x 1] - $partition_width) / 2}]
   place_pin -pin_name clk -layer M5 -location [list $centre_x $die_height] -force_to_die_boundary
+  # Put each partition's scan ports on the north edge straight above its own scan pins, since the chains are timed at
+  # speed in the functional mode, and a run along the north channel to the centre missed by up to 73 ps
+  set partition_scan {}
+  foreach inst $macros {
+    regexp {(\d+)$} [$inst getName] -> pair
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      }
+    }
+    set xs [lsort -real $xs]
+    set ports {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set bit [expr {4 * $pair + $chain}]
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    lappend partition_scan {*}$ports
+    set low [expr {[lindex $xs 0] - $scan_pin_span / 2}]
+    set high [expr {[lindex $xs end] + $scan_pin_span / 2}]
+    set_io_pin_constraint -pin_names $ports -region [format "top:%.2f-%.2f" $low $high]
+    puts [format "  %s scan ports on the north edge from %.2f to %.2f um" [$inst getName] $low $high]
+  }
+
   set names {}
   foreach pattern {cfg_* tck tms tdi tdo trst_n rst_n scan_en test_mode scan_in* scan_out*} {
     foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+      set name [get_full_name $port]
+      if {$name ni $partition_scan} {
+        lappend names $name
+      }
     }
   }
   set half [expr {$north_pin_span / 2}]

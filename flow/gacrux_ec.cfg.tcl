@@ -23,6 +23,7 @@ set core_margin 0.0
 set partition_halo 1.08
 set tap_distance 25
 set north_pin_span 60.0
+set scan_pin_span 10.0
 # Pins keep to M3 and M4, which carry no supply straps, since pins on M5 and M6 at the die edge met the straps there
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M3}
@@ -41,7 +42,8 @@ set pad_size 20.0
 # Placement
 set min_routing_layer M2
 set max_routing_layer M7
-set place_density 0.5
+# Spread the spine at 0.4, since at 0.5 its centre asked 34 horizontal tracks where 22 were left for global routing
+set place_density 0.4
 
 # Scan
 set scan_chains {clk {32} tck {33}}
@@ -51,5 +53,8 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
 # Routing
+# Global routes detour round the crowded spine centre, so the top's long spine nets read slow there. Run 20 went from
+# -102.5 ps at global route to +24.0 ps on the extracted detailed routes, so the top routes on down to -120 ps.
+set route_slack_limit -120
 # The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.
 set eco_margin 8

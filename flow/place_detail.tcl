@@ -15,9 +15,13 @@ detailed_placement
 puts "  [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
 
 # Repair slew, load and setup on the placed wires
+# The test controls are freed here too, since sign-off holds the clock gates' test inputs to the slew limit in
+# every mode, and test_mode reached them at 0.98 ns when its net was left to the case analysis.
 step "repair design"
 estimate_parasitics -placement
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 detailed_placement
 
 step "repair timing"

@@ -73,9 +73,12 @@ foreach name $repair_corners {
 report_design_area
 write_summary route_global
 
-# Stop ahead of detailed routing where timing misses by over 1% of the period
+# Stop ahead of detailed routing where timing misses by over 1% of the period, or by a level's own bar
 # ROUTE_SLACK_LIMIT (ps) lowers the bar for a trial that only has to reach the later stages.
 set limit [expr {-0.01 * [get_property [get_clocks clk] period]}]
+if {[info exists route_slack_limit]} {
+  set limit $route_slack_limit
+}
 if {[info exists ::env(ROUTE_SLACK_LIMIT)]} {
   set limit $::env(ROUTE_SLACK_LIMIT)
   puts "  trial: detailed routing allowed down to $limit ps"

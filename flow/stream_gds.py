@@ -2,6 +2,7 @@
 # Stream a layout to GDS
 
 import argparse
+import os
 import re
 import sys
 
@@ -22,7 +23,7 @@ print(f"stream_gds: reading {args.def_file}")
 tech = db.Technology()
 tech.load(args.tech)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -46,7 +47,9 @@ final = db.Layout()
 final.dbu = layout.dbu
 final_top = final.create_cell(args.top)
 final_top.copy_tree(top)
-final.write(args.out)
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+final.write(args.out, save)
 print(f"stream_gds: wrote {args.out}")
 
 # Check the written file against the DEF
