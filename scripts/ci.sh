@@ -4,29 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# Run one step, log it and count it
-step() {
-    local name=$1
-    shift
-    local log="$out/$name.log"
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
-    fi
-}
+export STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # Function checks of both levels
 step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_pair"
@@ -51,9 +30,4 @@ step floorplan_check make check-floorplan
 step pair_early make early-pair
 step top_early make early-top
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
