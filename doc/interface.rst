@@ -782,3 +782,11 @@ Partition ports
      - in, in, in, out
      - 1, 1, 4, 4
      - scan; ``test_mode`` opens every clock gate
+
+RTL freeze
+----------
+
+The RTL that this page describes was frozen at commit f13b9a0. After the
+freeze, an RTL change needs a reason from a sign-off report, a review or a
+failing test, and is listed here with that reason. No change has been made
+since the freeze.
