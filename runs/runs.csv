@@ -60,3 +60,22 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 13,ec_pair,sign-off,21.6,0.0,5.5,,0,4419.7,56.1,30570,8.6,signoff_ec_pair.rst
 13,gacrux_ec,detailed placement,49.8,0.0,24.9,,not run,1475.5,77.8,9828,4.5,clock_tree_top.rst
 13,gacrux_ec,clock tree,-27.2,-27.7,9.0,,not run,1535.6,77.8,10093,2.1,clock_tree_top.rst
+14,gacrux_ec,clock tree,-27.2,-27.7,9.0,,not run,1535.6,77.8,10093,2.1,top_routing.rst
+14,gacrux_ec,global route,-31.6,-173.5,9.9,0,not run,,,,,top_routing.rst
+14,gacrux_ec,detailed route,,,,,79,,,,,top_routing.rst
+15,gacrux_ec,global route with repair_design,-81.7,-3317.7,11.3,3701,not run,2042.7,78.2,15539,14.8,top_routing.rst
+15,gacrux_ec,global route,-18.3,-18.3,11.1,0,not run,,,10431,,top_routing.rst
+15,gacrux_ec,detailed route,,,,,24,,,,,top_routing.rst
+16,gacrux_ec,global route,9.1,0.0,9.4,0,not run,,,,,top_routing.rst
+16,gacrux_ec,detailed route,,,,,0,,,,,top_routing.rst
+17,ec_pair,final extracted at SS,20.5,0.0,33.5,,0,4494.9,56.4,31565,9.5,top_routing.rst
+17,ec_pair,final extracted at FF,269.8,0.0,10.5,,0,4494.9,56.4,31565,9.5,top_routing.rst
+17,gacrux_ec,global route,-8.5,-13.3,9.3,0,not run,,,,,top_routing.rst
+18,gacrux_ec,clock tree,-35.7,-163.4,7.4,,not run,1558.0,77.9,10222,7.1,top_routing.rst
+18,gacrux_ec,global route stopped on congestion,,,,27984,not run,,,,,top_routing.rst
+19,gacrux_ec,clock tree,-72.6,-364.0,,,not run,,,,,top_routing.rst
+19,gacrux_ec,global route,-61.2,-666.4,10.2,0,not run,,,,,top_routing.rst
+20,gacrux_ec,clock tree,6.1,0.0,7.4,,not run,1547.5,77.9,10234,2.0,top_routing.rst
+20,gacrux_ec,global route,-102.5,-198.2,10.4,0,not run,1608.4,77.9,10344,2.8,top_routing.rst
+20,gacrux_ec,final extracted at SS,24.0,0.0,33.9,,0,1608.4,77.9,10344,2.8,top_routing.rst
+20,gacrux_ec,final extracted at FF,163.6,0.0,10.5,,0,1608.4,77.9,10344,2.8,top_routing.rst
