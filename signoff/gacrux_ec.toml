@@ -53,7 +53,7 @@ reason = "the TAP's BIST request is a level, and the sequencer starts on its syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.running*", "u_bist.done*", "bist_fail*"]
+from = ["u_bist.running*", "u_bist.done*", "u_pair*.bist_fail*"]
 to = ["u_tap.g_status*"]
 reason = "each BIST status bit is sticky or changes once a run, and has its own synchronizer into tck"
 
