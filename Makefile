@@ -6,7 +6,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all pair top pictures ci signoff ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
+.PHONY: all pair top pictures ci signoff handoff ir-maps ci-flow check-floorplan check-floorplan-bad equivalence early-pair early-top \
   check-slvt check-slvt-bad check-scan check-scan-bad check-reset-rtl check-reset check-reset-bad own-checks \
   elaborate crossing route-pair final-pair gds-pair route-top final-top gds-top power-sources-pair power-sources-top check-power-sources
 
@@ -256,6 +256,30 @@ own-checks: check-slvt check-slvt-bad check-scan check-scan-bad check-reset chec
 
 ci:
 	scripts/ci.sh
+
+# IR drop maps of both rails at each level, from the voltage files of its last whole sign-off run
+IR_LEVELS := ec_pair gacrux_ec
+ir-maps:
+	mkdir -p doc/pictures
+	$(foreach level,$(IR_LEVELS),python3 scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VDD.voltage.csv --supply 0.63 \
+	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VDD.png && \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VSS.voltage.csv --supply 0.63 --ground \
+	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VSS.png && ) true
+
+# Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/gacrux_ec/final.gds $(BUILD)/gacrux_ec/abstract.done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/gacrux_ec/final.gds $(HANDOFF)/gacrux_ec.gds
+	cp $(BUILD)/gacrux_ec/gacrux_ec.lef $(BUILD)/gacrux_ec/gacrux_ec_SS.lib $(BUILD)/gacrux_ec/gacrux_ec_TT.lib \
+	  $(BUILD)/gacrux_ec/gacrux_ec_FF.lib $(HANDOFF)/
+	cp $(BUILD)/gacrux_ec/final.v $(HANDOFF)/gacrux_ec.v
+	cp $(BUILD)/ec_pair/final.v $(HANDOFF)/ec_pair.v
+	cp $(BUILD)/gacrux_ec/final.spef $(HANDOFF)/gacrux_ec.spef
+	cp $(BUILD)/ec_pair/final.spef $(HANDOFF)/ec_pair.spef
+	cp constraints/gacrux_ec_*.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Rebuild every level to GDS, sign each off and run the own checks
 signoff:

@@ -1,11 +1,13 @@
 Gacrux-EC integration
 =====================
 
-``gacrux_ec`` is a hard block of 632.286 x 231.66 um that serves two ports of
+``gacrux_ec`` is a hard block of 633.312 x 232.200 um that serves two ports of
 the PHY. The chip carries four of them. Its pins are on three sides: the
 receive DSP on the west, the PCS on the east, and the management engine,
-clock, reset and test on the north. The south edge has no pins. The block
-routes signals up to M7 and uses M8 and M9 for its supply only. The
+clock, reset and test on the north. The south edge has no pins. The pins lie
+on M4 on the west and east edges and on M3 on the north edge, and no pin
+shares its track with a supply strap. The block routes signals up to M7 and
+uses M8 and M9 for its supply only. The
 floorplan, the clocking and the grid are derived in Gacrux-EC plan.
 
 Clock and reset
@@ -29,7 +31,7 @@ The block takes its supply from the chip's bump array at 50 um pitch, with
 the bump at (25 + 50i, 25 + 50j) um from the block's lower-left corner being
 VDD where i + j is even and VSS where it is odd. The block draws from every
 bump whose 20 um pad overlaps it, through the M9 straps under the part of the
-pad that lies on the block. Over the 632.286 x 231.66 um block that is 13
+pad that lies on the block. Over the 633.312 x 232.200 um block that is 13
 columns (x = 25 to 625 um) and 5 rows (y = 25 to 225 um), 33 VDD and 32 VSS
 bumps. The pads of the east column and the north row reach past the block's
 edge onto the rest of the chip. The chip's package and bump design must keep
@@ -91,7 +93,9 @@ the chip's boundary scan must bypass it.
 
 The 34 scan chains are brought to ``scan_in`` and ``scan_out``, and bit 33
 is shifted by ``tck``. ``test_mode`` opens every clock gate and must be high
-for scan.
+for scan. Bits 4p to 4p + 3 of both buses belong to partition p and lie on
+the north edge straight above it, and bits 32 and 33 lie among the other
+north pins at the centre of the edge.
 
 Memory BIST
 -----------
@@ -119,13 +123,17 @@ Hand-off views
    * - LEF
      - the block's abstract with pins, obstructions and M9 supply straps
    * - Liberty
-     - one timing view for each corner, SS and FF
+     - one timing view for each corner, SS, TT and FF
    * - netlist
-     - the final Verilog netlist of the top, with ``ec_pair`` as a cell
+     - the final Verilog netlists of the top and of ``ec_pair``, without fillers and taps
    * - SPEF
-     - the top's extracted parasitics, for each corner
+     - the extracted parasitics of the top and of ``ec_pair``, one set for every corner, since the kit has one set of RC rules
    * - SDC
      - the constraints of each mode, ``func``, ``bist`` and ``shift``
 
-The make target that builds these views is pending. Until it is in place,
-the list above is the hand-off contents.
+``make handoff`` builds these views into ``build/handoff`` with a list of
+their checksums, after the block has been built to GDS. The netlist and
+SPEF of ``ec_pair`` come with the top's, for flat timing. The SDC files
+read the sign-off command's helper for the mean clock arrival of the port
+budgets, so in another tool you must replace that call with the latency that
+the block's own timing reports.

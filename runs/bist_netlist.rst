@@ -89,6 +89,15 @@ What did not run
   unknown state reaches the BIST sequencer through the request synchronizer.
   The runs therefore start from random and all-ones states, as sign-off's
   netlist runs do.
-- ``make bist-netlist`` itself: the target would have rebuilt the layouts
-  from the working tree first, so the script was run directly on the same
-  views with the arguments that the target gives.
+- ``make bist-netlist`` itself was not run for the figures above, since the
+  target would have rebuilt the layouts from the working tree first.
+
+Rerun through make
+------------------
+
+Once the layouts stood at commit b223dcb, ``make bist-netlist`` and
+``make bist-netlist-bad`` ran on them (at commit 18ee1e2, which changes no
+layout), and both passed::
+
+  BIST runs ended with flags 000800 00ffff, expected 000800 00ffff
+  bist: PASS, 16 SRAMs flagged as expected with and without the planted fault

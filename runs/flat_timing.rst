@@ -252,3 +252,12 @@ partition, across its boundary, the top's own) are the worst among the 5000
 worst endpoints of each check, and ``none`` means that no such path was among
 them. ``make flat-timing`` was not run. Both levels are still being rebuilt
 in ``build/``, so these figures belong to the inputs named above.
+
+Rerun through make
+------------------
+
+Once the layouts stood at commit b223dcb, ``make flat-timing`` and
+``make flat-timing-bad`` ran on them (at commit 18ee1e2, which changes no
+layout), and both passed. The figures equal run B's: setup 19.7 ps at SS
+and hold 10.5 ps at FF, in ``func`` and ``bist``, with ``shift`` at 318.8 ps
+and 10.5 ps, and no failing endpoint in any mode.

@@ -160,6 +160,17 @@ What was not measured
 - Glitches: the cells run at zero delay, so combinational power counts only
   the settled toggles, in both runs.
 - Only the slow corner, and one seed for the bench and for the start state.
-- ``make power-ratio`` itself: the target would have rebuilt the layouts
-  from the working tree first, so the script was run directly on the same
-  views with the arguments that the target gives.
+- ``make power-ratio`` itself was not run for the figures above, since the
+  target would have rebuilt the layouts from the working tree first.
+
+Rerun through make
+------------------
+
+Once the layouts stood at commit b223dcb, ``make power-ratio`` and
+``make power-ratio-bad`` ran on them as steps of ``scripts/signoff.sh``'s
+list (at commit 18ee1e2, which changes no layout). They gave 13.309 mW idle
+against 98.114 mW at full load, **13.57%**, with every pin annotated, and
+the bad-input run failed on every bad input as it must::
+
+  power: PASS, idle 13.57% of full load, at most 15%
+  power_bad: PASS, the check failed on every bad input
