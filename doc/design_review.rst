@@ -167,12 +167,16 @@ been made.
      - serious
      - The top's IR-drop check had no stated load for the eight partitions,
        so its figure could leave out most of the die's current.
-     - The top's sign-off loads each ``ec_pair`` with its measured peak
-       power at SS, with 6 mW for each SRAM, drawn at its M6 stitch points
-       in the proportions of the partition's own analysis.
+     - The top's sign-off loads each ``ec_pair`` with its own sign-off
+       run's power at SS (23.16 mW, with 6 mW for each SRAM), fed from the
+       bumps. The sign-off command draws that power at one node of the
+       partition's supply pins, near its centre, which is harsher than the
+       spread load of the stitch points, so the top's M7 over the
+       partitions is twice as wide as in the channels.
      - top sign-off ``ir``
-     - not yet run. The top's sign-off configuration does not yet load the
-       partitions.
+     - first whole run of the top: VDD 1.41% against the top's share of
+       1.4%, at the centre of ``u_pair6``, with 0.544 um M7. See the run
+       record Whole sign-off of both levels for the run with the wider M7.
    * - S3
      - moderate
      - A packet that ends early makes the decoder drop words up to the next

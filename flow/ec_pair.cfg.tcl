@@ -49,6 +49,7 @@ set sync_first_stage {}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+set test_trees {scan_en}
 
 # Routing
 # The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.

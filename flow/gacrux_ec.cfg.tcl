@@ -33,6 +33,9 @@ set rail_width 0.018
 set m5_strap {0.12 2.16 0.54}
 set m6_strap {0.288 4.32 1.08}
 set m7_strap {0.544 10.24}
+# Over the partitions M7 is twice as wide, on the same stitch lines, since sign-off draws each partition's current at one
+# point of its pins and the drop there was 1.41% with 0.544 um straps
+set m7_partition_strap {1.088 10.24}
 set m8_strap {1.6 5.28 2.64}
 set m9_strap {1.6 2.8 12}
 set bump_pitch 50.0
@@ -51,6 +54,8 @@ set sync_first_stage {*u_sync*first*}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+# test_mode gets a tree at the top, since its clock gates lie all along the spine and one repair buffer drove 300 um
+set test_trees {scan_en test_mode}
 
 # Routing
 # Global routes detour round the crowded spine centre, so the top's long spine nets read slow there. Run 20 went from

@@ -64,6 +64,7 @@ if {$level eq "gacrux_ec"} {
 
   # Lay M7 over each partition symmetric about its centre line, VDD on the line, and stitch it to the M6 pins
   step "partition grid"
+  lassign $m7_partition_strap width pitch
   set partition_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / 1000.0}]
   set centre_offset [expr {fmod($partition_width / 2, $pitch) - $width / 2}]
   define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -grid_over_boundary

@@ -236,14 +236,16 @@ proc buffer_loads {net prefix} {
   return $buffers
 }
 
-# Buffer scan_en level by level until the port drives few loads
-step "scan enable tree"
-set scan_enable [[$block findBTerm scan_en] getNet]
-set tree_level 0
-while {[llength [$scan_enable getITerms]] > $scan_fanout} {
-  set buffers [buffer_loads $scan_enable scan_en_tree_$tree_level]
-  puts "  level $tree_level: $buffers buffers"
-  incr tree_level
+# Buffer each test control level by level until its port drives few loads
+foreach control $test_trees {
+  step "$control tree"
+  set control_net [[$block findBTerm $control] getNet]
+  set tree_level 0
+  while {[llength [$control_net getITerms]] > $scan_fanout} {
+    set buffers [buffer_loads $control_net ${control}_tree_$tree_level]
+    puts "  level $tree_level: $buffers buffers"
+    incr tree_level
+  }
 }
 
 global_connect
