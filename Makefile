@@ -34,8 +34,6 @@ $(call refresh,$(1),scan_stitch,$(BUILD)/$(1)/place_global.stamp $(call stage_in
 $(call refresh,$(1),place_detail,$(BUILD)/$(1)/scan_stitch.stamp $(call stage_inputs,$(1)) flow/place_detail.tcl)
 $(call refresh,$(1),picture,$(BUILD)/$(1)/place_detail.stamp flow/picture.tcl flow/$(1).cfg.tcl)
 endef
-$(eval $(call refresh_level,ec_pair))
-$(eval $(call refresh_level,gacrux_ec,$(BUILD)/ec_pair/abstract.stamp))
 define refresh_route
 $(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl $(wildcard tools/cts_options.tcl))
 $(call refresh,$(1),route_global,$(BUILD)/$(1)/cts.stamp $(call stage_inputs,$(1)) flow/route_global.tcl)
@@ -45,7 +43,10 @@ $(call refresh,$(1),fill,$(BUILD)/$(1)/eco.stamp $(call stage_inputs,$(1)) flow/
 $(call refresh,$(1),final,$(BUILD)/$(1)/fill.stamp $(call stage_inputs,$(1)) flow/final.tcl)
 $(call refresh,$(1),abstract,$(BUILD)/$(1)/final.stamp $(call stage_inputs,$(1)) flow/abstract.tcl)
 endef
+# Refresh the partition's stamps before the top's, since the top's floorplan reads the partition's abstract stamp
+$(eval $(call refresh_level,ec_pair))
 $(eval $(call refresh_route,ec_pair))
+$(eval $(call refresh_level,gacrux_ec,$(BUILD)/ec_pair/abstract.stamp))
 $(eval $(call refresh_route,gacrux_ec))
 
 all: pair top pictures
