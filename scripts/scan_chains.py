@@ -57,6 +57,7 @@ def build_graph(module, partition):
 def trace(module, chain, loads, drivers, aliases, partition_chains):
     """Follow one chain from its scan_in bit to its scan_out bit"""
     counts = {"flops": 0, "own": 0, "half_cycles": 0, "latches": 0, "buffers": 0, "inverters": 0, "partitions": 0}
+    first_falling = None
     inverted = False
     net = f"scan_in[{chain}]"
     end = f"scan_out[{chain}]"
@@ -95,13 +96,16 @@ def trace(module, chain, loads, drivers, aliases, partition_chains):
             raise ChainError(f"chain {chain}: net {net} reaches {places}")
         kind, where, inverted, counts = found[0]
         if kind == "end":
-            return {"chain": chain, **counts, "cycles": (counts["half_cycles"] + 1) // 2, "inverted": inverted}
+            return {"chain": chain, **counts, "cycles": (counts["half_cycles"] + 1) // 2, "inverted": inverted,
+                    "first_falling": bool(first_falling)}
         if where in visited:
             raise ChainError(f"chain {chain}: loop at {where}")
         visited.add(where)
         if kind == "flop":
             # Advance to the flop's next active edge, rising on even half cycles and falling on odd ones
             name, edge = where
+            if first_falling is None:
+                first_falling = edge == "L"
             counts["flops"] += 1
             counts["own"] += 1
             counts["half_cycles"] += 2 if (counts["half_cycles"] % 2 == 0) == (edge == "H") else 1
@@ -113,6 +117,8 @@ def trace(module, chain, loads, drivers, aliases, partition_chains):
             if bit not in partition_chains:
                 raise ChainError(f"chain {chain}: no figures for partition chain {bit}")
             inner = partition_chains[bit]
+            if first_falling is None:
+                first_falling = inner.get("first_falling", False)
             if counts["half_cycles"] % 2:
                 raise ChainError(f"chain {chain}: enters {name} half a cycle late")
             counts["half_cycles"] += inner["half_cycles"]
@@ -178,6 +184,8 @@ def write_bench(path, module, chains):
     lines = [f"localparam int CHAINS = {count};",
              f"localparam int CYCLES [CHAINS] = '{{{', '.join(str(entry['cycles']) for entry in chains)}}};",
              f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(int(entry['inverted'])) for entry in chains)}}};",
+             f"localparam bit FIRST_FALLING [CHAINS] = "
+             f"'{{{', '.join(str(int(entry.get('first_falling', False))) for entry in chains)}}};",
              f"localparam int LONGEST = {max(entry['cycles'] for entry in chains)};",
              "logic clk = 0;", "logic tck = 0;",
              "logic [CHAINS-1:0] scan_in = '0;", "wire [CHAINS-1:0] scan_out;", "",

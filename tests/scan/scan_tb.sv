@@ -17,8 +17,14 @@ module scan_tb;
   int failures = 0;
 
   // Expect the bit shifted in CYCLES earlier; the zero held on scan_in before the first edge comes out first
+  // A chain that starts on a falling-edge flop takes its first bit after scan_in has moved on, so its first output
+  // is that flop's start state, and its check starts a cycle later.
   function automatic logic expected(int k, int t);
     return (t < CYCLES[k] ? 1'b0 : pattern[t - CYCLES[k]][k]) ^ INVERTED[k];
+  endfunction
+
+  function automatic int first_checked(int k);
+    return CYCLES[k] - 1 + int'(FIRST_FALLING[k]);
   endfunction
 
   // Run clk and tck together, as the tester shifts both domains
@@ -46,7 +52,7 @@ module scan_tb;
         if (first_known[k] < 0 && !$isunknown(scan_out[k])) begin
           first_known[k] = t;
         end
-        if (t >= CYCLES[k] - 1) begin
+        if (t >= first_checked(k)) begin
           checked[k]++;
           if (scan_out[k] !== expected(k, t)) begin
             if (mismatches[k] < 3) begin
@@ -66,7 +72,7 @@ module scan_tb;
     for (int k = 0; k < CHAINS; k++) begin
       $display("scan: chain %0d, %0d cycles, %s, first known output at cycle %0d, %0d of %0d bits wrong", k,
                CYCLES[k], INVERTED[k] ? "inverting" : "not inverting", first_known[k], mismatches[k], checked[k]);
-      if (mismatches[k] != 0 || first_known[k] != CYCLES[k] - 1 || checked[k] == 0) begin
+      if (mismatches[k] != 0 || first_known[k] != first_checked(k) || checked[k] == 0) begin
         failures++;
       end
     end
