@@ -261,3 +261,14 @@ Once the layouts stood at commit b223dcb, ``make flat-timing`` and
 layout), and both passed. The figures equal run B's: setup 19.7 ps at SS
 and hold 10.5 ps at FF, in ``func`` and ``bist``, with ``shift`` at 318.8 ps
 and 10.5 ps, and no failing endpoint in any mode.
+
+On the top's layout of commit 290e2c8 (test_mode tree and wider M7 over the
+partitions, with the partition unchanged), ``make flat-timing`` failed in
+``func`` and ``bist``: setup -16.1 ps at SS, TNS -164.1 ps, 20 failing
+endpoints, all of them the top's own input paths such as ``cfg_in_data[1]``
+into ``u_decoder.in_data[1]``. On that path the reference register of the
+mean clock arrival, which flat counts over the partitions' registers too, is
+clocked at 495.4 ps (late) and the capturing register at 409.9 ps (early),
+and the data passes the port buffer and five hold buffers. Hold, ``shift``
+and the FF corner pass (hold 10.5 ps at FF). The miss stands in
+``signoff/pending`` as ``flat_timing``.

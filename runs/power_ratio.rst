@@ -174,3 +174,6 @@ the bad-input run failed on every bad input as it must::
 
   power: PASS, idle 13.57% of full load, at most 15%
   power_bad: PASS, the check failed on every bad input
+
+On the top's layout of commit 290e2c8, with the partition unchanged, the
+same target gave 13.416 mW idle against 98.224 mW at full load, **13.66%**.

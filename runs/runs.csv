@@ -79,3 +79,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 20,gacrux_ec,global route,-102.5,-198.2,10.4,0,not run,1608.4,77.9,10344,2.8,top_routing.rst
 20,gacrux_ec,final extracted at SS,24.0,0.0,33.9,,0,1608.4,77.9,10344,2.8,top_routing.rst
 20,gacrux_ec,final extracted at FF,163.6,0.0,10.5,,0,1608.4,77.9,10344,2.8,top_routing.rst
+21,gacrux_ec,clock tree,30.4,0.0,5.5,,not run,1550.3,77.9,10251,5.0,signoff_levels.rst
+21,gacrux_ec,global route,6.2,0.0,11.5,0,not run,1615.2,77.9,10523,4.4,signoff_levels.rst
+21,gacrux_ec,detailed route,,,,,0,1615.2,77.9,10523,4.4,signoff_levels.rst
+21,gacrux_ec,routed before the ECO at FF,171.1,0.0,4.1,,0,,,,,signoff_levels.rst
+21,gacrux_ec,final extracted at SS,13.3,0.0,37.4,,0,,,,,signoff_levels.rst
+21,gacrux_ec,final extracted at FF,171.1,0.0,13.0,,0,,,,,signoff_levels.rst

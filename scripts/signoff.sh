@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 export STEP_LOGS=build/signoff_steps
 source scripts/steps.sh
 
-# Build both levels to GDS, with the partition's views
-step build make gds-pair abstract-ec_pair gds-top
+# Build both levels to GDS, with the views and the hand-off
+step build make gds-pair abstract-ec_pair gds-top handoff
 
 # Sign off the partition first, since the top's levels check reads its run
 step signoff_pair signoff run signoff/ec_pair.toml -j 8
