@@ -11,84 +11,97 @@ SRAMs in all.
 
 <img src="doc/pictures/gacrux_ec.png" alt="gacrux_ec placed, eight partitions about the spine" width="640">
 
-The design is **not signed off**. The partition `ec_pair` is routed, streamed
-to GDS and passes its whole sign-off run; the top `gacrux_ec` is placed and
-has a first clock tree, but is not routed.
+The design is **not signed off yet**. Both levels are routed to GDS with no
+router marker. The partition `ec_pair` passes its whole sign-off run
+(SIGNOFF PASS, 27 checks passed). The top `gacrux_ec` has had one whole
+run, whose result is given below; the block is signed off only when the top
+also passes.
 
 ## Targets and measured results
 
-Partition figures come from its whole sign-off run recorded in
-runs/signoff.csv (run 13 in runs/runs.csv, commit 18af52b), the rest from
-the runs named. The top's timing is from placement with ideal clocks, on the
-partition's views.
+The figures come from the layouts that `make` builds on the RTL frozen at
+commit f13b9a0. The partition's figures are from
+its whole sign-off run (runs/signoff_levels.rst, recorded in
+runs/signoff.csv), the top's from its whole run where one is named, and the
+rest from the own checks named. The partition's layout is that of commit
+b223dcb; the top's is that of commit 290e2c8 (test_mode tree and wider M7
+over the partitions), on which the top's whole sign-off run and the own
+checks ran.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +21.6 ps (routed, extracted, `func` and `bist`; `shift` +4.78 ns); top +49.8 ps placed | runs/signoff_ec_pair.rst, runs/runs.csv run 13 | met at the partition; open at the top |
-| hold at SS and FF, every mode | slack >= 0 | partition +5.5 ps at FF, +25.1 ps at SS | runs/signoff_ec_pair.rst | met at the partition; open at the top |
-| static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top at peak) | partition 0.26% at its stitch points; top estimate 0.73% | runs/signoff_ec_pair.rst; doc/plan.rst, section Power grid | met at the partition; open at the top |
-| idle standard-cell power | at most 15% of full load | estimate 10.8% | doc/plan.rst | open: not measured |
-| SLVT share of cells | at most 35% | 8.81% in total, 8.99% a partition, 4.48% in the top, placed netlists | `make check-slvt` on run 13's placement | met on placed netlists; the top's final netlist not built |
+| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +23.6 ps (`func`, `bist`; `shift` +4.73 ns); top +8.5 ps (`func`, `bist`, the partitions by their views); flat, both levels together, -16.1 ps on 20 top input paths | sign-off of each level; `make flat-timing` | met at each level; flat misses by 16.1 ps (signoff/pending) |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +6.5 ps at FF; top +12.8 ps at FF; flat +10.5 ps at FF | sign-off of each level; `make flat-timing` | met |
+| static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top, at peak) | partition 0.268% at its stitch points; top VDD 1.49% at the partitions' one-node loads, VSS 0.87%, the top's own cells 0.54% at most | sign-off `ir` of each level; maps in doc/pictures | met at the partition; open at the top (signoff/pending) |
+| idle standard-cell power | at most 15% of full load | 13.66% (13.42 mW against 98.22 mW at SS, whole netlist) | `make power-ratio`, runs/power_ratio.rst | met |
+| SLVT share of cells | at most 35% | 9.32% in total, 9.53% a partition, 4.31% in the top, routed netlists | `make check-slvt` | met |
 | echo latency, east pins to west pins | at most 20 cycles | 13 cycles, every pair | bench `+test=latency` | met in simulation |
 | error crossing to all segments on | at most 12 cycles | 7 cycles | `make crossing` | met in simulation |
 | throughput | 6 cycles a sample | 6 | bench `+test=workload` | met in simulation |
-| partition size | about 25,000 cells | 27,913 cells synthesized at two banks | runs/banks.rst | recorded |
-| top size | about 10,000 cells | 6,656 cells of its own | runs/banks.rst | recorded |
-
-The partition's recorded run ended SIGNOFF OPEN with 26 checks passed; its
-one open item, the bench's BIST test on the netlists, failed because the
-planted SRAM fault did not match the netlist's instance names. With the
-fault path taken by pair and bank (commit 3fcf08a), a whole run of the
-partition on commit 8137347 ended **SIGNOFF PASS ec_pair: 28 passed** (the
-rest not applicable), runs/signoff_ec_pair.rst. The top has no sign-off
-verdict yet, so the block as a whole is not signed off.
+| memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 SRAMs, the planted fault flagged alone | `make bist-netlist`, runs/bist_netlist.rst | met |
+| scan shift through every chain | every bit out as shifted in | 34 chains at the top, 0 bits wrong | `make check-scan` | met |
+| no control output unknown after reset | none | 0 cycles with an unknown output | `make check-reset` | met |
+| partition size | about 25,000 cells | 28,585 cells synthesized, 31,565 placed | partition sign-off | recorded |
+| top size | about 10,000 cells | 6,645 cells of its own logic, 10,661 placed | top sign-off | recorded |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst) and the plan (doc/plan.rst),
-the review table (doc/design_review.rst), the RTL of both levels, the
-reference model and the self-checking testbench (ten runs, all passing), the
-constraints of both levels in the modes `func`, `shift` and `bist`, the
-partition's flow from synthesis to GDS (scan, clock tree, routing with no
-DRC marker, fill, its views at SS, TT and FF, its supply fed at the M7
-stitch points), and the top's flow through detailed placement and a first
-clock tree. The sign-off command's `lock`, `design`, `bench` and `mutants`
-checks pass at both levels: 27 of 30 mutants and 19 of 20 in control logic
-are caught at the partition, 29 of 30 and 20 of 20 at the top. Coverage of
-the partition's RTL is 97.4% of lines and 96.8% of branches. The own
-checks pass: SLVT share, scan shift through all 38 chains, and the
-four-state reset simulation (`make own-checks`).
+the review table (doc/design_review.rst), the RTL of both levels, frozen at
+commit f13b9a0, the reference model and the self-checking testbench (ten
+runs, all passing), the constraints of both levels in the modes `func`,
+`shift` and `bist`, and the flow of both levels from synthesis through
+scan, clock trees, routing, a timing ECO stage, fill and GDS, with each
+level's views at SS, TT and FF and the hand-off views (`make handoff`). The
+outline is fixed: the partition's core is 141.210 x 96.120 um at 54.0%, the
+top's die 633.312 x 232.200 um (doc/plan.rst, section Outline). The
+partition passes its whole sign-off run, and the own checks pass: SLVT
+share, scan shift through all 34 chains, the four-state reset simulation,
+the error crossing, the BIST netlist simulation over all 16 SRAMs, and the
+idle-to-full-load power ratio, each with a run on a bad input that must
+fail. Flat timing of both levels runs in every mode at SS and FF, and its
+failing variant fails as it must, but the check itself misses (below). Coverage of the
+RTL is checked in CI (partition 3 of 3 items, top 3 of 3).
 
-Open, in the order of the work:
+Open:
 
-- The top: routing on M1 to M7, GDS merged with the partition's, its views,
-  and a whole sign-off run in every mode. After its first clock tree and
-  hold repair the top missed setup by 27.2 ps at SS on a shift path timed at
-  speed (`scan_in[10]` into partition 2), runs/clock_tree_top.rst.
-- The top's IR drop. The grid and the feed points follow the plan's bump
-  map (section Bumps), but the top's `ir` has not run, and the partitions'
-  loads at the top (second review, case S2) are not configured yet.
-- Flat timing across the hierarchy, the BIST netlist simulation over all 16
-  SRAMs at the top, the idle-to-full-load power ratio, RTL freeze and the
-  fixed outline.
-- The flow's own extracted hold disagrees with sign-off's at the SRAM
-  inputs and one scan input (runs/signoff_ec_pair.rst); sign-off's figure
-  is the one that counts, but the cause is not found.
+- The top's VDD drop, 1.49% against its share of 1.4%, at the one node
+  near each partition's centre where sign-off draws the partition's power.
+  The top's own cells see at most 0.54%, and VSS passes at 0.87%. Widening
+  the M7 over the partitions (commit 290e2c8) raised the figure from 1.41%,
+  and its grid report lists 23 unplaced M6 to M7 vias in each partition;
+  this is the next grid work (signoff/pending, doc/design_review.rst row
+  S2).
+- The slew at the test inputs of the output clock gates of pairs 5 and 7,
+  1.35 ns against 0.32 ns at SS, on a test_mode buffer chain that synthesis
+  built without regard to where those gates lie (signoff/pending).
+- Flat timing misses setup by 16.1 ps at SS on 20 of the top's input paths,
+  since flat timing counts the partitions' registers into the mean clock
+  arrival, about 40 ps after the top's input registers (signoff/pending,
+  runs/flat_timing.rst). The top's tree is balanced to the partitions' views
+  but not yet to that flat mean.
+- TOP_VERDICT
 
 Known weaknesses of the checks:
 
-- Five mutants survive (four at the partition, one at the top). Each changes
-  only a clock-gate enable or a speculative SRAM read of the tap-0 rows in a
-  quiet or unused frame, and no output of the design shows the difference.
-  They are listed here rather than answered by a test, since a bench that
-  sees only the ports can't catch them.
+- Mutants survive at both levels: four at the partition (two clock-gate
+  enables held at 1, and two that change only a speculative SRAM read of the
+  tap-0 rows in a quiet frame) and one at the top. No output of
+  the design shows the difference, so they are listed here rather than
+  answered by a test; the bars pass (partition 27 of 30 and 19 of 20).
 - The policy run feeds an error every cycle, not once a frame, so that four
   error windows fit the bench's time budget. The specification counts every
   `err_valid`, so the window logic is exercised as specified, but not at the
   frame rate.
 - The error-crossing simulation looks inside the design for the segment
   control registers; the sign-off bench does not.
-- The top's timing uses ideal clocks and the partition's views.
+- The SRAM has only a typical Liberty view, which serves every corner, so
+  every timing figure at an SRAM pin is an estimate.
+- The top's global route reads up to 125 ps slower than the routed,
+  extracted layout on its spine nets, so the top may start detailed routing
+  from -120 ps (flow/gacrux_ec.cfg.tcl, runs/top_routing.rst).
+- The gate-level power and BIST runs use zero-delay cells, so glitch power
+  is not counted, and run at SS with one seed.
 
 ## Checks
 
@@ -97,13 +110,25 @@ The test command is
     make ci
 
 It runs, and counts as passed or failed, each of these: the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks of both levels, the
-elaboration of the partition at two, three and four banks, the directed
-error-crossing simulation, the four-state reset simulation of the RTL, the partition's flow through placement with its
-checks for unconstrained endpoints, unmatched constraints, illegal macros and
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks of both
+levels, the elaboration of the partition at two, three and four banks, the
+directed error-crossing simulation, the four-state reset simulation of the
+RTL, the partition's flow through placement with its checks for
+unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence proof of the placed partition against
 its RTL, the floorplan and scan check, and the sign-off command's early
 constraint checks of both levels.
+
+    make signoff
+
+rebuilds both levels from a clean checkout to GDS and the hand-off views,
+runs the whole sign-off of the partition and then of the top, and runs every
+own check on the routed netlists with its failing variant:
+`check-slvt`, `check-scan`, `check-reset`, `crossing`, `flat-timing`,
+`bist-netlist` and `power-ratio`. It takes about two hours on this machine,
+and prints each level's verdict; only SIGNOFF PASS at both levels, with
+every own check passing, is a sign-off. `make ir-maps` then draws the IR
+drop of both rails at each level from the sign-off runs' voltage files.
 
 ## Tools
 
@@ -114,19 +139,20 @@ route, simulation and equivalence run through the tools listed in
 ASAP7 kit and OpenROAD's flow are used where they are installed
 (`$FLOW_HOME`, default `/opt/orfs/flow`).
 
-`make gds-pair` builds the partition from a clean checkout into `build/`,
-through routing and its GDS, and `make top` the top through detailed
-placement; each stage reruns only when the content of its inputs changes.
-The partition's whole sign-off is then `signoff run signoff/ec_pair.toml`.
+`make gds-pair abstract-ec_pair gds-top` builds both levels from a clean
+checkout into `build/`, through routing, the partition's views and both
+GDS; `make handoff` collects the block's GDS, LEF, Liberty, netlists, SPEF
+and SDC. Each stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/, sim/ | the RTL of both levels, and the SRAM's simulation model |
-| tb/, tests/ | the reference model and testbench, and the directed crossing simulation |
+| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist and power ratio |
 | constraints/ | SDC by level and mode |
 | flow/, tools/, Makefile | the physical flow, one script a stage |
+| scripts/ | CI, `make signoff`, and the helpers of the checks and maps |
 | signoff/, design.json, designs/ | the sign-off configuration of each level |
 | doc/ | interface, plan, review table, integration notes, pictures |
 | runs/ | the run table and a record of each run that decided something |
