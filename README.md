@@ -13,9 +13,9 @@ SRAMs in all.
 
 The design is **not signed off yet**. Both levels are routed to GDS with no
 router marker. The partition `ec_pair` passes its whole sign-off run
-(SIGNOFF PASS, 27 checks passed). The top `gacrux_ec` has had one whole
-run, whose result is given below; the block is signed off only when the top
-also passes.
+(SIGNOFF PASS, 27 checks passed). The top `gacrux_ec` has had two whole
+runs; the last complete one ended SIGNOFF FAIL on IR drop, DRC and slew
+(below), so the block is not signed off.
 
 ## Targets and measured results
 
@@ -80,7 +80,12 @@ Open:
   arrival, about 40 ps after the top's input registers (signoff/pending,
   runs/flat_timing.rst). The top's tree is balanced to the partitions' views
   but not yet to that flat mean.
-- TOP_VERDICT
+- The top's whole sign-off. Its last complete run, on the layout of commit
+  290e2c8, ended SIGNOFF FAIL with 26 checks passed and three failed: ir
+  and electrical as above, and drc, where the 1.088 um M7 over the
+  partitions broke the kit's 640 nm width limit on M7 at 226 places
+  (runs/signoff_levels.rst). The M7 is back at 0.544 um in the flow; a whole
+  run of that layout has not completed.
 
 Known weaknesses of the checks:
 
