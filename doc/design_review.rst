@@ -171,12 +171,13 @@ been made.
        run's power at SS (23.16 mW, with 6 mW for each SRAM), fed from the
        bumps. The sign-off command draws that power at one node of the
        partition's supply pins, near its centre, which is harsher than the
-       spread load of the stitch points, so the top's M7 over the
-       partitions is twice as wide as in the channels.
+       spread load of the stitch points.
      - top sign-off ``ir``
      - first whole run of the top: VDD 1.41% against the top's share of
-       1.4%, at the centre of ``u_pair6``, with 0.544 um M7. See the run
-       record Whole sign-off of both levels for the run with the wider M7.
+       1.4%, at the centre of ``u_pair6``, with 1.6 um M7 over the
+       partitions, and 1.49% with 1.088 um; both widths break the kit's
+       640 nm limit on M7, so the row stays open (run record Whole sign-off
+       of both levels).
    * - S3
      - moderate
      - A packet that ends early makes the decoder drop words up to the next

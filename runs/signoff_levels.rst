@@ -84,7 +84,7 @@ layout was to change.
 - Sign-off draws each partition's 23.16 mW at one node of its pins, near
   its centre (``u_pair6,VDD,M1,394.3410,61.5600`` in the voltage file), and
   every partition's centre showed the same peak. The M7 straps over the
-  partitions are now 1.088 um wide instead of 0.544 um, on the same stitch
+  partitions were given a width of their own, 1.088 um, on the same stitch
   lines.
 
 Top, second run
@@ -141,8 +141,8 @@ since synthesis had already put a chain of three buffers on the net
 (``rebuffer128``, ``rebuffer134``, ``rebuffer135``), so the port drove one
 load. A trial in a separate build folder took those buffers out and built
 the tree by location (four buffers for 73 loads); it left one gate at 2.3 ns
-in the flow's own timing, so it was not kept. The wider M7 raised the VDD
-drop from 1.41% to 1.49%. Its grid report lists 23 M6 to M7 vias in each
+in the flow's own timing, so it was not kept. The new M7 width raised the
+VDD drop from 1.41% to 1.49%, which the next section explains. Its grid report lists 23 M6 to M7 vias in each
 partition that could not be placed, all on VSS, and VSS drops 0.87%, so the
 cause of the rise on VDD is not found. In the voltage file the worst node of
 the top's own cells drops 3.4 mV (0.54%); the eight partition nodes drop
@@ -157,8 +157,18 @@ node, the red point at its centre.
 The drc check took 69 minutes of the run's 70. Its one failing rule is the
 kit's largest width of M7, 640 nm, which every 1.088 um strap over the
 partitions broke where it leaves the partition's edge (the router's own
-check does not judge supply straps). The M7 over the partitions is therefore
-back at 0.544 um in the flow, which the first run used with VDD at 1.41%.
+check does not judge supply straps).
+
+The grid script then turned out to have laid the first run's M7 over the
+partitions 1.6 um wide, not 0.544 um: it took the strap width from a
+variable that the M9 bands had set last. So the first run's 1.41% came from
+1.6 um straps, the second run's 1.088 um straps were narrower, not wider,
+and both break M7.W.2. A rebuild with 0.544 um straps over the partitions
+left 36 router markers on the top and stopped at the ECO stage's extraction
+(RCX-0577), so it was not kept either. The flow stays at 1.088 um, the
+layout of this run, and the M7 width over the partitions is an open item in
+``signoff/pending``: straps within 640 nm need more of them, or more M8,
+to hold the drop, and a top that routes clean beside them.
 
 .. list-table:: Top figures of the second run
    :header-rows: 1

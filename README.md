@@ -24,9 +24,9 @@ commit f13b9a0. The partition's figures are from
 its whole sign-off run (runs/signoff_levels.rst, recorded in
 runs/signoff.csv), the top's from its whole run where one is named, and the
 rest from the own checks named. The partition's layout is that of commit
-b223dcb; the top's is that of commit 290e2c8 (test_mode tree and wider M7
-over the partitions), on which the top's whole sign-off run and the own
-checks ran.
+b223dcb; the top's is that of commit 290e2c8, which the final commit also
+builds, and on which the top's last whole sign-off run and the own checks
+ran.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -67,11 +67,10 @@ Open:
 
 - The top's VDD drop, 1.49% against its share of 1.4%, at the one node
   near each partition's centre where sign-off draws the partition's power.
-  The top's own cells see at most 0.54%, and VSS passes at 0.87%. Widening
-  the M7 over the partitions (commit 290e2c8) raised the figure from 1.41%,
-  and its grid report lists 23 unplaced M6 to M7 vias in each partition;
-  this is the next grid work (signoff/pending, doc/design_review.rst row
-  S2).
+  The top's own cells see at most 0.54%, and VSS passes at 0.87%. The
+  first run read 1.41% with 1.6 um M7 over the partitions (set by a reused
+  variable in the grid script); the 1.088 um of commit 290e2c8 reads 1.49%
+  (signoff/pending, doc/design_review.rst row S2).
 - The slew at the test inputs of the output clock gates of pairs 5 and 7,
   1.35 ns against 0.32 ns at SS, on a test_mode buffer chain that synthesis
   built without regard to where those gates lie (signoff/pending).
@@ -84,8 +83,8 @@ Open:
   290e2c8, ended SIGNOFF FAIL with 26 checks passed and three failed: ir
   and electrical as above, and drc, where the 1.088 um M7 over the
   partitions broke the kit's 640 nm width limit on M7 at 226 places
-  (runs/signoff_levels.rst). The M7 is back at 0.544 um in the flow; a whole
-  run of that layout has not completed.
+  (runs/signoff_levels.rst). Straps of 0.544 um left the top with 36 router
+  markers, so the grid over the partitions is the next work.
 
 Known weaknesses of the checks:
 
