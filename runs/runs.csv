@@ -85,3 +85,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 21,gacrux_ec,routed before the ECO at FF,171.1,0.0,4.1,,0,,,,,signoff_levels.rst
 21,gacrux_ec,final extracted at SS,13.3,0.0,37.4,,0,,,,,signoff_levels.rst
 21,gacrux_ec,final extracted at FF,171.1,0.0,13.0,,0,,,,,signoff_levels.rst
+21,gacrux_ec,sign-off,8.5,0.0,12.8,,226 (M7.W.2),1626.3,,10661,4.3,signoff_levels.rst
+22,gacrux_ec,detailed route with 0.544 um M7 over the partitions,,,,,36,,,,,signoff_levels.rst
