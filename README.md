@@ -121,7 +121,10 @@ RTL, the partition's flow through placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence proof of the placed partition against
 its RTL, the floorplan and scan check, and the sign-off command's early
-constraint checks of both levels.
+constraint checks of both levels. It passed in a fresh clone on commit
+db9f395 (9 of 9 steps, 20 minutes); the commits after it change only
+documents, records and one setting of the top's grid, which CI does not
+build.
 
     make signoff
 
