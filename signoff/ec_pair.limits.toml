@@ -27,3 +27,8 @@ macro_mw = { fakeram7_64x256 = 2.64 }   # 6 mW an SRAM, of which its Liberty giv
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 143.370 x 98.280 um, the core at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14091.0

@@ -98,3 +98,8 @@ max = 6.0
 [[goal]]
 figure = "bench_max_echo_latency_cycles"
 max = 20
+
+# Die fixed at RTL freeze: 633.312 x 232.200 um, eight partition outlines in two rows of four about the spine
+[[goal]]
+figure = "die_area_um2"
+max = 147056.0
