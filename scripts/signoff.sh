@@ -10,24 +10,44 @@ source scripts/steps.sh
 # Build both levels to GDS, with the views and the hand-off
 step build make gds-pair abstract-ec_pair gds-top handoff
 
-# Sign off the partition first, since the top's levels check reads its run
-step signoff_pair signoff run signoff/ec_pair.toml -j 8
-step signoff_top signoff run signoff/gacrux_ec.toml -j 8
+# Run the own checks of the routed netlists beside the partition's sign-off
+# They only read the built layouts, which are complete by now, and write under build/checks.
+own_checks() {
+    source scripts/steps.sh
+    step slvt make check-slvt
+    step slvt_bad make check-slvt-bad
+    step scan make check-scan
+    step scan_bad make check-scan-bad
+    step reset make check-reset
+    step reset_bad make check-reset-bad
+    step crossing make crossing
+    step flat make flat-timing
+    step flat_bad make flat-timing-bad
+    step bist make bist-netlist
+    step bist_bad make bist-netlist-bad
+    step power make power-ratio
+    step power_bad make power-ratio-bad
+    summary
+}
+own_checks > "$out/own_checks.log" 2>&1 &
+own_pid=$!
 
-# Run the own checks of the routed netlists
-step slvt make check-slvt
-step slvt_bad make check-slvt-bad
-step scan make check-scan
-step scan_bad make check-scan-bad
-step reset make check-reset
-step reset_bad make check-reset-bad
-step crossing make crossing
-step flat make flat-timing
-step flat_bad make flat-timing-bad
-step bist make bist-netlist
-step bist_bad make bist-netlist-bad
-step power make power-ratio
-step power_bad make power-ratio-bad
+# Sign off the partition first, since the top's levels check reads its run
+step signoff_pair signoff run signoff/ec_pair.toml -j 7 --record
+
+# Wait for the own checks before the top, which needs the memory
+echo "== own_checks: waiting for the own checks (log $out/own_checks.log)"
+if wait "$own_pid"; then
+    passed=$((passed + 1))
+    echo "   pass"
+else
+    failed=$((failed + 1))
+    failures+=("own_checks")
+    echo "   FAIL"
+fi
+grep -E '^== |^   (pass|FAIL)|^failed:|passed, ' "$out/own_checks.log" | sed 's/^/   | /'
+
+step signoff_top signoff run signoff/gacrux_ec.toml -j 8 --record
 
 # Show each level's verdict, since an open verdict still passes its step
 echo
