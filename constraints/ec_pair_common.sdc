@@ -29,9 +29,30 @@ if {$constraint_mode eq "bist"} {
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its delays are derated by 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Derate the SRAM by corner
+# The SRAM has a typical view only, so its delays and pin checks follow the kit cells' trend from TT, with 5% to spare and
+# 10% at least. A session that times SS and FF together, as the flow's repair does, takes the late factors of SS and the
+# early ones of FF.
+if {[info exists ::SIGNOFF_CORNER]} {
+    set sram_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(CORNER)]} {
+    set sram_corner $::env(CORNER)
+} else {
+    set sram_corner SS+FF
+}
+lassign [dict get {
+    SS    {1.47 0.90 1.43 1.36}
+    TT    {1.10 0.90 1.10 1.10}
+    FF    {1.10 0.71 1.10 1.10}
+    SS+FF {1.47 0.71 1.43 1.10}
+} $sram_corner] sram_late sram_early sram_setup sram_hold
+set sram_cells [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay $sram_late $sram_cells
+set_timing_derate -early -cell_delay $sram_early $sram_cells
+# The timer scales setup checks by the late check derate and hold checks by the early one, so a longer hold takes a factor above 1.
+set_timing_derate -late -cell_check $sram_setup $sram_cells
+set_timing_derate -early -cell_check $sram_hold $sram_cells
 
 # Port budgets
 source /opt/signoff/sdc.tcl

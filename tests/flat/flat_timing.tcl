@@ -134,9 +134,11 @@ if {$partition ne ""} {
   }
 }
 
-# Set up one scene per corner
+# Set up one scene per corner, each in a mode of its own, so that the SRAM takes the derate of its corner and the port
+# budgets take that corner's reference register, as at sign-off
 foreach corner $corners {
-  define_scene $corner -mode default -liberty [concat [corner_libraries $corner] [list $sram_lib]]
+  set_mode $corner
+  define_scene $corner -mode $corner -liberty [concat [corner_libraries $corner] [list $sram_lib]]
 }
 
 # Compute delays once, so that library warnings stay out of the messages below
@@ -152,15 +154,33 @@ foreach instance [dict keys $partition_instances] {
 }
 quiet "delays on the parasitics" sta::find_delays
 
-# Read constraints with the built tree
+# Take the SRAM's factors by corner from the partition's constraints
+# The top's constraints leave them out, because the top times the partitions by their views.
+set handle [open constraints/ec_pair_common.sdc]
+if {![regexp {lassign \[dict get \{(.*?)\n\} \$sram_corner\]} [read $handle] - sram_factors]} {
+  fail "no SRAM factors in constraints/ec_pair_common.sdc"
+  set sram_factors {}
+}
+close $handle
+
+# Read constraints with the built tree, once for each corner
 step "constraints $sdc"
 set ::clock_tree_built 1
-quiet "read $sdc" [list read_sdc $sdc]
-set_propagated_clock [all_clocks]
-
-# Derate the SRAM by 10% each way, as for every instance with a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+foreach corner $corners {
+  set ::env(CORNER) $corner
+  quiet "read $sdc at $corner" [list read_sdc -mode $corner $sdc]
+  set_mode $corner
+  set_propagated_clock [all_clocks]
+  if {$partition ne "" && [dict exists $sram_factors $corner]} {
+    lassign [dict get $sram_factors $corner] late early setup hold
+    set sram_cells [get_lib_cells */fakeram7_64x256]
+    set_timing_derate -late -cell_delay $late $sram_cells
+    set_timing_derate -early -cell_delay $early $sram_cells
+    set_timing_derate -late -cell_check $setup $sram_cells
+    set_timing_derate -early -cell_check $hold $sram_cells
+  }
+}
+unset -nocomplain ::env(CORNER)
 
 # Read the level's parasitics again, since a load set after them is timed wrongly until then
 if {$level_spef ne ""} {
