@@ -125,6 +125,94 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the top's registers to the partitions' registers
+# The tree builder takes each partition as one sink at its view's max_clock_tree_path, the late arrival of its latest
+# register, and left the top's registers 33 ps ahead of the partitions' mean at SS. The port budgets count from the
+# mean over every register, nine in ten of them inside the partitions, so a buffer goes ahead of every clock gate and
+# every register that no gate drives, while the gap, taken at SS midway between the view's min and max paths, is over
+# half a stage. The gates move with their registers, so the gating checks keep their timing.
+if {$level eq "gacrux_ec"} {
+  step "balance the top's registers against the partitions"
+
+  # Clock tree delay inside the partition at a pin slew
+  proc view_tree_latency {lib slew} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set total 0.0
+    foreach side {min max} {
+      set at [string first "timing_type : ${side}_clock_tree_path;" $text]
+      if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)[^"]*"([^"]*)"} $text - template values]} {
+        error "no ${side}_clock_tree_path in $lib"
+      }
+      regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"\)} $text - slews
+      set slews [split $slews ,]
+      set values [split $values ,]
+      set i 0
+      while {$i < [llength $slews] - 2 && $slew > [lindex $slews $i+1]} {
+        incr i
+      }
+      lassign [lrange $slews $i $i+1] x0 x1
+      lassign [lrange $values $i $i+1] y0 y1
+      set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return [expr {$total / 2}]
+  }
+
+  # Mean register arrival of the partitions less that of the top, at SS
+  proc register_gap {} {
+    set lib [lindex [dict get $::extra_libs SS] 0]
+    set cells [get_cells -filter "ref_name == $::partition" *]
+    set sum 0.0
+    foreach cell $cells {
+      set pin [get_pins [get_full_name $cell]/clk]
+      with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+      regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text - early late
+      with_output_to_variable text [list report_slews -scenes SS $pin]
+      set slew [tcl::mathfunc::max {*}[lmap {- value} [regexp -all -inline {:([0-9.]+)} $text] {set value}]]
+      set sum [expr {$sum + ($early + $late) / 2 + [view_tree_latency $lib $slew]}]
+    }
+    set partition_mean [expr {$sum / [llength $cells]}]
+    set top_mean [mean_clock_arrival clk SS]
+    puts [format "  partition registers %.1f, top registers %.1f at SS" $partition_mean $top_mean]
+    return [expr {$partition_mean - $top_mean}]
+  }
+
+  # Add a stage while the gap is over half of what the last stage took off, starting from 10 ps
+  set least_gap 10.0
+  set gap [register_gap]
+  set delay_buffers {}
+  for {set round 1} {$gap > $least_gap && $round <= 3} {incr round} {
+    set gates [get_cells -filter "is_clock_gate" *]
+    set behind_gates {}
+    foreach pin [get_fanout -from [get_pins -of_objects $gates -filter "direction == output"] -endpoints_only] {
+      dict set behind_gates [get_full_name $pin] 1
+    }
+    set leaves {}
+    foreach pin [concat [all_registers -clock clk -clock_pins] [get_pins -of_objects $gates -filter "name == CLK"]] {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $cell is_macro] && ![dict exists $behind_gates [get_full_name $pin]]} {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    dict for {net pins} $leaves {
+      lappend delay_buffers [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+                               -buffer_name clk_delay -net_name clk_delay_net]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set before $gap
+    set gap [register_gap]
+    set least_gap [expr {($before - $gap) / 2}]
+    puts [format "  round %d: a buffer on %d nets, gap %.1f to %.1f ps" $round [dict size $leaves] $before $gap]
+  }
+
+  # Keep the delay buffers through the later repairs
+  if {[llength $delay_buffers]} {
+    set_dont_touch $delay_buffers
+  }
+}
 report_corners "tree"
 report_checks -path_delay max -group_path_count 20 -fields {fanout} > $build/cts_tree_paths.rpt
 

@@ -272,3 +272,320 @@ clocked at 495.4 ps (late) and the capturing register at 409.9 ps (early),
 and the data passes the port buffer and five hold buffers. Hold, ``shift``
 and the FF corner pass (hold 10.5 ps at FF). The miss stands in
 ``signoff/pending`` as ``flat_timing``.
+
+Top tree balanced against the partitions
+----------------------------------------
+
+The miss on the layout of commit 290e2c8 came from the top's clock tree,
+which clocked the top's registers 32 ps ahead of the partitions' registers
+at SS. The clock tree stage now delays the top's share of the tree after the
+tree builder has run, and run C, built with that stage, passes the flat
+check in every mode at SS and FF.
+
+Run C (run 27 in the run table) was built from scratch with four threads
+in ``/var/cache/gacrux-ec/trial_flat/gates``, from the files of commit
+82d821b with the clock tree stage of this section (``make BUILD=... gds-pair
+abstract-ec_pair gds-top``). The partition came out identical to the one in
+``build/``. Its "before" figures are those of the layout in ``build/``
+(commit 290e2c8), timed again at 17:19 UTC with ``tests/flat/run.sh --out``
+into the trial folder.
+
+.. list-table:: Inputs, sha256 (first 16 digits)
+   :header-rows: 1
+
+   * - file
+     - before, ``build/``
+     - run C
+   * - ``ec_pair/final.v``
+     - 4af907960fcdbaf6
+     - 4af907960fcdbaf6
+   * - ``ec_pair/final.spef``
+     - 9a8d2dbb5b76858e
+     - 9a8d2dbb5b76858e
+   * - ``gacrux_ec/final.v``
+     - 4d09f2c8f9b51d02
+     - 0c88587ddb9ef84e
+   * - ``gacrux_ec/final.spef``
+     - 47f8d9c10814c174
+     - f0dbfe16cc0bc0ca
+
+Clock arrival by group
+~~~~~~~~~~~~~~~~~~~~~~
+
+You get these figures from ``make flat-arrivals``, which loads both levels
+as the flat check does, in the ``func`` mode, and writes the clock arrival
+of every register that the mean counts, midway between early and late, to
+``flat/func_arrivals.txt``. Run it after the flat check, which clears that
+folder. The top's port registers are those fed from an input or feeding an output whose
+budget counts from the mean of ``clk``. Each partition copy holds 4,711 of
+these registers, and the top 2,090, so the partitions hold 95% of the
+39,778.
+
+.. list-table:: Clock arrival at SS, ps (min to max, mean)
+   :header-rows: 1
+
+   * - group
+     - before
+     - run C
+   * - top port registers (398)
+     - 421.4 to 463.6, 437.6
+     - 428.4 to 479.9, 456.1
+   * - other top registers (1,692)
+     - 420.1 to 442.7, 432.5
+     - 427.1 to 476.5, 454.7
+   * - partition registers, each copy
+     - 448.2 to 484.9, copy means 455.5 to 478.2
+     - 450.3 to 477.1, copy means 457.6 to 470.4
+   * - partition clock pins, early to late
+     - 232.4 to 286.1
+     - 234.4 to 277.8
+   * - mean of the top's registers
+     - 433.5
+     - 455.0
+   * - mean of the partitions' registers
+     - 465.5
+     - 465.9
+   * - gap between the two means
+     - 32.0
+     - 10.9
+
+At FF the gap fell from 17.9 ps (top 259.5, partitions 277.4) to 5.4 ps
+(271.9 and 277.3).
+
+Cause
+~~~~~
+
+The tree builder balances the top's sinks against each partition's clock
+pin plus the view's ``max_clock_tree_path``. That figure is the late
+arrival of the partition's latest register. At SS, at the pins' slew of
+18 ps, it reads 223.3 ps, and the view's ``min_clock_tree_path`` reads
+186.6 ps, while flat the partition's registers sit 208.4 ps (median)
+after the pin. The builder counts every partition as one sink at that
+latest figure and keeps the sinks within its skew window, which was 60 ps
+wide by its own count. It left the 2,090 top registers at the early side of
+the window, 33.5 ps ahead of the partitions' mean at the clock tree stage.
+The top alone never sees this, since its mean counts only the top's
+registers. Flat, the mean moves with the partitions and the top's inputs
+lose that much setup.
+
+Four variants of the tree were built on an earlier placement of the top and
+timed at SS, with the top's registers taken by the timer and the
+partitions' registers taken as pin arrival plus 208.4 ps:
+
+.. list-table:: Tree builder variants, SS, ps
+   :header-rows: 1
+
+   * - variant
+     - top registers, mean
+     - partition pins, midway
+     - gap
+   * - as built, FF and TT views read after SS
+     - 440.3
+     - 249.6 to 261.3
+     - 23.8
+   * - only the SS libraries read, or SS and FF
+     - 440.3
+     - 249.6 to 261.3
+     - 23.8
+   * - view's ``min_clock_tree_path`` raised by 30 ps
+     - 440.3
+     - 249.6 to 261.3
+     - 23.8
+   * - view's ``max_clock_tree_path`` raised by 30 ps
+     - 462.9
+     - 247.4 to 259.3
+     - -0.1
+
+The tree was the same whichever corners were read, so the builder takes
+the SS view and no other corner. It follows ``max_clock_tree_path`` alone,
+and a later figure moves the top's registers later while the pins hardly
+move, so the partitions' pins are not reached late through the trunk.
+
+Fix
+~~~
+
+After the tree, ``flow/cts.tcl`` measures at SS the mean arrival of the
+top's registers (the constraints' ``mean_clock_arrival``) and that of the
+partitions' registers, taken as each pin's arrival midway between early and
+late plus the middle of the view's min and max tree paths at the pin's
+slew. While the gap exceeds half a stage (10 ps at first), it puts one
+BUFx12 ahead of every clock gate and of every top register that no gate
+drives, so the gated registers move with their gates and the gating checks
+keep their timing. The delay buffers are kept from later repairs. The
+partition's path through the stage is unchanged.
+
+At the clock tree stage of run C the delay buffers took the gap from 33.5 ps
+to 11.1 ps in one round. The stage's other figures are close to those of
+the layout in ``build/``, which was placed the same:
+
+.. list-table:: Clock tree stage of the top
+   :header-rows: 1
+
+   * - figure
+     - ``build/``
+     - run C
+   * - delay buffers
+     - none
+     - 44
+   * - setup WNS at SS after the repairs, ps
+     - 30.4
+     - 26.2
+   * - hold WNS at FF, ps
+     - 5.5
+     - 9.1
+   * - hold cells added
+     - 230
+     - 212
+   * - clock pin slew at TT, ps
+     - 33.1
+     - 32.9
+
+A first version put the buffer at every register leaf (224 buffers) and left
+the gates where they were. It closed the gap as well (flat 8.3 ps at SS),
+but the gating checks on the inputs lost the stage, and the flat setup at SS
+was 5.0 ps, on ``err_valid[1]`` into the enable of
+``u_west.g_port[1].u_gate_err``. Its sign-off slack item read 10.6 ps of
+setup and 12.8 ps of hold.
+
+Hold buffers on the top's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold check of an input counts from the early arrival of the reference
+register nearest the mean against the late arrival of the capturing
+register, and the two clock paths get no common-path credit. On
+``cfg_in_data[1]`` at FF, on run C's final layout, the reference is clocked
+at 260.0 ps (early) and ``u_decoder.in_data[1]`` at 287.1 ps (late), which
+with the 8 ps of hold uncertainty and 3.7 ps of hold time asks for
+38.9 ps of data delay. The port buffer and the logic give 36.7 ps. The
+repair at the clock tree stage, with its 6 ps margin, found the path short
+at FF and added two hold buffers, and the global route stage added one more
+where it pads endpoints that meet hold with little room. The layout of
+commit 290e2c8 had two from the clock tree stage and three from global
+route.
+
+.. list-table:: ``cfg_in_data[1]`` into ``u_decoder.in_data[1]``, top alone, ps
+   :header-rows: 1
+
+   * - figure
+     - before
+     - run C
+   * - hold buffers
+     - 5
+     - 3
+   * - their delay at FF
+     - 64.6
+     - 34.6
+   * - hold slack at FF, final
+     - 49.4
+     - 32.4
+   * - setup slack at SS, final
+     - 29.2
+     - 84.5
+
+Balancing does not remove the first two, because the reference and the
+capturing register are both top registers and move together, so the top
+alone asks for them at FF whatever the gap to the partitions. Without any
+of the three the path would read -2.2 ps at FF. The third is padding beyond
+the margins, which only a change to the global route stage's repair would
+drop.
+
+Results
+~~~~~~~
+
+.. list-table:: Flat slack, ps (failing endpoints in brackets)
+   :header-rows: 1
+
+   * - mode
+     - layout
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``func``, ``bist``
+     - before
+     - -16.2 (20)
+     - 33.5
+     - 141.7
+     - 10.5
+   * - ``shift``
+     - before
+     - 308.4
+     - 33.5
+     - 559.9
+     - 10.5
+   * - ``func``, ``bist``
+     - run C
+     - 20.5
+     - 31.7
+     - 157.4
+     - 9.9
+   * - ``shift``
+     - run C
+     - 323.0
+     - 31.7
+     - 569.9
+     - 9.9
+
+In run C the worst setup at SS lies inside a partition (20.5 ps, as before),
+the top's own paths keep 23.5 ps, and boundary paths 71.2 ps. The worst
+hold at FF is the top's own (9.9 ps), and the partition's stays at 10.5 ps.
+The rerun of the layout in ``build/`` read -16.2 ps where the record above
+gives -16.1 ps.
+
+.. list-table:: Top alone, run C, ps
+   :header-rows: 1
+
+   * - timing
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - final stage (``final.summary``)
+     - 21.9
+     - 31.7
+     - 156.2
+     - 9.9
+   * - sign-off, slack item
+     - 34.5
+     - 31.6
+     - 161.4
+     - 8.1
+
+Sign-off's slack and clocks items ran on run C's layout
+(``signoff run ... --only slack,clocks -j 4``, with a copy of
+``signoff/gacrux_ec.toml`` whose files and partition views point at the
+trial folder), and both passed. Sign-off times the partitions by their
+views, so these figures are those of the top alone. Its worst hold at FF is
+an input path too, from ``afe_sample[46]`` into
+``u_west.g_port[0].afe[46]``.
+
+.. list-table:: Sign-off's clocks item, ``func``
+   :header-rows: 1
+
+   * - figure
+     - run 21 (commit 290e2c8)
+     - run C
+     - limit
+   * - port registers from the mean at SS, worst, ps
+     - 35.3
+     - 28.8
+     - 41.7
+   * - clock pin slew at TT, ps
+     - 47.5
+     - 39.9
+     - 60
+   * - clock latency, skew, ps
+     - 447.0, 65.6
+     - 464.6, 80.0
+     -
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+Only the slack and clocks items of sign-off ran on run C, and no whole run.
+The flat check ran at SS and FF only, and ``make flat-timing-bad`` was not
+run again, since the check itself did not change. The arrival figures are
+those of the ``func`` mode. The tree builder variants were timed at the
+clock tree stage on placement estimates, not routed. Run C's layout is not
+the one in ``build/``, so the miss listed for the flat check stays open
+until both levels are rebuilt there with this clock tree stage.
