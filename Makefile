@@ -31,7 +31,7 @@ $(call refresh,$(1),pdn,$(BUILD)/$(1)/floorplan.stamp $(call stage_inputs,$(1)) 
 $(call refresh,$(1),scan_swap,$(BUILD)/$(1)/pdn.stamp $(call stage_inputs,$(1)) flow/scan_swap.tcl)
 $(call refresh,$(1),place_global,$(BUILD)/$(1)/scan_swap.stamp $(call stage_inputs,$(1)) flow/place_global.tcl)
 $(call refresh,$(1),scan_stitch,$(BUILD)/$(1)/place_global.stamp $(call stage_inputs,$(1)) flow/scan_stitch.tcl)
-$(call refresh,$(1),place_detail,$(BUILD)/$(1)/scan_stitch.stamp $(call stage_inputs,$(1)) flow/place_detail.tcl)
+$(call refresh,$(1),place_detail,$(BUILD)/$(1)/scan_stitch.stamp $(call stage_inputs,$(1)) flow/place_detail.tcl flow/test_trees.tcl)
 $(call refresh,$(1),picture,$(BUILD)/$(1)/place_detail.stamp flow/picture.tcl flow/$(1).cfg.tcl)
 endef
 define refresh_route

@@ -48,8 +48,15 @@ set scan_chains {clk {0 1 2 3}}
 set sync_first_stage {}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_trunk_buffer BUFx8_ASAP7_75t_R
+set scan_inverter INVx4_ASAP7_75t_R
 set scan_fanout 24
-set test_trees {scan_en}
+# Keep each leaf group of a test-control tree within 40 um (width plus height), so that a clock gate that the tree
+# builder moves a little still sees a short wire
+set scan_span 40.0
+# Longest wire from one tree buffer to the next, in um
+set scan_wire 80.0
+set test_trees {scan_en test_mode}
 
 # Routing
 # The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.

@@ -53,8 +53,14 @@ set scan_chains {clk {32} tck {33}}
 set sync_first_stage {*u_sync*first*}
 set scan_bin 10.0
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_trunk_buffer BUFx8_ASAP7_75t_R
+set scan_inverter INVx4_ASAP7_75t_R
 set scan_fanout 24
-# test_mode gets a tree at the top, since its clock gates lie all along the spine and one repair buffer drove 300 um
+# Keep each leaf group of a test-control tree within 40 um (width plus height), so that a clock gate that the tree
+# builder moves a little still sees a short wire
+set scan_span 40.0
+# Longest wire from one tree buffer to the next, in um
+set scan_wire 80.0
 set test_trees {scan_en test_mode}
 
 # Routing

@@ -4,22 +4,22 @@ set stage_input scan_stitch
 source flow/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Buffer every port
-# The test controls are freed for the call, because buffer_ports skips inputs under case analysis.
+source flow/test_trees.tcl
+
+# Buffer every other port
+# The test controls stay under case analysis here, so that buffer_ports leaves them to their own trees.
 step "port buffers"
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
-set_case_analysis 0 $test_controls
 detailed_placement
 puts "  [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
 
 # Repair slew, load and setup on the placed wires
-# The test controls are freed here too, since sign-off holds the clock gates' test inputs to the slew limit in
-# every mode, and test_mode reached them at 0.98 ns when its net was left to the case analysis.
+# The test controls are freed for the repair, since sign-off holds their loads to the slew limit in every mode.
 step "repair design"
+set test_controls [get_ports $test_trees]
 estimate_parasitics -placement
 unset_case_analysis $test_controls
+report_test_trees "built"
 repair_design
 set_case_analysis 0 $test_controls
 detailed_placement
@@ -34,6 +34,9 @@ check_placement -verbose
 # Report placed timing, with ideal clocks
 step "placed timing"
 estimate_parasitics -placement
+unset_case_analysis $test_controls
+report_test_trees "placed"
+set_case_analysis 0 $test_controls
 report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {fanout} > $build/place_detail_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $build/place_detail_hold.rpt

@@ -204,50 +204,6 @@ dict for {root chains} $scan_chains {
 }
 puts "lockup latches: $lockups"
 
-# Split the loads of a net among buffers placed at their centre, nearest loads together
-proc buffer_loads {net prefix} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [serpentine [$iterm getInst]] $iterm]
-    }
-  }
-  set loads [lsort -real -index 0 $loads]
-  set buffers 0
-  for {set first 0} {$first < [llength $loads]} {incr first $::scan_fanout} {
-    set group [lrange $loads $first [expr {$first + $::scan_fanout - 1}]]
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] "${prefix}_$buffers"]
-    set buffer_net [odb::dbNet_create $::block "${prefix}_${buffers}_net"]
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      set iterm [lindex $load 1]
-      $iterm disconnect
-      $iterm connect $buffer_net
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x / [llength $group]}]
-      set y [expr {$y + $load_y / [llength $group]}]
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    place_at $buffer $x $y
-    incr buffers
-  }
-  return $buffers
-}
-
-# Buffer each test control level by level until its port drives few loads
-foreach control $test_trees {
-  step "$control tree"
-  set control_net [[$block findBTerm $control] getNet]
-  set tree_level 0
-  while {[llength [$control_net getITerms]] > $scan_fanout} {
-    set buffers [buffer_loads $control_net ${control}_tree_$tree_level]
-    puts "  level $tree_level: $buffers buffers"
-    incr tree_level
-  }
-}
-
 global_connect
 write_db $build/scan_stitch.odb
 step "wrote $build/scan_stitch.odb"
