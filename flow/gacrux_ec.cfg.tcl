@@ -33,9 +33,9 @@ set rail_width 0.018
 set m5_strap {0.12 2.16 0.54}
 set m6_strap {0.288 4.32 1.08}
 set m7_strap {0.544 10.24}
-# M7 over the partitions, on the partition's stitch lines. These straps break the kit's 640 nm width limit on M7, and
-# the channels' 0.544 um left the top with 36 router markers, so the grid over the partitions is still open.
-set m7_partition_strap {1.088 10.24}
+# M7 over the partitions: width, pitch of each strap set, and the offset of the VSS straps beside each VDD strap.
+# The offset leaves a gap of 0.16 um, because the grid tool silently drops a strap 0.096 um from another.
+set m7_partition_strap {0.544 10.24 0.704}
 set m8_strap {1.6 5.28 2.64}
 set m9_strap {1.6 2.8 12}
 set bump_pitch 50.0

@@ -62,14 +62,35 @@ if {$level eq "gacrux_ec"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Lay M7 over each partition symmetric about its centre line, VDD on the line, and stitch it to the M6 pins
+  # Lay M7 over each partition symmetric about its centre line: VDD on the line, VSS half a pitch off, and a VSS
+  # strap close beside every VDD strap. Sign-off draws the partition's current from each M6 pin at the centre
+  # line, so both rails need a stitch there. A strap is drawn only where it lies whole over the M6 pins, since one
+  # that hangs past their ends gets no vias. Offsets count from the partition's edge to a strap's centre.
   step "partition grid"
-  lassign $m7_partition_strap width pitch
-  set partition_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / 1000.0}]
-  set centre_offset [expr {fmod($partition_width / 2, $pitch) - $width / 2}]
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -grid_over_boundary
-  add_pdn_stripe -grid partition -layer M7 -width $width -pitch $pitch -offset $centre_offset \
-    -spacing [expr {$pitch / 2 - $width}]
+  lassign $m7_partition_strap width pitch flank
+  set master [[ord::get_db] findMaster $partition]
+  set centre [expr {[$master getWidth] / 2000.0}]
+  set pin_from 1e9
+  set pin_to -1e9
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          set pin_from [expr {min($pin_from, [$box xMin] / 1000.0)}]
+          set pin_to [expr {max($pin_to, [$box xMax] / 1000.0)}]
+        }
+      }
+    }
+  }
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition
+  foreach {net shift} [list VDD 0 VSS [expr {$pitch / 2}] VSS [expr {-$flank}] VSS $flank] {
+    set first [expr {$centre + $shift - floor(($centre + $shift - $pin_from - $width / 2) / $pitch) * $pitch}]
+    set count [expr {int(floor(($pin_to - $width / 2 - $first) / $pitch)) + 1}]
+    add_pdn_stripe -grid partition -layer M7 -width $width -pitch $pitch -nets $net -offset $first -number_of_straps $count
+  }
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition -layers {M7 M8}
 }
@@ -80,6 +101,38 @@ pdngen -failed_via_report $build/pdn_failed_vias.rpt
 # Check that each supply joins up
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
+}
+
+if {$level eq "gacrux_ec"} {
+  # Count the stitch vias that could not be placed over the partitions
+  set report [open $build/pdn_failed_vias.rpt]
+  set failed [regexp -all -line {^violation type: Build - partition } [read $report]]
+  close $report
+  puts "  $failed failed vias over the partitions"
+  if {$failed > 0} {
+    error "pdn: $failed vias of the partition grid could not be placed, see $build/pdn_failed_vias.rpt"
+  }
+
+  # Check that a VDD strap lies on the centre line of every partition
+  set vdd_x {}
+  foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7" && [$wire getDX] < [$wire getDY]} {
+        lappend vdd_x [expr {[$wire xMin] + [$wire xMax]}]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set box [$inst getBBox]
+    set twice_centre [expr {[$box xMin] + [$box xMax]}]
+    if {![llength [lsearch -all -inline -integer -exact [lmap x $vdd_x {expr {abs($x - $twice_centre) <= 2}}] 1]]} {
+      error "pdn: no VDD strap on the centre line of [$inst getName]"
+    }
+  }
+  puts "  a VDD strap on the centre line of every partition"
 }
 
 write_db $build/pdn.odb
