@@ -101,3 +101,132 @@ layout), and both passed::
 
   BIST runs ended with flags 000800 00ffff, expected 000800 00ffff
   bist: PASS, 16 SRAMs flagged as expected with and without the planted fault
+
+A fault in each SRAM in turn
+----------------------------
+
+The runs above plant the stuck bit in pair 5's bank 1 only. The check now
+also plants it in each of the 16 SRAMs in turn, with the bench's
+``+fault_sram=PAIR:BANK`` option, and requires the flag of that SRAM alone
+in the first BIST run and every flag in the second. Without the option the
+bench plants the fault in pair 5's bank 1 as before, so sign-off's runs of
+the bench are unchanged. Each run takes about 5 s, so the 16 runs start from
+one state of the cells (random with seed 1) instead of four. The runs from
+four starts with the fault in pair 5's bank 1, and the clean start-up BIST
+of each, are kept as they were.
+
+You can run a subset by listing the SRAMs in ``BIST_FAULT_SRAMS`` (for
+example ``2:0 7:1``), or none with ``none``. ``BIST_SRAM_START`` sets the
+start state of these runs.
+
+Run 28 made the check with ``tests/bist/run.sh`` from the working tree on commit
+d44c8a8 with this change, on the netlists of run 27 (``trial_flat``, built
+from the files of commit 82d821b), copied to
+``/var/cache/gacrux-ec/trial_own/netlists`` because the layouts in
+``build/`` were being rebuilt. The top's ``final.v`` has sha256
+53d54bc9b23f5c50 and the partition's ``final.v`` 4af907960fcdbaf6, with
+31,565 cells in a partition and 10,932 in the top. The logs are in
+``/var/cache/gacrux-ec/trial_own/bist``. Every run ended ``BENCH PASS``::
+
+  bist: sram2_0_random1, +test=bist +fault_sram=2:0, cells starting random:1
+    5 s, BIST runs ended with flags 000010 00ffff, expected 000010 00ffff
+  ...
+  bist: 113 s in all, logs in /var/cache/gacrux-ec/trial_own/bist
+  bist: PASS, 16 SRAMs flagged as expected with and without the planted fault, 16 SRAMs faulted in turn
+
+.. list-table:: Flags of the first BIST run, with the stuck bit in one SRAM
+   :header-rows: 1
+
+   * - faulted SRAM
+     - flags read
+     - expected
+     - rows written with ones, with zeros, read, in every SRAM
+   * - pair 0, bank 0
+     - 000001
+     - 000001
+     - 64, 64, 64
+   * - pair 0, bank 1
+     - 000002
+     - 000002
+     - 64, 64, 64
+   * - pair 1, bank 0
+     - 000004
+     - 000004
+     - 64, 64, 64
+   * - pair 1, bank 1
+     - 000008
+     - 000008
+     - 64, 64, 64
+   * - pair 2, bank 0
+     - 000010
+     - 000010
+     - 64, 64, 64
+   * - pair 2, bank 1
+     - 000020
+     - 000020
+     - 64, 64, 64
+   * - pair 3, bank 0
+     - 000040
+     - 000040
+     - 64, 64, 64
+   * - pair 3, bank 1
+     - 000080
+     - 000080
+     - 64, 64, 64
+   * - pair 4, bank 0
+     - 000100
+     - 000100
+     - 64, 64, 64
+   * - pair 4, bank 1
+     - 000200
+     - 000200
+     - 64, 64, 64
+   * - pair 5, bank 0
+     - 000400
+     - 000400
+     - 64, 64, 64
+   * - pair 5, bank 1
+     - 000800
+     - 000800
+     - 64, 64, 64
+   * - pair 6, bank 0
+     - 001000
+     - 001000
+     - 64, 64, 64
+   * - pair 6, bank 1
+     - 002000
+     - 002000
+     - 64, 64, 64
+   * - pair 7, bank 0
+     - 004000
+     - 004000
+     - 64, 64, 64
+   * - pair 7, bank 1
+     - 008000
+     - 008000
+     - 64, 64, 64
+
+The second BIST run of every one of these runs read 00ffff. The eight runs
+from four starts gave the same results as before (000000 without a fault,
+000800 and 00ffff with it), and all 24 runs took 113 s together on four
+simulator threads, against 60 s for the eight runs alone.
+
+``tests/bist/run_bad.sh`` gained a third bad input, a partition netlist in
+which the names of the two SRAMs are swapped, so that a fault planted by
+name in bank 0 lands in the macro that BIST reports as bank 1. It ran with
+the fault in pair 2's bank 0 only, and the check failed as it must::
+
+  bist: FAIL, sram2_0_random1: BIST flags 000020 00ffff, expected 000010 00ffff
+
+The two earlier bad inputs still fail for their own reasons (``BIST flags
+000800 00ffff, expected 000000 00ffff``, and bank 0 SRAMs with rows not
+reached). ``run_bad.sh`` took 54 s and ended ``bist_bad: PASS``.
+
+With the bench of this change (the option above and the ``policy_frame``
+test of the policy record), sign-off's bench check passed on both levels
+(``--only bench``, 13 of 13 items on the partition and 14 of 14 on the top,
+in ``/var/cache/gacrux-ec/trial_own/so_pair`` and ``so_top``), with the same
+bench figures as the last sign-off of the top.
+
+Not run: ``make bist-netlist`` itself, since it would take the netlists of
+``build/``, and the per-SRAM runs from the three other start states.

@@ -25,6 +25,8 @@ own_checks() {
     step flat_bad make flat-timing-bad
     step bist make bist-netlist
     step bist_bad make bist-netlist-bad
+    step policy make policy-frame
+    step policy_bad make policy-frame-bad
     step power make power-ratio
     step power_bad make power-ratio-bad
     summary

@@ -1384,6 +1384,93 @@ module gacrux_ec_tb;
       wait_quiet();
     endtask
 
+    // Wait for the next window of a pair to end and return the cycle of its last error
+    task automatic wait_window_end(int pair, output longint ended);
+      int seen;
+      seen = model.windows_ended[pair];
+      while (model.windows_ended[pair] == seen) @(posedge pins.clk);
+      ended = cycle;
+      note($sformatf("error window %0d of pair %0d ended", model.windows_ended[pair], pair));
+      wait_cycles(600);
+    endtask
+
+    task automatic run_policy_frame();
+      int energies2[SEGMENTS];
+      int energies6[SEGMENTS];
+      longint ended[3];
+      logic [31:0] values[$];
+      logic [31:0] value;
+      start_up();
+      build_channel(8.0, 0.8);
+      for (int k = 0; k < SEGMENTS; k++) begin
+        energies2[k] = 33 + (7 * k) % 23;
+        energies6[k] = 34 + (5 * k) % 19;
+      end
+      energies2[LOWEST_BY_ENERGY] = 6;
+      energies2[0] = 7;
+      energies6[LOWEST_BY_COST] = 14;
+      energies6[SEGMENTS - 1] = 12;
+      for (int p = 0; p < PAIRS; p++) write_energies(p, p == 6 ? energies6 : energies2);
+      cfg_write1(6, 'h020 + LOWEST_BY_COST, 2);
+      cfg_write1(2, 'h002, 5000);
+      cfg_write1(6, 'h002, 5000);
+      cfg_write1(8, 'h000, pair_ctrl(1, 0, 0));
+      cfg_write1(9, 'h01, 32'hFF);
+      afe_offset[0] = 3;
+      afe_offset[1] = 4;
+      foreach (err_fixed[p]) err_fixed[p] = 0;
+      set_errors(0, ERR_FIXED, 0, 15);
+      set_errors(1, ERR_FIXED, 0, 17);
+      note("policy_frame: every pair under the policy, one error a frame");
+      start_traffic(0, 1);
+      start_traffic(1, 2);
+
+      // Two whole windows at one error a frame
+      wait_window_end(2, ended[0]);
+      if (model.policy_last_segment[2] != LOWEST_BY_ENERGY || model.policy_last_segment[6] != LOWEST_BY_COST)
+        fail($sformatf("pair 2 lowered segment %0d and pair 6 segment %0d, expected %0d and %0d",
+                       model.policy_last_segment[2], model.policy_last_segment[6], LOWEST_BY_ENERGY, LOWEST_BY_COST));
+      check_policy("window 1");
+      wait_window_end(2, ended[1]);
+      check_policy("window 2");
+      note($sformatf("policy_frame: window 2 took %0d cycles", ended[1] - ended[0]));
+      if (ended[1] - ended[0] != WINDOW_ERRORS * FRAME)
+        fail($sformatf("window 2 took %0d cycles, expected %0d", ended[1] - ended[0], WINDOW_ERRORS * FRAME));
+      // Pair 6 starts with one segment at 12 bits, so it has a step more
+      if (model.steps_in_force(2) != 2 || model.steps_in_force(6) != 3)
+        fail($sformatf("steps in force %0d and %0d after two windows, expected 2 and 3",
+                       model.steps_in_force(2), model.steps_in_force(6)));
+
+      // Cross the top of the window with one error on pairs 2 and 6, adaptation frozen on a quiet port
+      port_active[0] = 0;
+      port_active[1] = 0;
+      wait_quiet();
+      cfg_write1(2, 'h000, pair_ctrl(0, 0, 0));
+      cfg_write1(6, 'h000, pair_ctrl(0, 0, 0));
+      start_traffic(0, 1);
+      start_traffic(1, 2);
+      wait_frames(250);
+      note("policy_frame: one error on pairs 2 and 6 crosses the top of the window");
+      err_fixed[2] = 101;
+      err_fixed[6] = -101;
+      wait_frames(1);
+      err_fixed[2] = 0;
+      err_fixed[6] = 0;
+      wait_frames(40);
+      expect_register(9, 'h11, 32'h44, "GUARD_STATUS after the crossing");
+      wait_window_end(2, ended[2]);
+      check_policy("window 3");
+      if (model.record[2] != 2 || model.record[6] != 3 || model.steps_in_force(2) != 0 || model.steps_in_force(6) != 0)
+        fail($sformatf("records %0d and %0d, steps in force %0d and %0d after the guard event, expected 2, 3, 0 and 0",
+                       model.record[2], model.record[6], model.steps_in_force(2), model.steps_in_force(6)));
+      expect_register(9, 'h11, 32'h0, "GUARD_STATUS after the policy cleared the guard");
+      port_active[0] = 0;
+      port_active[1] = 0;
+      set_errors(0, ERR_NONE, 0, 15);
+      set_errors(1, ERR_NONE, 0, 15);
+      wait_quiet();
+    endtask
+
     task automatic run_guard();
       int modes3[SEGMENTS];
       int energies[SEGMENTS];
@@ -1842,11 +1929,18 @@ module gacrux_ec_tb;
       logic [31:0] value;
       logic [25:0] status;
       string path;
+      string fault_sram;
+      int stuck_pair;
       int bank;
       int bit_index;
       // Fault an SRAM outside pair 0, whose partition a gate netlist can replace with other names
+      stuck_pair = STUCK_PAIR;
       bank = BANKS - 1;
-      path = $sformatf("u_pair%0d.*banks[%0d].", STUCK_PAIR, bank);
+      if ($value$plusargs("fault_sram=%s", fault_sram) &&
+          ($sscanf(fault_sram, "%d:%d", stuck_pair, bank) != 2 || stuck_pair < 0 || stuck_pair >= PAIRS ||
+           bank < 0 || bank >= BANKS))
+        $fatal(1, "+fault_sram=%s must be PAIR:BANK", fault_sram);
+      path = $sformatf("u_pair%0d.*banks[%0d].", stuck_pair, bank);
       bit_index = 37;
 
       note("bist: TCK stopped and trst_n never asserted, traffic with every segment gated");
@@ -1873,7 +1967,7 @@ module gacrux_ec_tb;
       note($sformatf("bist: SRAM %s read with bit %0d stuck at 0", path, bit_index));
       fakeram7_fault_pkg::stuck_path = path;
       fakeram7_fault_pkg::stuck_bit = bit_index;
-      model.stuck_pair = STUCK_PAIR;
+      model.stuck_pair = stuck_pair;
       model.stuck_bank = bank;
       model.stuck_bit = bit_index;
       model.stuck_value = 0;
@@ -1884,9 +1978,9 @@ module gacrux_ec_tb;
       start_traffic(0, 0);
       start_traffic(1, 5);
       wait_frames(20);
-      run_bist(24'(1) << (BANKS * STUCK_PAIR + bank), 1);
+      run_bist(24'(1) << (BANKS * stuck_pair + bank), 1);
       tap_read_bist_status(status);
-      if (status !== {2'b01, 24'(1) << (BANKS * STUCK_PAIR + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
+      if (status !== {2'b01, 24'(1) << (BANKS * stuck_pair + bank)}) fail($sformatf("BIST_STATUS through the TAP %h", status));
       values.delete();
       for (int k = 0; k < SEGMENTS; k++) values.push_back(32'h3);
       cfg_write(8, 'h020, values);
@@ -1945,6 +2039,7 @@ module gacrux_ec_tb;
         "lms": run_lms();
         "policy": run_policy();
         "guard": run_guard();
+        "policy_frame": run_policy_frame();
         "config": run_config();
         "reset": run_reset();
         "tap": run_tap();

@@ -5,12 +5,15 @@ cd "$(dirname "$0")/../.."
 
 # Take the routed netlists: run.sh [TOP_NETLIST PARTITION_NETLIST]
 # FAULT_EXPECT names the SRAM that the bench's planted fault must flag, as PAIR:BANK, or none.
+# BIST_FAULT_SRAMS lists the SRAMs to fault one at a time (all by default, or none), from the start state BIST_SRAM_START.
 top=${1:-build/gacrux_ec/final.v}
 pair=${2:-build/ec_pair/final.v}
 work=${BIST_WORK:-${CHECK_WORK:-build/own}/bist}
 gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
 starts=${BIST_STARTS:-random:1 random:2 random:3 ones}
 fault_expect=${FAULT_EXPECT:-5:1}
+sram_start=${BIST_SRAM_START:-random:1}
+fault_srams=${BIST_FAULT_SRAMS:-all}
 pairs=8
 banks=2
 mkdir -p "$work"
@@ -52,9 +55,12 @@ check() {
   shift 3
   local expected=("$@")
   local log=$work/$name.log
-  local status flags seen_srams=0 begin=$SECONDS
-  echo "bist: $name, +test=$test, cells starting $start_state"
-  SIM_START=$start_state SIM_TIMEOUT=${SIM_TIMEOUT:-900} tools/sim.sh gacrux_ec_tb "$work/files.f" 1 +test="$test" > "$log" 2>&1
+  local status flags seen_srams=0 begin=$SECONDS plusargs=(+test="$test")
+  if [ -n "${fault_sram:-}" ]; then
+    plusargs+=(+fault_sram="$fault_sram")
+  fi
+  echo "bist: $name, ${plusargs[*]}, cells starting $start_state"
+  SIM_START=$start_state SIM_TIMEOUT=${SIM_TIMEOUT:-900} tools/sim.sh gacrux_ec_tb "$work/files.f" 1 "${plusargs[@]}" > "$log" 2>&1
   status=$?
   if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
     grep "BENCH FAIL" "$log" | head -n 5 | sed 's/^/  /'
@@ -105,9 +111,21 @@ for start_state in $starts; do
   check "fault_${start_state/:/}" bist "$start_state" "$(flags_of "$fault_expect")" "$(flags_of all)"
 done
 
+# Plant the stuck bit in each SRAM in turn, from one start state, and require its flag alone
+if [ "$fault_srams" = all ]; then
+  fault_srams=$(for ((pair_index = 0; pair_index < pairs; pair_index++)); do
+    for ((bank_index = 0; bank_index < banks; bank_index++)); do echo "$pair_index:$bank_index"; done
+  done)
+elif [ "$fault_srams" = none ]; then
+  fault_srams=""
+fi
+for sram in $fault_srams; do
+  fault_sram=$sram check "sram${sram/:/_}_${sram_start/:/}" bist "$sram_start" "$(flags_of "$sram")" "$(flags_of all)"
+done
+
 echo "bist: $((SECONDS - start)) s in all, logs in $work"
 if [ $failures -ne 0 ]; then
   echo "bist: FAIL, $failures problems"
   exit 1
 fi
-echo "bist: PASS, 16 SRAMs flagged as expected with and without the planted fault"
+echo "bist: PASS, 16 SRAMs flagged as expected with and without the planted fault, $(echo $fault_srams | wc -w) SRAMs faulted in turn"

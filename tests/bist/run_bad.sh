@@ -14,7 +14,7 @@ expect_fail() {
   local label=$1 pattern=$2 top_netlist=$3 pair_netlist=$4
   shift 4
   echo "bist_bad: $label"
-  if env BIST_WORK="$work/$label" BIST_STARTS=random:1 "$@" \
+  if env BIST_WORK="$work/$label" BIST_STARTS=random:1 BIST_FAULT_SRAMS=none "$@" \
     tests/bist/run.sh "$top_netlist" "$pair_netlist" > "$work/$label.log" 2>&1; then
     echo "  the check passed, but must fail"
     failures=$((failures + 1))
@@ -41,6 +41,18 @@ if cmp -s "$pair" "$work/pair_bank0_off.v"; then
   exit 1
 fi
 expect_fail bank0_off "did not have every row written" "$top" "$work/pair_bank0_off.v" GATES_WORK="$work/gates_bank0_off"
+
+# Swap the names of the partition's two SRAMs, so that a fault planted by name lands in the other bank
+awk '
+  /^ *fakeram7_64x256 .*banks\[[01]\]/ { bank = index($0, "banks[0]") ? 0 : 1; sub(/banks\[[01]\]/, "banks[" 1 - bank "]") }
+  { print }
+' "$pair" > "$work/pair_banks_swapped.v"
+if cmp -s "$pair" "$work/pair_banks_swapped.v"; then
+  echo "bist_bad: FAIL, the SRAM instances were not found in $pair"
+  exit 1
+fi
+expect_fail banks_swapped "sram2_0_random1: BIST flags 000020 00ffff, expected 000010 00ffff" "$top" \
+  "$work/pair_banks_swapped.v" GATES_WORK="$work/gates_banks_swapped" BIST_FAULT_SRAMS=2:0
 
 if [ $failures -ne 0 ]; then
   echo "bist_bad: FAIL, $failures bad inputs passed"
