@@ -355,7 +355,7 @@ def density_at(x, y, mirrored):
     return top_mw * 1e-3 / VDD / channel_area
 
 
-def top_mesh(bumps, bump_columns, m9_offsets, m8_pitch, mirrored):
+def spread_mesh(bumps, bump_columns, m9_offsets, m8_pitch, mirrored):
     m7_x = [STITCH / 2 + k * STITCH for k in range(int(die_w / STITCH))]
     m9_x = sorted(x + d for x in bump_columns for d in m9_offsets if M9_W / 2 <= x + d <= die_w - M9_W / 2)
     lines = sorted([(x, "M7") for x in m7_x] + [(x, "M9") for x in m9_x])
@@ -402,14 +402,14 @@ def top_mesh(bumps, bump_columns, m9_offsets, m8_pitch, mirrored):
     return drop[worst], (lines[k][0], m8_y[row]), load.sum(), fixed.sum()
 
 
-def top_drop(mirrored=MIRRORED_COLUMNS, m8_pitch=M8_PITCH, whole_pads=False, report=False):
+def spread_drop(mirrored=MIRRORED_COLUMNS, m8_pitch=M8_PITCH, whole_pads=False, report=False):
     m7_span = strap_drop(sram_density, STITCH, RHO["M7"], M7_W, m8_pitch)
     vdd, vss = bump_array(whole_pads)
     bump_columns = sorted({x for x, _ in vdd + vss})
     worst = 0.0
     for name, bumps in (("VDD", vdd), ("VSS", vss)):
         offsets = M9_OFFSETS if name == "VDD" else tuple(d + M9_SHIFT for d in M9_OFFSETS)
-        mesh, (x, y), amps, points = top_mesh(bumps, bump_columns, offsets, m8_pitch, mirrored)
+        mesh, (x, y), amps, points = spread_mesh(bumps, bump_columns, offsets, m8_pitch, mirrored)
         total = mesh + m7_span
         worst = max(worst, total)
         if report:
@@ -423,14 +423,225 @@ def share(drop):
     return f"{100 * drop / VDD:.2f}%"
 
 
-say("top drop, per rail")
-worst_top = top_drop(report=True)
-say(f"  top worst {share(worst_top)} against {100 * top_share:.1f}%")
-say(f"  without the mirrored column {share(top_drop(mirrored=()))}")
-say(f"  with M8 at {2 * M8_PITCH:.2f} um {share(top_drop(m8_pitch=2 * M8_PITCH))}")
-say(f"  from the bumps whose pads lie wholly on the die {share(top_drop(whole_pads=True))}")
+say("top drop with the current spread over the partitions, per rail")
+worst_spread = spread_drop(report=True)
+say(f"  top worst {share(worst_spread)} against {100 * top_share:.1f}%")
+say(f"  without the mirrored column {share(spread_drop(mirrored=()))}")
+say(f"  with M8 at {2 * M8_PITCH:.2f} um {share(spread_drop(m8_pitch=2 * M8_PITCH))}")
+say(f"  from the bumps whose pads lie wholly on the die {share(spread_drop(whole_pads=True))}")
 
-if pair_drop / VDD > pair_share or worst_top / VDD > top_share:
+# Partition outline, placement and M6 supply pins of the layout of commit 290e2c8, whose sign-off run gave each
+# partition 23.16 mW at SS. Sign-off draws that current at one node, joined to every M6 pin of the rail on the
+# partition's centre line.
+BUILT_PAIR = (143.37, 98.28)
+BUILT_PAIR_X = (11.982, 167.328, 322.656, 477.984)
+BUILT_PAIR_Y = (11.88, 122.04)
+PIN_SPAN = (1.08, 142.29)
+PIN_Y = {"VDD": [4.32 + 4.32 * k for k in range(22)], "VSS": [2.16 + 4.32 * k for k in range(23)]}
+SIGNOFF_PAIR_MW = 23.16
+
+# Via resistance a cut in sign-off, cut size and the cut pitch of the grid's via arrays
+CUT_OHM = {"V6": 8.2, "V7": 8.2, "V8": 6.3}
+CUT = 0.032
+CUT_PITCH = {"V6": 0.078, "V7": 0.078, "V8": 0.114}
+
+# Channel M7 and the M8 and M9 straps, centre lines of each rail as the grid script lays them
+M7_CHANNEL = {"VDD": 7.68, "VSS": 2.56}
+M8_FIRST = {"VDD": 5.28, "VSS": 2.64}
+M9_RAIL_SHIFT = {"VDD": 0.0, "VSS": M9_SHIFT}
+
+# M7 over the partitions: width, pitch, offset of the VSS straps beside each VDD strap (None for none)
+M7_PARTITION = (0.544, 10.24, 0.704)
+
+
+def cuts(layer, width, length):
+    pitch = CUT_PITCH[layer]
+    return (int((width - CUT) / pitch + 1e-9) + 1) * (int((length - CUT) / pitch + 1e-9) + 1)
+
+
+def partition_straps(rail, width, pitch, flank, shifts=None):
+    centre = BUILT_PAIR[0] / 2
+    if shifts is None:
+        shifts = [0.0] if rail == "VDD" else [pitch / 2] + ([-flank, flank] if flank else [])
+    xs = []
+    for shift in shifts:
+        x = centre + shift - math.floor((centre + shift - PIN_SPAN[0] - width / 2) / pitch) * pitch
+        while x + width / 2 <= PIN_SPAN[1] + 1e-9:
+            xs.append(round(x, 4))
+            x += pitch
+    return sorted(xs)
+
+
+def partitions():
+    # Origin, and whether the row is mirrored about the x axis, so that its pins count from the top edge
+    return [(x, y, row == 1) for row, y in enumerate(BUILT_PAIR_Y) for x in BUILT_PAIR_X]
+
+
+def inside_partition(x, y):
+    return any(x0 <= x <= x0 + BUILT_PAIR[0] and y0 <= y <= y0 + BUILT_PAIR[1] for x0, y0, _ in partitions())
+
+
+def solve(conductance_edges, load, fixed):
+    # Jacobi-preconditioned conjugate gradients on the free nodes, with the fed nodes held at zero drop
+    a, b, g = (np.array(v) for v in zip(*conductance_edges))
+    n = len(load)
+    keep = ~(fixed[a] & fixed[b])
+    a, b, g = a[keep], b[keep], g[keep]
+    diagonal = np.bincount(a, g, n) + np.bincount(b, g, n)
+    free = ~fixed
+
+    def apply(v):
+        v = np.where(free, v, 0.0)
+        out = diagonal * v - np.bincount(a, g * v[b], n) - np.bincount(b, g * v[a], n)
+        return np.where(free, out, 0.0)
+
+    x = np.zeros(n)
+    r = np.where(free, load, 0.0)
+    inverse = np.where(free, 1 / np.maximum(diagonal, 1e-30), 0.0)
+    z = inverse * r
+    p = z.copy()
+    rz = r @ z
+    for _ in range(10000):
+        q = apply(p)
+        step = rz / (p @ q)
+        x += step * p
+        r -= step * q
+        if np.abs(r).max() < 1e-9:
+            break
+        z = inverse * r
+        rz, rz_old = r @ z, rz
+        p = z + (rz / rz_old) * p
+    return x
+
+
+def top_mesh(rail, strap=M7_PARTITION, pair_mw=SIGNOFF_PAIR_MW, shifts=None):
+    width, pitch, flank = strap
+    nodes = {}
+    edges = []
+    load = []
+
+    def node(layer, x, y):
+        key = (layer, round(x, 4), round(y, 4))
+        if key not in nodes:
+            nodes[key] = len(nodes)
+            load.append(0.0)
+        return nodes[key]
+
+    def link(p, q, ohm):
+        edges.append((p, q, 1 / ohm))
+
+    m8_y = [y for y in np.arange(M8_FIRST[rail], die_h, M8_PITCH) if y + M8_W / 2 <= die_h]
+    m9_x = sorted(x + d + M9_RAIL_SHIFT[rail] for x in bump_xs for d in M9_OFFSETS
+                  if M9_W / 2 <= x + d + M9_RAIL_SHIFT[rail] <= die_w + M9_W / 2)
+    channel_x = list(np.arange(M7_CHANNEL[rail], die_w, STITCH))
+
+    # M7 over each partition, stitched to the pins of the rail, with the load at the centre of each pin
+    amps = pair_mw * 1e-3 / VDD
+    m8_stops = {y: set(m9_x) for y in m8_y}
+    m7_lines = []
+    straps = partition_straps(rail, width, pitch, flank, shifts)
+    for x0, y0, mirrored in partitions():
+        pins = [y0 + (BUILT_PAIR[1] - y if mirrored else y) for y in PIN_Y[rail]]
+        rows = [y for y in m8_y if y0 < y < y0 + BUILT_PAIR[1]]
+        for x in straps:
+            m7_lines.append((x0 + x, sorted(set(pins + rows)), width))
+            for y in rows:
+                m8_stops[y].add(x0 + x)
+        load[node("load", x0, y0)] += amps
+        for y in pins:
+            centre = node("M6", x0 + BUILT_PAIR[0] / 2, y)
+            link(node("load", x0, y0), centre, 1e-4)
+            points = sorted(set([x0 + x for x in straps] + [x0 + BUILT_PAIR[0] / 2]))
+            for left, right in zip(points, points[1:]):
+                link(node("M6", left, y), node("M6", right, y), RHO["M6"] / M6_W * (right - left))
+            for x in straps:
+                link(node("M6", x0 + x, y), node("M7", x0 + x, y), CUT_OHM["V6"] / cuts("V6", width, M6_W))
+
+    # M7 in the channels, which carries the top's own cells
+    channel_nodes = []
+    for x in channel_x:
+        run = []
+        for y in m8_y + [None]:
+            if y is not None and not inside_partition(x, y):
+                run.append(y)
+                continue
+            if len(run) > 1:
+                m7_lines.append((x, run, M7_W))
+                channel_nodes += [node("M7", x, y) for y in run]
+                for y in run:
+                    m8_stops[y].add(x)
+            run = []
+    for index in channel_nodes:
+        load[index] += top_mw * 1e-3 / VDD / len(channel_nodes)
+
+    for x, ys, strap_width in m7_lines:
+        for low, high in zip(ys, ys[1:]):
+            link(node("M7", x, low), node("M7", x, high), RHO["M7"] / strap_width * (high - low))
+        for y in ys:
+            if y in m8_stops:
+                link(node("M7", x, y), node("M8", x, y), CUT_OHM["V7"] / cuts("V7", strap_width, M8_W))
+
+    # M8 across the die and M9 under the bumps, fed under the part of each pad on the die
+    for y, stops in m8_stops.items():
+        stops = sorted(stops)
+        for left, right in zip(stops, stops[1:]):
+            link(node("M8", left, y), node("M8", right, y), RHO["M8"] / M8_W * (right - left))
+    bumps = vdd_bumps if rail == "VDD" else vss_bumps
+    fed = []
+    for x in m9_x:
+        for low, high in zip(m8_y, m8_y[1:]):
+            link(node("M9", x, low), node("M9", x, high), RHO["M9"] / M9_W * (high - low))
+        for y in m8_y:
+            link(node("M9", x, y), node("M8", x, y), CUT_OHM["V8"] / cuts("V8", M9_W, M8_W))
+            if any(pad_on_die(bx, by)[0] <= x <= pad_on_die(bx, by)[1] and
+                   pad_on_die(bx, by)[2] <= y <= pad_on_die(bx, by)[3] for bx, by in bumps):
+                fed.append(node("M9", x, y))
+
+    fixed = np.zeros(len(load), dtype=bool)
+    fixed[fed] = True
+    drop = solve(edges, np.array(load), fixed)
+    pair_nodes = [index for (layer, x, y), index in nodes.items() if layer == "load"]
+    worst_pair = max(pair_nodes, key=lambda index: drop[index])
+    layer, x0, y0 = next(key for key, index in nodes.items() if index == worst_pair)
+    where = (layer, x0 + BUILT_PAIR[0] / 2, y0 + BUILT_PAIR[1] / 2)
+    return drop[worst_pair], where, max(drop[channel_nodes]), len(fed), len(straps)
+
+
+say("top drop at sign-off's loads, per rail")
+width, pitch, flank = M7_PARTITION
+pair_amps = SIGNOFF_PAIR_MW * 1e-3 / VDD
+say(f"  partition {SIGNOFF_PAIR_MW} mW, {1e3 * pair_amps:.1f} mA, drawn at one node joined to the centre of each M6 pin: "
+    f"about {1e3 * pair_amps / len(PIN_Y['VDD']):.2f} mA a VDD pin, {1e3 * pair_amps / len(PIN_Y['VSS']):.2f} mA a VSS pin")
+v6 = cuts("V6", width, M6_W)
+say(f"  M7 over a partition {width} um wide, VDD every {pitch} um on the centre line, VSS half a pitch off and "
+    f"{flank} um either side of VDD")
+say(f"  stitch arrays: M6 to M7 {v6} cuts, {CUT_OHM['V6'] / v6:.3f} ohm; M7 to M8 {cuts('V7', width, M8_W)} cuts, "
+    f"{CUT_OHM['V7'] / cuts('V7', width, M8_W):.3f} ohm; M8 to M9 {cuts('V8', M9_W, M8_W)} cuts")
+vdd_pin = pair_amps / len(PIN_Y["VDD"])
+vss_pin = pair_amps / len(PIN_Y["VSS"])
+say(f"  at the load node: VDD stitch array {1e3 * vdd_pin * CUT_OHM['V6'] / v6:.2f} mV; VSS M6 to the two straps "
+    f"beside it {1e3 * vss_pin / 2 * RHO['M6'] / M6_W * (flank - width / 2):.2f} mV and their arrays "
+    f"{1e3 * vss_pin / 2 * CUT_OHM['V6'] / v6:.2f} mV")
+m7_segment = vdd_pin * M8_PITCH / M6_PITCH * RHO["M7"] / width * M8_PITCH / 8
+say(f"  M7 between M8 straps on the centre line about {1e3 * m7_segment:.2f} mV")
+results = {}
+for rail in ("VDD", "VSS"):
+    pair, (_, x, y), cells, points, count = top_mesh(rail)
+    results[rail] = pair
+    say(f"  {rail}: {count} straps a partition, {points} feed points, partition node {1e3 * pair:.2f} mV "
+        f"({share(pair)}) at {x:.1f}, {y:.1f} um, top's M7 in the channels {1e3 * cells:.2f} mV ({share(cells)})")
+worst_top = max(results.values())
+say(f"  top worst {share(worst_top)} against {100 * top_share:.1f}%")
+estimate_vdd = top_mesh("VDD", pair_mw=pair_mw)[0]
+say(f"  at the partition's planned {pair_mw:.1f} mW, VDD {share(estimate_vdd)}")
+old_vdd = top_mesh("VDD", strap=(1.088, STITCH, None), shifts=[-5.664])[0]
+old_vss = top_mesh("VSS", strap=(1.088, STITCH, None), shifts=[-0.544])[0]
+say(f"  the grid of commit 290e2c8 (1.088 um, VDD 5.664 um and VSS 0.544 um off the centre line): "
+    f"VDD {share(old_vdd)}, VSS {share(old_vss)}")
+no_flank = top_mesh("VSS", strap=(width, pitch, None))[0]
+say(f"  without the VSS straps beside VDD: VSS {share(no_flank)}")
+
+if pair_drop / VDD > pair_share or max(worst_spread, worst_top) / VDD > top_share:
     say("FAIL: an estimated drop is over its share")
     sys.exit(1)
 say("done")

@@ -87,3 +87,53 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 21,gacrux_ec,final extracted at FF,171.1,0.0,13.0,,0,,,,,signoff_levels.rst
 21,gacrux_ec,sign-off,8.5,0.0,12.8,,226 (M7.W.2),1626.3,,10661,4.3,signoff_levels.rst
 22,gacrux_ec,detailed route with 0.544 um M7 over the partitions,,,,,36,,,,,signoff_levels.rst
+23,ec_pair,signed-off layout with the SRAM derated by corner at SS,23.6,,32.6,,,,,,,sram_derate.rst
+23,ec_pair,signed-off layout with the SRAM derated by corner at FF,275.1,,6.5,,,,,,,sram_derate.rst
+24,ec_pair,detailed placement with the SRAM derated by corner,41.1,0.0,20.3,,not run,4351.2,55.3,30368,11.5,sram_derate.rst
+24,ec_pair,clock tree,17.1,0.0,5.6,,not run,4497.7,56.4,31793,11.8,sram_derate.rst
+24,ec_pair,global route,4.5,0.0,9.2,0,not run,4537.5,56.7,32270,10.9,sram_derate.rst
+24,ec_pair,detailed route,,,,,0,4537.5,56.7,32270,10.9,sram_derate.rst
+24,ec_pair,final extracted at SS,5.4,0.0,38.6,,0,,,,,sram_derate.rst
+24,ec_pair,final extracted at FF,239.1,0.0,13.7,,0,,,,,sram_derate.rst
+24,ec_pair,sign-off of slack electrical sdc and constrained,12.0,0.0,13.6,,,,,,,sram_derate.rst
+25,ec_pair,detailed placement,30.6,0.0,20.2,,not run,4358.8,55.3,30170,10.4,test_controls.rst
+25,ec_pair,clock tree,8.5,0.0,7.4,,not run,4470.4,56.2,31248,9.4,test_controls.rst
+25,ec_pair,global route,7.1,0.0,8.6,,not run,4508.5,56.5,31651,9.2,test_controls.rst
+25,ec_pair,detailed route,,,,,0,,,,,test_controls.rst
+25,ec_pair,final extracted at SS,9.7,0.0,32.9,,0,,,,,test_controls.rst
+25,ec_pair,final extracted at FF,265.4,0.0,10.3,,0,,,,,test_controls.rst
+25,ec_pair,sign-off of slack and electrical only,18.4,0.0,9.9,,not run,,,,,test_controls.rst
+25,gacrux_ec,detailed placement,48.8,0.0,33.8,,not run,1552.3,77.9,10541,2.9,test_controls.rst
+25,gacrux_ec,clock tree,25.2,0.0,8.3,,not run,1625.7,77.9,11110,5.6,test_controls.rst
+25,gacrux_ec,global route,-101.0,-1604.0,9.9,,not run,2163.4,78.3,17318,12.4,test_controls.rst
+25,gacrux_ec,detailed route,,,,,0,,,,,test_controls.rst
+25,gacrux_ec,final extracted at SS,0.7,0.0,34.8,,0,,,,,test_controls.rst
+25,gacrux_ec,final extracted at FF,160.4,0.0,12.4,,0,,,,,test_controls.rst
+25,gacrux_ec,sign-off of slack and electrical only,-6.1,-7.6,12.5,,not run,,,,,test_controls.rst
+26,ec_pair,detailed placement,44.0,0.0,20.2,,not run,4390.3,55.6,30562,11.3,test_controls.rst
+26,ec_pair,clock tree,13.0,0.0,7.1,,not run,4511.0,56.5,31730,9.2,test_controls.rst
+26,ec_pair,global route,9.5,0.0,8.9,,not run,4553.6,56.8,32181,9.1,test_controls.rst
+26,ec_pair,detailed route,,,,,0,,,,,test_controls.rst
+26,ec_pair,final extracted at SS,15.5,0.0,32.1,,0,,,,,test_controls.rst
+26,ec_pair,final extracted at FF,279.5,0.0,9.0,,0,,,,,test_controls.rst
+26,ec_pair,sign-off of slack and electrical only,23.6,0.0,8.4,,not run,,,,,test_controls.rst
+26,gacrux_ec,detailed placement,28.0,0.0,29.4,,not run,1500.4,77.9,10134,3.7,test_controls.rst
+26,gacrux_ec,clock tree,-30.4,-832.1,6.3,,not run,1626.8,77.9,10718,3.8,test_controls.rst
+26,gacrux_ec,global route,-115.3,-5245.2,10.2,,not run,1700.2,78.0,10943,6.8,test_controls.rst
+26,gacrux_ec,detailed route,,,,,6,,,,,test_controls.rst
+27,gacrux_ec,clock tree with the top's registers delayed to the partitions,26.2,0.0,9.1,,not run,1558.0,77.9,10268,5.4,flat_timing.rst
+27,gacrux_ec,global route,24.5,0.0,10.0,,not run,1617.1,77.9,10370,5.2,flat_timing.rst
+27,gacrux_ec,detailed route,,,,,0,1617.1,77.9,10370,5.2,flat_timing.rst
+27,gacrux_ec,final extracted at SS,21.9,0.0,31.7,,0,,,,,flat_timing.rst
+27,gacrux_ec,final extracted at FF,156.2,0.0,9.9,,0,,,,,flat_timing.rst
+27,gacrux_ec,sign-off of slack and clocks,34.5,,8.1,,,,,,,flat_timing.rst
+27,gacrux_ec,flat with both levels at SS,20.5,0.0,31.7,,,,,,,flat_timing.rst
+27,gacrux_ec,flat with both levels at FF,157.4,0.0,9.9,,,,,,,flat_timing.rst
+28,gacrux_ec,BIST netlist simulation with a fault in each SRAM in turn,,,,,,,,,,bist_netlist.rst
+29,gacrux_ec,policy RTL simulation at one error a frame,,,,,,,,,,policy_frame_rate.rst
+30,gacrux_ec,global route,6.5,0.0,8.6,0,not run,1711.3,78.0,10928,2.6,top_grid.rst
+30,gacrux_ec,detailed route,,,,,0,1711.3,78.0,10928,2.6,top_grid.rst
+30,gacrux_ec,routed before the ECO at SS,-139.6,-307.5,31.3,,0,,,,,top_grid.rst
+30,gacrux_ec,final extracted at SS,7.9,0.0,38.4,,0,,,,,top_grid.rst
+30,gacrux_ec,final extracted at FF,165.4,0.0,13.1,,0,,,,,top_grid.rst
+30,gacrux_ec,sign-off of ir slack and drc,4.9,0.0,13.1,,0,,,,,top_grid.rst
