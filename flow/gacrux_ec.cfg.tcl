@@ -47,6 +47,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 # Spread the spine at 0.4, since at 0.5 its centre asked 34 horizontal tracks where 22 were left for global routing
 set place_density 0.4
+# Keep a site free each side of every cell, because abutting mux cells beside an M5 via stack at the spine centre left
+# the router with 23 markers that its pins could not reach
+set cell_padding 1
 
 # Scan
 set scan_chains {clk {32} tck {33}}

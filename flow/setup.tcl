@@ -59,6 +59,11 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use
 set_thread_count $::env(THREADS)
 
+# Pad cells where the settings ask for room around pins
+if {[info exists cell_padding]} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
 # Write the figures of a stage for the run table
 proc write_summary {stage} {
   set block [ord::get_db_block]
