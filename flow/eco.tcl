@@ -53,8 +53,20 @@ proc report_extracted {label} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
+# Slew and load misses on the extracted wires, with the test controls free since sign-off holds their nets to the limits too
+proc electrical_misses {label} {
+  set test_controls [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  set_case_analysis 0 $test_controls
+  puts "  $label: $slew slew and $load load misses"
+  return [expr {$slew + $load}]
+}
+
 step "extracted timing"
 set worst [report_extracted "routed"]
+set misses [electrical_misses "routed"]
 
 # Each cell's master and place, to find what the repair touched
 proc cell_places {} {
@@ -65,17 +77,91 @@ proc cell_places {} {
   return $places
 }
 
+# Drivers of the nets that break a slew or load limit
+proc overloaded_drivers {} {
+  set drivers {}
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [lmap name [dict keys $drivers] {[ord::get_db_block] findInst $name}]
+}
+
+# Whether the settings bar a cell
+proc dont_use {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Next larger cell of the same function and flavour, such as BUFx4f for BUFx3
+proc next_drive {master} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_(ASAP7_.*)$} [$master getName] - base drive - - flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_(ASAP7_.*)$} [$candidate getName] - other_base other_drive - - other_flavour]} {
+        continue
+      }
+      if {$other_base eq $base && $other_flavour eq $flavour && $other_drive > $drive && $other_drive < $best_drive
+          && ![dont_use [$candidate getName]]} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
 set eco_cells 0
 set rerouted 0
-if {$worst < $eco_margin} {
+if {$worst < $eco_margin || $misses > 0} {
   step "repair on extracted wires"
   set before [cell_places]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
   set test_controls [get_ports -quiet {scan_en test_mode}]
-  unset_case_analysis $test_controls
-  repair_timing -hold -hold_margin $eco_margin
-  set_case_analysis 0 $test_controls
+
+  # Upsize the driver of each net that misses its slew or load limit
+  # repair_design is not used here, since on the routed top it also buffered some 1,800 nets into the partitions that
+  # broke no limit, and left setup at -66 ps.
+  if {$misses > 0} {
+    unset_case_analysis $test_controls
+    foreach inst [overloaded_drivers] {
+      set bigger [next_drive [$inst getMaster]]
+      if {$bigger eq ""} {
+        puts "  no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+        continue
+      }
+      puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
+      $inst swapMaster $bigger
+    }
+    set_case_analysis 0 $test_controls
+  }
+  if {$worst < $eco_margin} {
+    repair_timing -setup -repair_tns 100
+    unset_case_analysis $test_controls
+    repair_timing -hold -hold_margin $eco_margin
+    set_case_analysis 0 $test_controls
+  }
   detailed_placement
   check_placement -verbose
 
@@ -110,8 +196,9 @@ if {$worst < $eco_margin} {
 
   step "extracted timing after the repair"
   report_extracted "repaired"
+  electrical_misses "repaired"
 } else {
-  puts "  no repair needed: every slack is at least $eco_margin ps"
+  puts "  no repair needed: every slack is at least $eco_margin ps, with no slew or load miss"
 }
 
 set summary [open $build/eco.summary w]
