@@ -137,3 +137,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 30,gacrux_ec,final extracted at SS,7.9,0.0,38.4,,0,,,,,top_grid.rst
 30,gacrux_ec,final extracted at FF,165.4,0.0,13.1,,0,,,,,top_grid.rst
 30,gacrux_ec,sign-off of ir slack and drc,4.9,0.0,13.1,,0,,,,,top_grid.rst
+31,gacrux_ec,detailed route with all four closure fixes,,,,,23,,,,,closure_integration.rst
+32,gacrux_ec,detailed route with the cells padded,,,,,0,,,,,closure_integration.rst
+32,gacrux_ec,final extracted at SS after the ECO,23.2,0.0,35.0,,0,,,,,closure_integration.rst
+32,gacrux_ec,final extracted at FF after the ECO,183.6,0.0,12.2,,0,,,,,closure_integration.rst
+32,gacrux_ec,sign-off of slack electrical clocks sdc and constrained before the slew repair,21.4,0.0,12.2,,,,,,,closure_integration.rst
+32,gacrux_ec,flat with both levels at SS before the slew repair,15.3,0.0,32.1,,,,,,,closure_integration.rst
+32,gacrux_ec,flat with both levels at FF before the slew repair,170.1,0.0,9.0,,,,,,,closure_integration.rst
