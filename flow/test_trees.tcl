@@ -207,6 +207,7 @@ foreach control $test_trees {
     $inst setDoNotTouch 1
   }
 }
+global_connect
 detailed_placement
 
 # Worst slew at the pins of each test-control tree, with the controls free
