@@ -4,7 +4,8 @@ Gacrux-EC design review
 The plan was reviewed by working concrete cases through it, and each fault
 below was shown with a failing case. Rows R1 to R12 come from the plan's
 review and rows S1 to S3 from a second review of the plan. Row B1 was found
-when the plan was derived again at ``BANKS`` = 2. The plan and the
+when the plan was derived again at ``BANKS`` = 2, and row C1 when the SRAM's
+timing was compared with the kit's corners during closure. The plan and the
 specification now carry every fix. The last column records the result of the
 test or run that covers the row, and it says "not yet run" until that run has
 been made.
@@ -173,11 +174,12 @@ been made.
        partition's supply pins, near its centre, which is harsher than the
        spread load of the stitch points.
      - top sign-off ``ir``
-     - first whole run of the top: VDD 1.41% against the top's share of
-       1.4%, at the centre of ``u_pair6``, with 1.6 um M7 over the
-       partitions, and 1.49% with 1.088 um; both widths break the kit's
-       640 nm limit on M7, so the row stays open (run record Whole sign-off
-       of both levels).
+     - The first whole runs of the top read VDD 1.41% and 1.49% with M7
+       straps over the partitions that broke the kit's 640 nm width limit.
+       With the grid over the partitions derived from this load (Gacrux-EC
+       plan, section Grid over the partitions), the whole run of commit
+       0fc3ae5 reads VDD 0.94% and VSS 0.91% against the top's 1.4%, and
+       ``drc`` finds no M7.W.2 fault (run record Whole sign-off at closure).
    * - S3
      - moderate
      - A packet that ends early makes the decoder drop words up to the next
@@ -201,5 +203,24 @@ been made.
        plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
      - The estimate gives 0.73%. The flow's grid and feed points follow
-       the rule since commit ab65c14 (33 VDD and 32 VSS bumps, 489 and 480
-       feed points). The top's sign-off ``ir`` is not yet run.
+       the rule since commit ab65c14 (33 VDD and 32 VSS bumps). The top's
+       sign-off ``ir`` in the whole run of commit 0fc3ae5, fed at 500 VDD
+       and 480 VSS points, passes with VDD 0.94% and VSS 0.91%, each
+       partition drawn at one node (run record Whole sign-off at closure).
+   * - C1
+     - serious
+     - The SRAM has only a typical view, and the constraints derated it by
+       10% each way at every corner. The kit's cells are about 1.39 times
+       slower at SS, so the SRAM's 218 ps clock-to-output was timed about
+       65 ps fast at SS, and its pin checks were not derated at all.
+     - The SRAM's delays and pin checks are derated by corner from the kit
+       cells' trend with 10% to spare: 1.47 late and 1.43 for setup checks
+       at SS, 0.71 early at FF, 1.36 for hold checks at SS (Gacrux-EC plan,
+       section SRAM corner model). Sessions that time SS and FF together
+       take the late factors of SS and the early ones of FF.
+     - partition sign-off ``slack`` and ``sdc`` with the factors, and flat
+       timing of both levels
+     - The worst SRAM path keeps 102.7 ps of setup at SS (run record SRAM
+       derated by corner). The whole run of commit 0fc3ae5 passes the
+       partition's ``slack`` (setup +23.6 ps at SS, hold +8.4 ps at FF) and
+       ``sdc``, and flat timing passes in every mode at SS and FF.

@@ -41,8 +41,9 @@ bump columns.
 The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
-budget. The peak power is estimated at about 240 mW at SS and is replaced by
-the sign-off figure once the top is signed off.
+budget. The block's sign-off gives 187.3 mW at SS under the peak workload,
+and a static drop of 0.94% on VDD and 0.91% on VSS at the top, with 0.27% in
+each partition (whole sign-off of commit 0fc3ae5).
 
 Neighbour timing
 ----------------

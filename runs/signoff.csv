@@ -6,18 +6,18 @@ ec_pair,bench_idle_to_ns,11730
 ec_pair,bench_lms_residual_db,-9.9
 ec_pair,bench_workload_from_ns,1838
 ec_pair,bench_workload_to_ns,26928
-ec_pair,cell_area_um2,4494.93
+ec_pair,cell_area_um2,4553.64
 ec_pair,core_area_um2,10064.3
 ec_pair,die_area_um2,14090.4
 ec_pair,excepted_endpoints,0
 ec_pair,exceptions,4
-ec_pair,hold_slack_ns,0.006467
+ec_pair,hold_slack_ns,0.008388
 ec_pair,period_ns,0.833333
-ec_pair,power_mw,23.1646
-ec_pair,setup_slack_ns,0.023636
-ec_pair,synth_cells,28585
+ec_pair,power_mw,23.0792
+ec_pair,setup_slack_ns,0.023573
+ec_pair,synth_cells,28942
 ec_pair,timed_endpoints,34838
-ec_pair,wire_length_um,185982
+ec_pair,wire_length_um,188558
 gacrux_ec,bench_cycles_per_sample,6
 gacrux_ec,bench_echo_latency_cycles,13
 gacrux_ec,bench_idle_from_ns,4409
@@ -25,16 +25,16 @@ gacrux_ec,bench_idle_to_ns,11730
 gacrux_ec,bench_lms_residual_db,-9.9
 gacrux_ec,bench_workload_from_ns,1838
 gacrux_ec,bench_workload_to_ns,26928
-gacrux_ec,cell_area_um2,1626.34
+gacrux_ec,cell_area_um2,1678.81
 gacrux_ec,core_area_um2,147055
 gacrux_ec,die_area_um2,147055
 gacrux_ec,excepted_endpoints,126
 gacrux_ec,exceptions,12
-gacrux_ec,hold_slack_ns,0.012783
+gacrux_ec,hold_slack_ns,0.012196
 gacrux_ec,max_delays_ns,0.833333
 gacrux_ec,period_ns,0.833333
-gacrux_ec,power_mw,187.901
-gacrux_ec,setup_slack_ns,0.008532
+gacrux_ec,power_mw,187.313
+gacrux_ec,setup_slack_ns,0.021385
 gacrux_ec,synth_cells,6648
 gacrux_ec,timed_endpoints,18649
-gacrux_ec,wire_length_um,299522
+gacrux_ec,wire_length_um,303545

@@ -11,96 +11,83 @@ SRAMs in all.
 
 <img src="doc/pictures/gacrux_ec.png" alt="gacrux_ec placed, eight partitions about the spine" width="640">
 
-The design is **not signed off yet**. Both levels are routed to GDS with no
-router marker. The partition `ec_pair` passes its whole sign-off run
-(SIGNOFF PASS, 27 checks passed). The top `gacrux_ec` has had two whole
-runs; the last complete one ended SIGNOFF FAIL on IR drop, DRC and slew
-(below), so the block is not signed off.
+The design is **signed off** at commit 0fc3ae5: one `make signoff` from a
+clean clone built both levels to GDS and the hand-off views, and gave
+SIGNOFF PASS for the partition `ec_pair` (28 checks passed) and for the top
+`gacrux_ec` (29 checks passed), with every own check and its failing
+variant passing (runs/signoff_closure.rst). The pending list is empty.
+Later commits change only documents, records and one supply connection of
+the test-control trees at detailed placement, after which a rebuild gave
+the same final DEF, GDS and netlists of both levels, byte for byte.
 
 ## Targets and measured results
 
-The figures come from the layouts that `make` builds on the RTL frozen at
-commit f13b9a0. The partition's figures are from
-its whole sign-off run (runs/signoff_levels.rst, recorded in
-runs/signoff.csv), the top's from its whole run where one is named, and the
-rest from the own checks named. The partition's layout is that of commit
-b223dcb; the top's is that of commit 290e2c8, which the final commit also
-builds, and on which the top's last whole sign-off run and the own checks
-ran.
+Every figure below comes from that run of commit 0fc3ae5 (the layouts of
+the RTL frozen at commit f13b9a0), from the sign-off of each level
+(recorded in runs/signoff.csv) or from the own check named.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +23.6 ps (`func`, `bist`; `shift` +4.73 ns); top +8.5 ps (`func`, `bist`, the partitions by their views); flat, both levels together, -16.1 ps on 20 top input paths | sign-off of each level; `make flat-timing` | met at each level; flat misses by 16.1 ps (signoff/pending) |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +6.5 ps at FF; top +12.8 ps at FF; flat +10.5 ps at FF | sign-off of each level; `make flat-timing` | met |
-| static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top, at peak) | partition 0.268% at its stitch points; top VDD 1.49% at the partitions' one-node loads, VSS 0.87%, the top's own cells 0.54% at most | sign-off `ir` of each level; maps in doc/pictures | met at the partition; open at the top (signoff/pending) |
-| idle standard-cell power | at most 15% of full load | 13.66% (13.42 mW against 98.22 mW at SS, whole netlist) | `make power-ratio`, runs/power_ratio.rst | met |
-| SLVT share of cells | at most 35% | 9.32% in total, 9.53% a partition, 4.31% in the top, routed netlists | `make check-slvt` | met |
+| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +23.6 ps (`func`, `bist`; `shift` +4.76 ns); top +21.4 ps (the partitions by their views); flat, both levels together, +13.2 ps | sign-off of each level; `make flat-timing` | met |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +8.4 ps at FF; top +12.2 ps at FF; flat +9.0 ps at FF | sign-off of each level; `make flat-timing` | met |
+| static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top, at peak) | partition 0.268%; top VDD 0.94%, VSS 0.91%, each partition drawn at one node; 1.21% added at peak, about 1.5% at 1.25 x | sign-off `ir` of each level; maps in doc/pictures | met |
+| power at SS, peak workload | recorded | 187.3 mW for the block, 23.08 mW a partition | sign-off `power` of each level | recorded |
+| idle standard-cell power | at most 15% of full load | 13.29% (12.97 mW against 97.60 mW at SS, whole netlist) | `make power-ratio`, runs/power_ratio.rst | met |
+| SLVT share of cells | at most 35% | 8.99% in total, 9.11% a partition, 6.22% in the top, routed netlists | `make check-slvt` | met |
 | echo latency, east pins to west pins | at most 20 cycles | 13 cycles, every pair | bench `+test=latency` | met in simulation |
-| error crossing to all segments on | at most 12 cycles | 7 cycles | `make crossing` | met in simulation |
+| error crossing to all segments on | at most 12 cycles | 7 cycles; at one error a frame, 7 cycles on both pairs | `make crossing`, `make policy-frame` | met in simulation |
 | throughput | 6 cycles a sample | 6 | bench `+test=workload` | met in simulation |
-| memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 SRAMs, the planted fault flagged alone | `make bist-netlist`, runs/bist_netlist.rst | met |
+| memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 SRAMs, the planted fault flagged alone, and a fault in each SRAM in turn flagged in that SRAM alone | `make bist-netlist`, runs/bist_netlist.rst | met |
 | scan shift through every chain | every bit out as shifted in | 34 chains at the top, 0 bits wrong | `make check-scan` | met |
 | no control output unknown after reset | none | 0 cycles with an unknown output | `make check-reset` | met |
-| partition size | about 25,000 cells | 28,585 cells synthesized, 31,565 placed | partition sign-off | recorded |
-| top size | about 10,000 cells | 6,645 cells of its own logic, 10,661 placed | top sign-off | recorded |
+| outline | partition at most 14,091 um2, top at most 147,056 um2 | 14,090 um2 and 147,055 um2 | sign-off `goals` | met |
+| partition size | about 25,000 cells | 28,942 cells synthesized, 32,181 placed | partition sign-off | recorded |
+| top size | about 10,000 cells | 6,648 cells of its own logic synthesized, 10,982 placed | top sign-off | recorded |
+
+<img src="doc/pictures/ir_gacrux_ec_VDD.png" alt="VDD drop of the top, worst 0.944% at the load node of u_pair7" width="640">
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst) and the plan (doc/plan.rst),
-the review table (doc/design_review.rst), the RTL of both levels, frozen at
-commit f13b9a0, the reference model and the self-checking testbench (ten
-runs, all passing), the constraints of both levels in the modes `func`,
-`shift` and `bist`, and the flow of both levels from synthesis through
-scan, clock trees, routing, a timing ECO stage, fill and GDS, with each
-level's views at SS, TT and FF and the hand-off views (`make handoff`). The
-outline is fixed: the partition's core is 141.210 x 96.120 um at 54.0%, the
-top's die 633.312 x 232.200 um (doc/plan.rst, section Outline). The
-partition passes its whole sign-off run, and the own checks pass: SLVT
-share, scan shift through all 34 chains, the four-state reset simulation,
-the error crossing, the BIST netlist simulation over all 16 SRAMs, and the
-idle-to-full-load power ratio, each with a run on a bad input that must
-fail. Flat timing of both levels runs in every mode at SS and FF, and its
-failing variant fails as it must, but the check itself misses (below). Coverage of the
-RTL is checked in CI (partition 3 of 3 items, top 3 of 3).
+the review table (doc/design_review.rst, rows R1 to R12, S1 to S3, B1 and
+C1), the RTL of both levels, frozen at commit f13b9a0, the reference model
+and the self-checking testbench, the constraints of both levels in the
+modes `func`, `shift` and `bist`, and the flow of both levels from synthesis
+through scan, clock trees, routing, a timing and slew ECO stage, fill and
+GDS, with each level's views at SS, TT and FF and the hand-off views
+(`make handoff`). Both levels pass their whole sign-off, flat timing passes
+in every mode at SS and FF, and every own check passes with a failing
+variant that fails. The closure work is recorded by class: the SRAM derated
+by corner (runs/sram_derate.rst), the top's grid over the partitions
+(runs/top_grid.rst), the test controls buffered by location
+(runs/test_controls.rst), the top's registers balanced against the
+partitions (runs/flat_timing.rst), and the fixes built together
+(runs/closure_integration.rst). Coverage of the RTL is checked in CI.
 
 Open:
 
-- The top's VDD drop, 1.49% against its share of 1.4%, at the one node
-  near each partition's centre where sign-off draws the partition's power.
-  The top's own cells see at most 0.54%, and VSS passes at 0.87%. The
-  first run read 1.41% with 1.6 um M7 over the partitions (set by a reused
-  variable in the grid script); the 1.088 um of commit 290e2c8 reads 1.49%
-  (signoff/pending, doc/design_review.rst row S2).
-- The slew at the test inputs of the output clock gates of pairs 5 and 7,
-  1.35 ns against 0.32 ns at SS, on a test_mode buffer chain that synthesis
-  built without regard to where those gates lie (signoff/pending).
-- Flat timing misses setup by 16.1 ps at SS on 20 of the top's input paths,
-  since flat timing counts the partitions' registers into the mean clock
-  arrival, about 40 ps after the top's input registers (signoff/pending,
-  runs/flat_timing.rst). The top's tree is balanced to the partitions' views
-  but not yet to that flat mean.
-- The top's whole sign-off. Its last complete run, on the layout of commit
-  290e2c8, ended SIGNOFF FAIL with 26 checks passed and three failed: ir
-  and electrical as above, and drc, where the 1.088 um M7 over the
-  partitions broke the kit's 640 nm width limit on M7 at 226 places
-  (runs/signoff_levels.rst). Straps of 0.544 um left the top with 36 router
-  markers, so the grid over the partitions is the next work.
+- The hand-back for release 1.0: the documents brought up to date with the
+  signed-off design, the tests that the surviving mutants ask for, and a
+  release run at a tagged commit.
 
 Known weaknesses of the checks:
 
 - Mutants survive at both levels: four at the partition (two clock-gate
   enables held at 1, and two that change only a speculative SRAM read of the
-  tap-0 rows in a quiet frame) and one at the top. No output of
-  the design shows the difference, so they are listed here rather than
-  answered by a test; the bars pass (partition 27 of 30 and 19 of 20).
-- The policy run feeds an error every cycle, not once a frame, so that four
-  error windows fit the bench's time budget. The specification counts every
-  `err_valid`, so the window logic is exercised as specified, but not at the
-  frame rate.
-- The error-crossing simulation looks inside the design for the segment
-  control registers; the sign-off bench does not.
-- The SRAM has only a typical Liberty view, which serves every corner, so
-  every timing figure at an SRAM pin is an estimate.
+  tap-0 rows in a quiet frame) and one at the top. No output of the design
+  shows the difference, and no test answers them yet; the bars pass
+  (partition and top, `mutants` 2 of 2 items).
+- The bench's own policy run feeds an error every cycle so that four error
+  windows fit its time budget. The run at one error a frame over two
+  8192-error windows is an own simulation of the RTL (`make policy-frame`),
+  not part of the sign-off bench.
+- The error-crossing and frame-rate simulations look inside the design for
+  the segment control registers; the sign-off bench does not.
+- The SRAM has only a typical Liberty view. Its delays and pin checks are
+  derated by corner from the kit cells' trend (doc/plan.rst, section SRAM
+  corner model), but every timing figure at an SRAM pin stays an estimate.
+- The drc deck samples windows: 308 of the top's 1,536 and 36 of the
+  partition's 150 in the run above.
 - The top's global route reads up to 125 ps slower than the routed,
   extracted layout on its spine nets, so the top may start detailed routing
   from -120 ps (flow/gacrux_ec.cfg.tcl, runs/top_routing.rst).
@@ -122,9 +109,7 @@ unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence proof of the placed partition against
 its RTL, the floorplan and scan check, and the sign-off command's early
 constraint checks of both levels. It passed in a fresh clone on commit
-db9f395 (9 of 9 steps, 20 minutes); the commits after it change only
-documents, records and one setting of the top's grid, which CI does not
-build.
+d653d23 (9 of 9 steps, about 25 minutes).
 
     make signoff
 
@@ -132,7 +117,8 @@ rebuilds both levels from a clean checkout to GDS and the hand-off views,
 runs the whole sign-off of the partition and then of the top, and runs every
 own check on the routed netlists with its failing variant:
 `check-slvt`, `check-scan`, `check-reset`, `crossing`, `flat-timing`,
-`bist-netlist` and `power-ratio`. It takes about two hours on this machine,
+`bist-netlist`, `policy-frame` and `power-ratio`. The own checks run beside
+the partition's sign-off. It took 91 minutes on this machine,
 and prints each level's verdict; only SIGNOFF PASS at both levels, with
 every own check passing, is a sign-off. `make ir-maps` then draws the IR
 drop of both rails at each level from the sign-off runs' voltage files.
@@ -156,7 +142,7 @@ and SDC. Each stage reruns only when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | rtl/, sim/ | the RTL of both levels, and the SRAM's simulation model |
-| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist and power ratio |
+| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist, policy at the frame rate and power ratio |
 | constraints/ | SDC by level and mode |
 | flow/, tools/, Makefile | the physical flow, one script a stage |
 | scripts/ | CI, `make signoff`, and the helpers of the checks and maps |
