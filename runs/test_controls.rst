@@ -186,8 +186,11 @@ buffers to the partition's pin, against the 333 ps test budget, and run 21's
 sign-off met setup by 8.5 ps. In run 25 the repair on the global routes
 resized 6,965 cells and inserted 6,081 buffers for seven endpoints that
 missed by up to 28 ps, so the top left global route with 17,318 cells, against
-10,523 in run 21 and 10,943 in run 26 with the same trees. The miss is open,
-and has not been traced to the trees.
+10,523 in run 21 and 10,943 in run 26 with the same trees. The miss was not
+traced. It did not come back once the fixes were built together: the whole
+sign-off of commit 0fc3ae5 (run 33, Whole sign-off at closure), with these
+trees, passes the top's ``slack`` at +21.4 ps and ``electrical`` in every
+mode.
 
 The partition's ``scan_en`` tree has 384 cells where synthesis had left 257.
 At detailed placement in run 25 the partition had 30,170 cells and
