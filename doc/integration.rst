@@ -4,20 +4,81 @@ Gacrux-EC integration
 ``gacrux_ec`` is a hard block of 633.312 x 232.200 um that serves two ports of
 the PHY. The chip carries four of them. Its pins are on three sides: the
 receive DSP on the west, the PCS on the east, and the management engine,
-clock, reset and test on the north. The south edge has no pins. The pins lie
-on M4 on the west and east edges and on M3 on the north edge, and no pin
+clock, reset and test on the north. The south edge has no pins, and no pin
 shares its track with a supply strap. The block routes signals up to M7 and
-uses M8 and M9 for its supply only. The
-floorplan, the clocking and the grid are derived in Gacrux-EC plan.
+uses M8 and M9 for its supply only. Inside are eight copies of the
+partition ``ec_pair``, each with a core of 141.210 x 96.120 um and two SRAMs,
+since two banks a partition came nearest to the target size. The floorplan,
+the clocking and the grid are derived in Gacrux-EC plan. Every figure on
+this page comes from run 33, the whole sign-off of both levels on commit
+0fc3ae5, unless another run is named.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 294
+     - ``afe_sample``, ``afe_valid``, ``err_sample``, ``err_valid``,
+       ``ec_sample``, ``ec_valid``
+   * - east
+     - M4
+     - 34
+     - ``tx_symbol``, ``tx_valid``
+   * - north
+     - M3
+     - 146
+     - configuration streams, ``rst_n``, the TAP, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+   * - north
+     - M5
+     - 1
+     - ``clk``, at x = 316.67 um
 
 Clock and reset
 ---------------
 
 You must supply ``clk`` at 1.2 GHz from the line PLL and ``tck`` at up to
 25 MHz, asynchronous to ``clk``. Both enter on the north edge. The block's
-tree is balanced from the ``clk`` pin, so you need no latency at the pin
-beyond what your own timing assumes at the port budgets (Gacrux-EC
-interface, section Top-level ports).
+tree is balanced from the ``clk`` pin. The port budgets (Gacrux-EC
+interface, section Top-level ports) count from the mean clock arrival at the
+block's registers, not from the pin, so the chip's clock tree must reach the
+``clk`` pin earlier than your neighbours' registers by the block's insertion
+delay below.
+
+.. list-table:: Insertion delay from the pin, ps
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the registers (sign-off)
+     - 463.7
+     - 343.2
+     - 275.7
+   * - ``clk``, earliest to latest register in the Liberty view, sharp edge
+     - 415.8 to 489.8
+     - 310.6 to 365.8
+     - 248.3 to 296.5
+   * - ``tck``, mean arrival at the registers (sign-off)
+     - 180.2
+     - 131.6
+     - 104.8
+
+Inside the block, ``clk`` runs down a trunk of three buffers to the spine
+centre and then through one balanced tree to the partitions' clock pins and
+the top's registers. The flow adds delay buffers ahead of the top's
+registers when these lead the partitions' registers by more than 10 ps at SS.
+Run 33 measured a lead of 9.0 ps, so its layout holds none. The registers that
+serve the ports lie within 17.0 ps of the mean at SS, and the worst clock
+slew at a register is 36.9 ps at TT. ``scan_en`` and ``test_mode`` are
+buffered by trees of their own, which keep their slew within the limit at
+every load.
 
 ``rst_n`` and ``trst_n`` are active low and synchronous, and each is
 synchronized inside the block. While the ``clk`` domain is in reset, ``cfg_in_ready`` is low and no
@@ -42,8 +103,13 @@ The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
 budget. The block's sign-off gives 187.3 mW at SS under the peak workload,
-and a static drop of 0.94% on VDD and 0.91% on VSS at the top, with 0.27% in
-each partition (whole sign-off of commit 0fc3ae5).
+and a static drop of 0.94% on VDD and 0.91% on VSS at the top, with 0.268% in
+each partition, so 1.21% at the peak.
+
+The abstract (LEF) gives the supply pins as short stubs at the block's edge
+on M1, M2, M6 and M8, and obstructs every layer from M1 to M9 over the whole
+block. It does not show the M9 straps under the bump columns, so connect the
+supply through the bump map above and not through the LEF pins.
 
 Neighbour timing
 ----------------
@@ -114,27 +180,80 @@ zero, before you rely on the cancelled samples.
 Hand-off views
 --------------
 
+``make handoff`` builds the views below into ``handoff`` in the build folder,
+with a list of their sha256 checksums in ``SHA256SUMS``. It needs the top's
+final GDS and its abstract, and make builds both levels first if they are
+missing or out of date. The views of run 33 are in
+``/var/cache/gacrux-ec/release/handoff``.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - file
+     - contents and use
    * - GDS
-     - the merged layout of the top and the eight partitions
+     - ``gacrux_ec.gds``
+     - The merged layout of the top and the eight partitions, with the kit's
+       cells. ``fakeram7_64x256`` is an empty cell, because the kit has no
+       layout of it, so you must merge the memory's own layout before the
+       chip's DRC and LVS.
    * - LEF
-     - the block's abstract with pins, obstructions and M9 supply straps
+     - ``gacrux_ec.lef``
+     - The abstract, 633.312 x 232.200 um, with the pins of the table at
+       the top of this page, the supply stubs at the edge and an obstruction
+       on every layer.
    * - Liberty
-     - one timing view for each corner, SS, TT and FF
+     - ``gacrux_ec_SS.lib``, ``gacrux_ec_TT.lib``, ``gacrux_ec_FF.lib``
+     - One timing view for each corner, with the insertion delay of the
+       table in "Clock and reset".
    * - netlist
-     - the final Verilog netlists of the top and of ``ec_pair``, without fillers and taps
+     - ``gacrux_ec.v``, ``ec_pair.v``
+     - The final netlists of the top and of ``ec_pair``, without fillers and
+       taps, for flat timing and simulation.
    * - SPEF
-     - the extracted parasitics of the top and of ``ec_pair``, one set for every corner, since the kit has one set of RC rules
+     - ``gacrux_ec.spef``, ``ec_pair.spef``
+     - The extracted parasitics of the top and of ``ec_pair``. One set
+       serves every corner, since the kit has one set of RC rules. Read the
+       partition's with ``-path`` for each ``u_pair*`` instance.
    * - SDC
-     - the constraints of each mode, ``func``, ``bist`` and ``shift``
+     - ``gacrux_ec_func.sdc``, ``gacrux_ec_bist.sdc``,
+       ``gacrux_ec_shift.sdc``, with ``gacrux_ec_boundary.sdc`` and
+       ``gacrux_ec_common.sdc`` that they read
+     - The constraints of each mode at the block's pins, with a
+       ``BUFx4_ASAP7_75t_R`` driver on every input and 5 fF on every output.
 
-``make handoff`` builds these views into ``build/handoff`` with a list of
-their checksums, after the block has been built to GDS. The netlist and
-SPEF of ``ec_pair`` come with the top's, for flat timing. The SDC files
-read the sign-off command's helper for the mean clock arrival of the port
-budgets, so in another tool you must replace that call with the latency that
-the block's own timing reports.
+The SDC files take the reference of the port budgets from the sign-off
+command's procedure ``at_mean_arrival``, which names the register whose clock
+arrival is nearest the mean. In another tool you must replace that call,
+either with that register as the reference pin or with the mean arrival of
+the table in "Clock and reset" as the clock latency of the budgets. Each mode
+holds the test pins by case analysis, and you must time the block in all
+three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - case settings
+   * - ``func``
+     - 833.333 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``bist``
+     - 833.333 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_sel`` of every partition = 1
+   * - ``shift``
+     - 10 ns
+     - ``test_mode`` = 1
+
+``tck`` is 40 ns in every mode. The reasons for each setting, and the bounds
+on the reset and BIST synchronizers, are given in Gacrux-EC plan, section
+Timing exceptions.
+
+``fakeram7_64x256`` has a typical view only. Every path that touches an SRAM
+was signed off with that view derated by corner, at most 1.47 late at SS and
+0.71 early at FF (Gacrux-EC plan, section SRAM corner model), so its figures
+are estimates, and so is any flat timing that you run on the netlists with
+the kit's SRAM view. The block's Liberty views time only the paths between
+the pins and the first registers, and no SRAM lies on them.

@@ -783,6 +783,42 @@ Partition ports
      - 1, 1, 4, 4
      - scan; ``test_mode`` opens every clock gate
 
+Implementation
+--------------
+
+This page describes the RTL at ``BANKS`` = 2, the count whose trial
+synthesis came nearest to 25,000 cells a partition, so each partition has two
+SRAMs and the block 16. The design was signed off in run 33, one whole
+sign-off of both levels on commit 0fc3ae5, which built it as below. The
+derivations are in Gacrux-EC plan.
+
+.. list-table:: Signed-off implementation, run 33
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition
+     - core 141.210 x 96.120 um, outline 143.370 x 98.280 um, every signal
+       pin on M5 on the edge that faces the spine
+   * - die
+     - 633.312 x 232.200 um, the partitions in two rows of four about a
+       horizontal spine
+   * - clock
+     - a trunk from the north pin to the spine centre and a balanced tree
+       along the spine. The mean arrival at the registers is 220.0 ps in a
+       partition and 463.7 ps at the top at SS.
+   * - test controls
+     - ``scan_en`` and ``test_mode`` buffered by trees built by location at
+       both levels
+   * - SRAM timing
+     - typical view derated by corner, so every figure at an SRAM pin is an
+       estimate
+   * - IR drop at the peak
+     - 0.94% on VDD and 0.91% on VSS at the top, 0.268% in a partition
+   * - timing exceptions
+     - case analysis of the test pins and bounds on four synchronizer
+       crossings, listed in Gacrux-EC plan, section Timing exceptions
+
 RTL freeze
 ----------
 

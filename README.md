@@ -61,7 +61,8 @@ variant that fails. The closure work is recorded by class: the SRAM derated
 by corner (runs/sram_derate.rst), the top's grid over the partitions
 (runs/top_grid.rst), the test controls buffered by location
 (runs/test_controls.rst), the top's registers balanced against the
-partitions (runs/flat_timing.rst), and the fixes built together
+partitions (runs/flat_timing.rst; in the signed-off run the stage measured a
+gap of 9.0 ps and needed no delay buffer), and the fixes built together
 (runs/closure_integration.rst). Coverage of the RTL is checked in CI.
 
 Open:
