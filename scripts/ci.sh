@@ -20,6 +20,10 @@ step crossing make crossing
 # No control output unknown after reset, four-state
 step reset make check-reset-rtl
 
+# Clock gating in idle, with the changed designs that it must catch
+step gating make gating
+step gating_bad make gating-bad
+
 # Partition flow through global placement, with its equivalence proof
 step pair_flow make ci-flow
 

@@ -27,6 +27,8 @@ own_checks() {
     step bist_bad make bist-netlist-bad
     step policy make policy-frame
     step policy_bad make policy-frame-bad
+    step gating make gating
+    step gating_bad make gating-bad
     step power make power-ratio
     step power_bad make power-ratio-bad
     summary
