@@ -90,7 +90,7 @@ $(BUILD)/%/place_detail.odb: $(BUILD)/%/place_detail.stamp $(BUILD)/%/scan_stitc
 	touch $@ $(BUILD)/$*/place_detail.def $(BUILD)/$*/place_detail.v
 $(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
 
-# Partition abstract from the routed layout: LEF and a timing view per corner, each corner in a session of its own
+# Write the partition's LEF and a timing view per corner from the routed layout, each corner in a session of its own
 $(BUILD)/%/abstract.done: $(BUILD)/%/abstract.stamp $(BUILD)/%/final.odb
 	$(foreach corner,SS TT FF,$(call pnr,$*,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log,CORNER=$(corner)) && ) touch $@
 
@@ -142,7 +142,7 @@ $(BUILD)/ec_pair/final.gds: $(BUILD)/ec_pair/final.def flow/stream_gds.py
 $(BUILD)/gacrux_ec/final.gds: $(BUILD)/gacrux_ec/final.def $(BUILD)/ec_pair/final.gds flow/stream_gds.py
 	$(call stream,gacrux_ec,$<,$(BUILD)/ec_pair/ec_pair.lef,$(BUILD)/ec_pair/final.gds)
 
-# Sign-off's feed points, the partition's stitch points and the top's bumps, kept in committed copies
+# Compare sign-off's feed points with their committed copies, or refresh the copies
 check-power-sources: $(BUILD)/ec_pair/power_sources.toml $(BUILD)/gacrux_ec/power_sources.toml
 	diff <(grep -v '^#' $(BUILD)/ec_pair/power_sources.toml) <(grep -v '^#' signoff/ec_pair_power.toml)
 	diff <(grep -v '^#' $(BUILD)/gacrux_ec/power_sources.toml) <(grep -v '^#' signoff/gacrux_ec_power.toml)
@@ -206,7 +206,7 @@ check-floorplan-bad: $(BUILD)/ec_pair/place_detail.odb
 
 ci-flow: checks-ec_pair equivalence check-floorplan check-floorplan-bad
 
-# Sign-off's early checks on the placed partition and the synthesized top, each in a folder of its own
+# Run sign-off's early checks on the placed partition and the synthesized top, each in a folder of its own
 early-pair: $(BUILD)/ec_pair/place_detail.def
 	timeout 1800 signoff run signoff/ec_pair.toml -j 4 --early $(BUILD)/ec_pair/place_detail.def --out $(BUILD)/ec_pair/early
 early-top: $(BUILD)/gacrux_ec/synth.v

@@ -5,7 +5,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set failures {}
 
-# Constraints that match nothing
+# Check constraint warnings and endpoints
 step "constraints"
 if {$sdc_warnings > 0} {
   lappend failures "$sdc_warnings warnings while reading the constraints"
@@ -14,7 +14,7 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
   lappend failures "unconstrained endpoints"
 }
 
-# Macros placed, fixed, inside the core and clear of each other
+# Check that macros are fixed, inside the core and apart
 step "macros"
 set core [$block getCoreArea]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]
@@ -37,13 +37,13 @@ foreach inst $macros {
 }
 puts "  [llength $macros] macros"
 
-# Legal placement of every cell
+# Check cell placement
 step "placement"
 if {[catch {check_placement -verbose} message]} {
   lappend failures "illegal placement: $message"
 }
 
-# Every supply joined up and every supply pin on its net
+# Check supply nets and pins
 step "supplies"
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {

@@ -4,7 +4,7 @@ set stage_input place_detail
 source flow/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Liberty files of a corner
+# List a corner's Liberty files
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -29,7 +29,7 @@ foreach name $repair_corners {
   define_scene $name -mode default -liberty [corner_libraries $name]
 }
 
-# Slack at each corner
+# Report slack at each corner
 proc report_corners {label} {
   foreach name $::repair_corners {
     puts [format "  %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $name \
@@ -38,7 +38,7 @@ proc report_corners {label} {
   }
 }
 
-# Latency range and skew at the register clock pins
+# Measure clock latency and skew
 proc clock_latency {scene} {
   sta::redirect_string_begin
   report_clock_latency -scenes $scene
@@ -55,9 +55,9 @@ if {[file exists tools/cts_options.tcl]} {
   source tools/cts_options.tcl
 }
 
-# Top trunk: north pin, down the channel between columns 1 and 2, to the spine centre
-# The trunk buffers are placed by hand and fixed, so that the clock keeps to the channel. The tree builder keeps them and balances
-# everything below the spine buffer, gated branches included, against the partitions' clock latency from their views.
+# Run the top's trunk from the north pin down the channel between columns 1 and 2 to the spine centre
+# Place the trunk buffers by hand and fix them, so that the clock keeps to the channel. The tree builder keeps them and
+# balances everything below the spine buffer, gated branches included, against the partitions' latency from their views.
 if {$level eq "gacrux_ec"} {
   step "clock trunk"
   set block [ord::get_db_block]
@@ -80,7 +80,7 @@ if {$level eq "gacrux_ec"} {
   set spine_y [expr {($south_top + $north_bottom) / 2}]
 
   # Chain three buffers from the pin to the spine centre
-  # Each net is named apart from its driver, since sign-off found no parasitics on nets that shared a buffer's name.
+  # Name each net apart from its driver, because sign-off found no parasitics on nets that shared a buffer's name.
   set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set clock_net [$block findNet clk]
   set loads [$clock_net getITerms]
@@ -127,15 +127,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the top's registers to the partitions' registers
-# The tree builder takes each partition as one sink at its view's max_clock_tree_path, the late arrival of its latest
-# register, and left the top's registers 33 ps ahead of the partitions' mean at SS. The port budgets count from the
-# mean over every register, nine in ten of them inside the partitions, so a buffer goes ahead of every clock gate and
-# every register that no gate drives, while the gap, taken at SS midway between the view's min and max paths, is over
+# The tree builder takes each partition as one sink at its view's max_clock_tree_path (the late arrival of its latest
+# register), which left the top's registers 33 ps ahead of the partitions' mean at SS. The port budgets count from the
+# mean over every register, nine in ten of them inside the partitions. A buffer is therefore added ahead of every clock
+# gate and every register that no gate drives while the gap (at SS, midway between the view's min and max paths) is over
 # half a stage. The gates move with their registers, so the gating checks keep their timing.
 if {$level eq "gacrux_ec"} {
   step "balance the top's registers against the partitions"
 
-  # Clock tree delay inside the partition at a pin slew
+  # Interpolate the partition's tree delay at a slew
   proc view_tree_latency {lib slew} {
     set handle [open $lib]
     set text [read $handle]
@@ -160,7 +160,7 @@ if {$level eq "gacrux_ec"} {
     return [expr {$total / 2}]
   }
 
-  # Mean register arrival of the partitions less that of the top, at SS
+  # Measure the partition-to-top arrival gap at SS
   proc register_gap {} {
     set lib [lindex [dict get $::extra_libs SS] 0]
     set cells [get_cells -filter "ref_name == $::partition" *]
@@ -223,7 +223,7 @@ estimate_parasitics -placement
 report_corners "setup repair"
 
 # Pad hold by 6 ps, which flat timing of the top takes off a partition's paths
-# The test controls are freed for the repair, so that shift and capture paths from scan_en get hold buffers too.
+# Free the test controls for the repair, so that shift and capture paths from scan_en get hold buffers too.
 step "repair hold"
 set cells_before [llength [get_cells *]]
 set test_controls [get_ports {scan_en test_mode}]
@@ -265,7 +265,7 @@ close $summary
 write_db $build/cts.odb
 step "wrote $build/cts.odb"
 
-# Tree at the typical corner
+# Report the tree at TT
 step "tree at TT"
 define_scene TT -mode default -liberty [corner_libraries TT]
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ set stage_input route_detail
 source flow/setup.tcl
 set block [ord::get_db_block]
 
-# Liberty files of a corner
+# List a corner's Liberty files
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -33,8 +33,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Slack on extracted wires, with the test controls free for hold as at the clock tree
-# The parasitics are written and read back, because the timer reads the extractor's own annotation differently from
+# Report extracted slack, with the test controls free for hold as at the clock tree
+# Write the parasitics and read them back, because the timer reads the extractor's own annotation differently from
 # its SPEF (55.5 against 20.5 ps of setup at SS on one partition), and sign-off times the SPEF.
 proc report_extracted {label} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -53,7 +53,7 @@ proc report_extracted {label} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
-# Slew and load misses on the extracted wires, with the test controls free since sign-off holds their nets to the limits too
+# Count slew and load misses with the test controls free, since sign-off holds their nets to the limits too
 proc electrical_misses {label} {
   set test_controls [get_ports -quiet {scan_en test_mode}]
   unset_case_analysis $test_controls
@@ -68,7 +68,7 @@ step "extracted timing"
 set worst [report_extracted "routed"]
 set misses [electrical_misses "routed"]
 
-# Each cell's master and place, to find what the repair touched
+# Record each cell's master and place
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -77,7 +77,7 @@ proc cell_places {} {
   return $places
 }
 
-# Drivers of the nets that break a slew or load limit
+# Find the drivers of overloaded nets
 proc overloaded_drivers {} {
   set drivers {}
   foreach check {max_slew max_capacitance} {
@@ -100,7 +100,7 @@ proc overloaded_drivers {} {
   return [lmap name [dict keys $drivers] {[ord::get_db_block] findInst $name}]
 }
 
-# Whether the settings bar a cell
+# Check a cell against dont_use
 proc dont_use {name} {
   foreach pattern $::dont_use {
     if {[string match $pattern $name]} {
@@ -110,7 +110,7 @@ proc dont_use {name} {
   return 0
 }
 
-# Next larger cell of the same function and flavour, such as BUFx4f for BUFx3
+# Find the next larger drive of the same Vt, such as BUFx4f for BUFx3
 proc next_drive {master} {
   if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_(ASAP7_.*)$} [$master getName] - base drive - - flavour]} {
     return ""
@@ -165,7 +165,7 @@ if {$worst < $eco_margin || $misses > 0} {
   detailed_placement
   check_placement -verbose
 
-  # Take the wires off every net that meets a new, resized or moved cell, and route those nets again
+  # Unroute the nets of every changed cell
   set after [cell_places]
   set touched {}
   dict for {name place} $after {

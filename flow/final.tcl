@@ -7,14 +7,14 @@ source flow/setup.tcl
 step "final database"
 write_db $build/final.odb
 write_def $build/final.def
-# Leave the fillers and taps out of the netlist, since they have no function
+# Leave out fillers and taps
 set physical [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   expr {[regexp {^(FILLER|TAPCELL)} $master] ? $master : [continue]}
 }]]
 write_verilog -remove_cells $physical $build/final.v
 
-# Liberty files of a corner
+# List a corner's Liberty files
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {

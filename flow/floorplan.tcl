@@ -145,7 +145,7 @@ if {$level eq "ec_pair"} {
 }
 
 if {$level eq "gacrux_ec"} {
-  # Two rows of four partitions about the spine, with a channel round every partition
+  # Lay out two rows of four partitions about the spine, with a channel round each
   set partition_master [[lindex $macros 0] getMaster]
   set partition_width [expr {[$partition_master getWidth] / 1000.0}]
   set partition_height [expr {[$partition_master getHeight] / 1000.0}]

@@ -6,15 +6,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 source flow/test_trees.tcl
 
-# Buffer every other port
-# The test controls stay under case analysis here, so that buffer_ports leaves them to their own trees.
+# Buffer the ports other than the test controls
+# Keep the test controls under case analysis here, so that buffer_ports leaves them to their own trees.
 step "port buffers"
 buffer_ports -inputs -outputs
 detailed_placement
 puts "  [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
 
-# Repair slew, load and setup on the placed wires
-# The test controls are freed for the repair, since sign-off holds their loads to the slew limit in every mode.
+# Repair slew and load on the placed wires
+# Free the test controls for the repair, since sign-off holds their loads to the slew limit in every mode.
 step "repair design"
 set test_controls [get_ports $test_trees]
 estimate_parasitics -placement
@@ -24,6 +24,7 @@ repair_design
 set_case_analysis 0 $test_controls
 detailed_placement
 
+# Repair setup
 step "repair timing"
 estimate_parasitics -placement
 repair_timing -setup

@@ -3,7 +3,7 @@
 set stage_input cts
 source flow/setup.tcl
 
-# Liberty files of a corner
+# List a corner's Liberty files
 proc corner_libraries {name} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -49,7 +49,7 @@ set antenna_nets [check_antennas -report_file $build/route_global_antennas.rpt]
 puts "  $antenna_nets nets break the antenna rules"
 
 # Repair on the routed wires, where long top-level nets come out slower than the placement estimate
-# The test controls are freed for hold, as at the clock tree, so that shift paths keep their hold buffers.
+# Free the test controls for hold, as at the clock tree, so that shift paths keep their hold buffers.
 step "repair on global routes"
 estimate_parasitics -global_routing
 global_route -start_incremental

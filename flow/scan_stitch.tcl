@@ -27,7 +27,7 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Position along a serpentine through rows of bins from the pin edge, so neighbours in a chain sit close
+# Rank a cell along a serpentine of bin rows from the pin edge, so that neighbours in a chain sit close
 proc serpentine {inst} {
   lassign [$inst getLocation] x y
   set row [expr {int(($::pin_edge_y - $y) * $::pin_side / ($::scan_bin * 1000))}]
@@ -42,7 +42,7 @@ set pin_y [[[$block findBTerm "scan_in\[[lindex $scan_chains 1 0]\]"] getBBox] y
 set pin_side [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
 set pin_edge_y [expr {$pin_side > 0 ? [$core yMax] : [$core yMin]}]
 
-# Place a new cell where it is needed; detailed placement makes it legal
+# Place a new cell roughly, for detailed placement to legalize
 proc place_at {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED

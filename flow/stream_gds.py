@@ -35,7 +35,7 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-# A partition's GDS carries the kit's cells again, so a later copy of a cell replaces the earlier one instead of doubling its shapes
+# Let a later copy of a cell replace the earlier one, since a partition's GDS carries the kit's cells again and would double their shapes
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for gds in args.gds:

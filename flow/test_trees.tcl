@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pin position, or the cell's centre where the pin has no shape
+# Locate a pin, or its cell's centre where the pin has no shape
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -89,7 +89,7 @@ proc bisect {nodes span} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $span] [bisect [lrange $sorted $half end] $span]]
 }
 
-# New tree cell at a point, driving a new net
+# Add a tree buffer at a point, driving a new net
 proc tree_buffer {master x y} {
   set name ${::tree_prefix}_[incr ::tree_count]
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -210,7 +210,7 @@ foreach control $test_trees {
 global_connect
 detailed_placement
 
-# Worst slew at the pins of each test-control tree, with the controls free
+# Report the worst pin slew of each test-control tree
 proc report_test_trees {label} {
   foreach control $::test_trees {
     set worst 0.0

@@ -12,7 +12,8 @@ if [ ${#sources[@]} -ne 5 ] || [ ! -f "${sources[0]}" ]; then
   exit 1
 fi
 
-# Collect the primitives first, since an unnamed instance is read as one only once it is defined; the kit repeats them in several files, so keep the first of each
+# Collect the primitives first, since an unnamed instance is read as one only once it is defined.
+# Keep the first copy of each, because the kit repeats them in several files.
 awk '
   /^primitive / { keep = !($2 in seen); seen[$2] = 1 }
   /^primitive /, /^endprimitive/ { if (keep) print }

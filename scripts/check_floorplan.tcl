@@ -38,7 +38,7 @@ if {abs($placed - 100 * $utilization) > 2.0} {
   fail [format "placed utilization %.1f%% is not %.0f%% +- 2" $placed [expr {100 * $utilization}]]
 }
 
-# Each SRAM mirrored with its pin edge east, and no cell in its keep-out
+# Check SRAM orientation, pin edge and keep-out
 step "SRAMs"
 set srams {}
 foreach inst [$block getInsts] {
@@ -90,7 +90,7 @@ if {$bands == 0} {
   fail "no band at $sram_band_density% density beside the SRAMs"
 }
 
-# Every signal pin on the edge that faces the spine, clk at its middle
+# Check pins on the spine edge
 step "pins"
 set die [$block getDieArea]
 set off_edge 0

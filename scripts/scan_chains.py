@@ -155,7 +155,7 @@ def main():
         print(f"scan_chains: FAIL, {error}")
         return 1
 
-    # Print one line a chain, and the flops that no chain reaches
+    # Print a line per chain, and count the flops on chains
     print(f"{'chain':>5} {'flops':>6} {'cycles':>6} {'latches':>7} {'buffers':>7} {'inverters':>9} {'partitions':>10} {'inverted':>8}")
     for entry in chains:
         print(f"{entry['chain']:5} {entry['flops']:6} {entry['cycles']:6} {entry['latches']:7} {entry['buffers']:7} "

@@ -4,13 +4,12 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Take the routed netlists: run.sh [TOP_NETLIST PARTITION_NETLIST]
-# FAULT_EXPECT names the SRAM that the bench's planted fault must flag, as PAIR:BANK, or none.
-# BIST_FAULT_SRAMS lists the SRAMs to fault one at a time (all by default, or none), from the start state BIST_SRAM_START.
 top=${1:-build/gacrux_ec/final.v}
 pair=${2:-build/ec_pair/final.v}
 work=${BIST_WORK:-${CHECK_WORK:-build/own}/bist}
 gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
 starts=${BIST_STARTS:-random:1 random:2 random:3 ones}
+# Name the SRAM that the planted fault must flag (PAIR:BANK or none), then the SRAMs to fault one at a time (all or none)
 fault_expect=${FAULT_EXPECT:-5:1}
 sram_start=${BIST_SRAM_START:-random:1}
 fault_srams=${BIST_FAULT_SRAMS:-all}
@@ -35,7 +34,7 @@ tests/gates/netlist.sh "$top" "$pair" "$gates" || { echo "bist: FAIL, no netlist
   echo tests/bist/sram_probe.sv
 } > "$work/files.f"
 
-# Flags word that an SRAM list sets, each SRAM as PAIR:BANK
+# Turn a list of SRAMs (PAIR:BANK) into a flags word
 flags_of() {
   local word=0 sram
   if [ "$1" = all ]; then
@@ -49,7 +48,7 @@ flags_of() {
 }
 
 # Check one run against the flags that each of its BIST runs must end with: check NAME TEST START FLAGS...
-# The bench judges its own run too; this check reads the flags it printed and every SRAM's probe.
+# The bench judges its own run too, and this check also reads the flags it printed and every SRAM's probe.
 check() {
   local name=$1 test=$2 start_state=$3
   shift 3

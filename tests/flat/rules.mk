@@ -6,7 +6,7 @@ flat-timing: $(FLAT_INPUTS)
 flat-timing-bad: $(FLAT_INPUTS)
 	BUILD=$(BUILD) tests/flat/run_bad.sh
 
-# Clock arrival of each register group, flat, in the functional mode
+# Report flat clock arrival by register group, functional mode
 flat-arrivals: $(FLAT_INPUTS)
 	mkdir -p $(BUILD)/flat
 	FLAT_LEVEL=gacrux_ec FLAT_NETLISTS="$(BUILD)/ec_pair/final.v $(BUILD)/gacrux_ec/final.v" FLAT_SPEF=$(BUILD)/gacrux_ec/final.spef \

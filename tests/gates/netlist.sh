@@ -15,7 +15,7 @@ for file in "$top" "$pair"; do
   fi
 done
 
-# Keep a build whose inputs have the same content
+# Reuse a build of the same inputs
 inputs=$(printf 'top %s\npartition %s\nscript %s\n' "$(sha256sum < "$top" | cut -c1-16)" "$(sha256sum < "$pair" | cut -c1-16)" \
   "$(cat "$0" scripts/cell_models.sh | sha256sum | cut -c1-16)")
 if [ -s "$out/design.f" ] && [ "$(cat "$out/inputs.txt" 2>/dev/null)" = "$inputs" ]; then

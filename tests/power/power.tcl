@@ -85,7 +85,7 @@ if {![regexp -line {^saif\s+(\d+)} $text -> annotated]} {
 set pins [expr {$annotated + $missing}]
 puts [format "power: annotated %d of %d pins, %.2f%%" $annotated $pins [expr {100.0 * $annotated / max(1, $pins)}]]
 
-# Report by group
+# Report power by group
 step "power"
 report_power -digits 4
 report_power -digits 4 -format json > $report

@@ -4,8 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Take the routed views: run.sh [TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF]
-# An empty TOP_SPEF leaves the top's wires out. WORKLOAD_CYCLES sets the length of the full-load run, and IDLE_TEST and
-# POWER_READ_SCOPE change what is measured as idle and where the activity is read, for the bad runs.
+# An empty TOP_SPEF leaves the top's wires out.
 top=${1:-build/gacrux_ec/final.v}
 top_spef=${2-build/gacrux_ec/final.spef}
 pair=${3:-build/ec_pair/final.v}
@@ -14,6 +13,7 @@ work=${POWER_WORK:-${CHECK_WORK:-build/own}/power}
 gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
 seed=${SEED:-1}
 workload_cycles=${WORKLOAD_CYCLES:-6000}
+# Let the bad runs change what is measured as idle and where the activity is read
 idle_test=${IDLE_TEST:-idle}
 read_scope=${POWER_READ_SCOPE:-gacrux_ec_tb/dut}
 limit_pct=15
@@ -95,7 +95,7 @@ measure() {
   grep -q "^FIGURE ${test}_from_ns $(awk -v key="${test}_from_ns" '$1 == "FIGURE" && $2 == key {print $3}' "$log")$" \
     "$work/${name}_activity.log" || fail "$name: the activity run left the first run's course"
 
-  # The file ends at the window's last event, so it may fall short of the window by less than a cycle
+  # Allow the activity to fall short of the window by under a cycle, because the file ends at the window's last event
   local duration window_ps
   duration=$(awk '$1 == "(DURATION" {print $2 + 0}' "$work/${name}_nets.saif" 2>/dev/null)
   window_ps=$(((to - from) * 1000))

@@ -4,7 +4,6 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Take the design as RTL (the default) or as netlists: run.sh [rtl | gates PAIR_NETLIST TOP_NETLIST] [+PLUSARG ...]
-# RESET_RTL may name a list of RTL sources that replaces the design's.
 mode=rtl
 if [ "${1:-}" = rtl ]; then
   shift
@@ -33,6 +32,7 @@ fi
     echo "$top"
   else
     echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    # Take the RTL list from RESET_RTL where it is given
     if [ -n "${RESET_RTL:-}" ]; then
       cat "$RESET_RTL"
     else
