@@ -129,7 +129,7 @@ estimate_parasitics -placement
 # Delay the top's registers to the partitions' registers
 # The tree builder takes each partition as one sink at its view's max_clock_tree_path (the late arrival of its latest
 # register), which left the top's registers 33 ps ahead of the partitions' mean at SS. The port budgets count from the
-# mean over every register, nine in ten of them inside the partitions. A buffer is therefore added ahead of every clock
+# mean over every register, about 95% of them inside the partitions. A buffer is therefore added ahead of every clock
 # gate and every register that no gate drives while the gap (at SS, midway between the view's min and max paths) is over
 # half a stage. The gates move with their registers, so the gating checks keep their timing.
 if {$level eq "gacrux_ec"} {

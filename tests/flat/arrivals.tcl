@@ -32,7 +32,7 @@ proc corner_libraries {corner} {
   return $files
 }
 
-# Load both levels as the flat check does
+# Load both levels
 step "libraries and netlists"
 set sram_lib $platform/lib/NLDM/fakeram7_64x256.lib
 foreach corner $corners {
@@ -59,8 +59,6 @@ foreach instance $partition_instances {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 read_spef $level_spef
 
 # Mark the top's registers on port paths
