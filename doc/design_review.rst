@@ -1,14 +1,13 @@
 Gacrux-EC design review
 =======================
 
-The plan was reviewed by working concrete cases through it, and each fault
-below was shown with a failing case. Rows R1 to R12 come from the plan's
-review and rows S1 to S3 from a second review of the plan. Row B1 was found
-when the plan was derived again at ``BANKS`` = 2, and row C1 when the SRAM's
-timing was compared with the kit's corners during closure. The plan and the
-specification now carry every fix. The last column records the result of the
-test or run that covers the row, and it says "not yet run" until that run has
-been made.
+Each fault below was found by working a concrete case through the plan, and
+its row gives the failing case. Rows R1 to R12 come from the review of the
+plan and rows S1 to S3 from a second review. Row B1 was found when the plan
+was derived again at ``BANKS`` = 2, and row C1 when the SRAM's timing was
+compared with the kit's corners during closure. All fixes are now in the plan
+and the specification. The last column gives the result of the test or run
+that covers the row, or "not yet run" until that run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +23,7 @@ been made.
      - serious
      - A coefficient read to a gated segment, or on a quiet port, waits for
        a filter read that is never issued. The reply never comes, and the
-       single configuration stream stalls for every pair. A write hangs the
+       single configuration stream stalls for all pairs. A write hangs the
        same way, because it needs the row first.
      - A coefficient access makes its own SRAM read in the row's read slot,
        even for a gated segment or a quiet port, and a write lands in the
@@ -47,8 +46,8 @@ been made.
      - bench ``+test=bist`` and ``+test=reset`` pass on the RTL of commit
        45013e0. The partition's sign-off ``gatesim`` passes ``+test=bist``
        on the synthesized and routed netlists from three random starts and
-       from all ones (``--only gatesim`` on the layout of run 13, commit
-       3fcf08a).
+       from all ones (``--only gatesim`` at commit 3fcf08a, on the layout of
+       run 13).
    * - R3
      - serious
      - After a quiet period the history still holds the symbols sent before
@@ -99,7 +98,7 @@ been made.
      - ``rst_n`` in the middle of a packet, with the management engine not
        reset, makes the next data word a header, so any data can become a
        write to every pair. A packet whose length disagrees with its count
-       shifts every later packet.
+       shifts all later packets.
      - Both streams carry a last-word flag. After a reset or a length
        mismatch the decoder drops words up to the next last word and replies
        with an error.
@@ -117,7 +116,7 @@ been made.
      - the partition's recorded sign-off run (run 13, commit 18af52b) times
        the collar registers (``bist_fail``, ``issue_bist_read``,
        ``data_bist_read`` of each bank) as data pins in ``func``, and its
-       slack passes in every mode at SS, TT and FF
+       slack passes in all modes at SS, TT and FF
    * - R9
      - moderate
      - The partition was fed at whole M6 pins and the top saw it only at
@@ -141,10 +140,10 @@ been made.
      - minor
      - Column 0 could be built without spine registers, which would give
        its pairs other latencies than the rest.
-     - Every pair has exactly one spine register each way.
+     - Each pair has one spine register each way.
      - ``+test=latency``, equal latency for all eight pairs
      - bench ``+test=latency`` passes on the RTL of commit 45013e0, 13
-       cycles for every pair
+       cycles for all pairs
    * - R12
      - minor
      - The monitor measured coefficient magnitude while the policy ranks by
@@ -168,9 +167,9 @@ been made.
      - serious
      - The top's IR-drop check had no stated load for the eight partitions,
        so its figure could leave out most of the die's current.
-     - The top's sign-off loads each ``ec_pair`` with its own sign-off
-       run's power at SS (23.16 mW, with 6 mW for each SRAM), fed from the
-       bumps. The sign-off command draws that power at one node of the
+     - The top's sign-off loads each ``ec_pair`` with the power at SS from
+       the partition's sign-off run (23.08 mW in run 33, with 6 mW for each
+       SRAM), fed from the bumps. The sign-off command draws that power at one node of the
        partition's supply pins, near its centre, which is harsher than the
        spread load of the stitch points.
      - top sign-off ``ir``
@@ -198,8 +197,8 @@ been made.
        these is 2.26%, over the top's 1.4%.
      - The bump array keeps the architecture's origin at (25, 25) um. Every
        bump whose 20 um pad overlaps the die feeds its rail's M9 straps under
-       the part of its pad that lies on the die, so 13 x 5 bumps, with the
-       east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
+       the part of its pad that lies on the die. This gives 13 x 5 bumps,
+       with the east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
        plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
      - The estimate gives 0.73%. The flow's grid and feed points follow
@@ -214,13 +213,13 @@ been made.
        slower at SS, so the SRAM's 218 ps clock-to-output was timed about
        65 ps fast at SS, and its pin checks were not derated at all.
      - The SRAM's delays and pin checks are derated by corner from the kit
-       cells' trend with 10% to spare: 1.47 late and 1.43 for setup checks
+       cells' trend with 5% added and a floor of 10%: 1.47 late and 1.43 for setup checks
        at SS, 0.71 early at FF, 1.36 for hold checks at SS (Gacrux-EC plan,
-       section SRAM corner model). Sessions that time SS and FF together
-       take the late factors of SS and the early ones of FF.
+       section SRAM corner model). Timing that covers SS and FF together
+       takes the late factors of SS and the early ones of FF.
      - partition sign-off ``slack`` and ``sdc`` with the factors, and flat
        timing of both levels
      - The worst SRAM path keeps 102.7 ps of setup at SS (run record SRAM
        derated by corner). The whole run of commit 0fc3ae5 passes the
        partition's ``slack`` (setup +23.6 ps at SS, hold +8.4 ps at FF) and
-       ``sdc``, and flat timing passes in every mode at SS and FF.
+       ``sdc``, and flat timing passes in all modes at SS and FF.

@@ -46,9 +46,9 @@ You must supply ``clk`` at 1.2 GHz from the line PLL and ``tck`` at up to
 25 MHz, asynchronous to ``clk``. Both enter on the north edge. The block's
 tree is balanced from the ``clk`` pin. The port budgets (Gacrux-EC
 interface, section Top-level ports) count from the mean clock arrival at the
-block's registers, not from the pin, so the chip's clock tree must reach the
-``clk`` pin earlier than your neighbours' registers by the block's insertion
-delay below.
+block's registers, not from the pin. The chip's clock tree must therefore
+reach the ``clk`` pin earlier than your neighbours' registers by the
+insertion delay below.
 
 .. list-table:: Insertion delay from the pin, ps
    :header-rows: 1
@@ -77,13 +77,13 @@ registers when these lead the partitions' registers by more than 10 ps at SS.
 Run 33 measured a lead of 9.0 ps, so its layout holds none. The registers that
 serve the ports lie within 17.0 ps of the mean at SS, and the worst clock
 slew at a register is 36.9 ps at TT. ``scan_en`` and ``test_mode`` are
-buffered by trees of their own, which keep their slew within the limit at
-every load.
+buffered by separate trees, which keep the slew within the limit at all
+loads.
 
-``rst_n`` and ``trst_n`` are active low and synchronous, and each is
-synchronized inside the block. While the ``clk`` domain is in reset, ``cfg_in_ready`` is low and no
-valid output is asserted. A reset of one domain leaves the other running
-(Gacrux-EC interface, section Resets).
+``rst_n`` and ``trst_n`` are active low and can change at any time, because
+each is synchronized inside the block. While the ``clk`` domain is in reset,
+``cfg_in_ready`` is low and no valid output is asserted. A reset of one
+domain leaves the other running (Gacrux-EC interface, section Resets).
 
 Supply
 ------
@@ -104,7 +104,7 @@ it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
 budget. The block's sign-off gives 187.3 mW at SS under the peak workload,
 and a static drop of 0.94% on VDD and 0.91% on VSS at the top, with 0.268% in
-each partition, so 1.21% at the peak.
+each partition. The two levels add to 1.21% at the peak.
 
 The abstract (LEF) gives the supply pins as short stubs at the block's edge
 on M1, M2, M6 and M8, and obstructs every layer from M1 to M9 over the whole
@@ -131,7 +131,7 @@ ps.
   frame.
 
 The cancelled sample leaves the west pins 13 cycles after its transmit
-symbol was at the east pins, for every pair.
+symbol was at the east pins, for all pairs.
 
 Configuration
 -------------
@@ -154,8 +154,8 @@ Test access
 The TAP follows IEEE 1149.1 with one deviation. ``trst_n`` is synchronous
 and acts only on ``tck`` edges, so a TAP reset needs ``trst_n`` low for at
 least three ``tck`` edges, or TMS high for five. With ``tck`` stopped the TAP
-cannot be reset, and this is safe because BIST can only start on a rising
-edge of its request after ``rst_n``. The block has no boundary register, so
+cannot be reset. This is safe because BIST can only start on a rising edge
+of its request after ``rst_n``. The block has no boundary register, so
 the chip's boundary scan must bypass it.
 
 The 34 scan chains are brought to ``scan_in`` and ``scan_out``, and bit 33
@@ -195,9 +195,9 @@ missing or out of date. The views of run 33 are in
    * - GDS
      - ``gacrux_ec.gds``
      - The merged layout of the top and the eight partitions, with the kit's
-       cells. ``fakeram7_64x256`` is an empty cell, because the kit has no
-       layout of it, so you must merge the memory's own layout before the
-       chip's DRC and LVS.
+       cells. ``fakeram7_64x256`` is an empty cell because the kit has no
+       layout of it. You must merge the memory's layout before the chip's DRC
+       and LVS.
    * - LEF
      - ``gacrux_ec.lef``
      - The abstract, 633.312 x 232.200 um, with the pins of the table at
@@ -214,7 +214,7 @@ missing or out of date. The views of run 33 are in
    * - SPEF
      - ``gacrux_ec.spef``, ``ec_pair.spef``
      - The extracted parasitics of the top and of ``ec_pair``. One set
-       serves every corner, since the kit has one set of RC rules. Read the
+       serves all corners, since the kit has one set of RC rules. Read the
        partition's with ``-path`` for each ``u_pair*`` instance.
    * - SDC
      - ``gacrux_ec_func.sdc``, ``gacrux_ec_bist.sdc``,
@@ -247,13 +247,13 @@ three:
      - 10 ns
      - ``test_mode`` = 1
 
-``tck`` is 40 ns in every mode. The reasons for each setting, and the bounds
+``tck`` is 40 ns in all modes. The reasons for each setting, and the bounds
 on the reset and BIST synchronizers, are given in Gacrux-EC plan, section
 Timing exceptions.
 
 ``fakeram7_64x256`` has a typical view only. Every path that touches an SRAM
 was signed off with that view derated by corner, at most 1.47 late at SS and
-0.71 early at FF (Gacrux-EC plan, section SRAM corner model), so its figures
-are estimates, and so is any flat timing that you run on the netlists with
+0.71 early at FF (Gacrux-EC plan, section SRAM corner model). Its figures are
+therefore estimates, as is any flat timing that you run on the netlists with
 the kit's SRAM view. The block's Liberty views time only the paths between
 the pins and the first registers, and no SRAM lies on them.

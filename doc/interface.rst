@@ -4,9 +4,8 @@ Gacrux-EC interface
 Gacrux-EC cancels the echo and the near-end crosstalk (NEXT) of the eight
 receive pairs of two 2.5GBASE-T ports. The top level ``gacrux_ec`` holds eight
 copies of the partition ``ec_pair``, one for each receive pair, and the logic
-that they share. This page gives everything that you can see at the ports and
-registers of both levels. The floorplan, clocking and derived budgets are in
-the plan.
+that they share. The floorplan, the clocking and the derived budgets are
+given in Gacrux-EC plan.
 
 Pair p is 4 x port + pair within the port, so pairs 0 to 3 belong to port 0.
 Pair p uses bits [12p+11:12p] of ``afe_sample``, [14p+13:14p] of
@@ -49,12 +48,11 @@ Number formats
 Canceller function
 ------------------
 
-Each partition keeps a history of its own pair's symbols, 16 x (5 x
+Each partition keeps a history of its pair's symbols, 16 x (5 x
 ``BANKS`` - 6) taps, and of the other three pairs of its port (32 taps each).
-``BANKS`` is 2 in this build (see the plan, section Bank count), so the echo
-history has 64 taps. A tap
-holds a symbol code and a valid bit. An invalid tap has level 0 in every
-formula below.
+``BANKS`` is 2 in this build (Gacrux-EC plan, section Bank count), so the
+echo history has 64 taps. A tap holds a symbol code and a valid bit. An
+invalid tap has level 0 in every formula below.
 
 Symbol x(n) is the n-th symbol of a pair's port. For the sample of symbol n,
 the estimate is::
@@ -136,8 +134,8 @@ At cycle 0 of a frame without ``tx_valid`` every tap of the history and of
 the sign history becomes invalid. After ``rst_n`` every tap is invalid.
 
 In each bank, the five rows are read at cycles 0 to 4 of the frame (row 0
-first) and the write slot is at cycle 5. A row read at cycle 3 or 4 can't be
-updated by cycle 5 of the same frame, so every write, from the LMS or from a
+first) and the write slot is at cycle 5. A row read at cycle 3 or 4 cannot
+be updated by cycle 5 of the same frame, so every write, from the LMS or from a
 configuration access, goes to the write slot of the frame after the one that
 read the row. The filter reads of that next frame still see the old row.
 
@@ -172,7 +170,7 @@ Echo latency
    * - 13
      - west output register, driving ``ec_sample`` and ``ec_valid``
 
-The latency is 13 cycles for every pair, in steady traffic and on the first
+The latency is 13 cycles for all pairs, in steady traffic and on the first
 symbol after a port turns active in its old phase. The AFE sample a(n) that
 holds the echo of x(n) must be at the west pins with ``afe_valid`` in one of
 cycles 1 to 6. A sample there in cycle 6 is the latest that still meets the
@@ -218,10 +216,10 @@ The coefficient energy of segment k is::
 
     ENERGY[k] = sum over j of  min(|c_k,j|, 32767) >> 7, squared
 
-taken from the row as frame m read it, before its update, in every frame
+taken from the row as frame m read it, before its update, in each frame
 that processes the row. A gated segment keeps its last energy.
 
-Every ``err_valid`` adds e(n) squared to the running error power. After 8192
+Each ``err_valid`` adds e(n) squared to the running error power. After 8192
 errors the window ends. The sum moves to ``ERR_POWER``, ``WINDOW_COUNT``
 increments, ``csr_window`` pulses and a new window starts at zero.
 
@@ -231,10 +229,9 @@ Guard
 The window is 3 dB wide, from ``ERR_FLOOR`` at its bottom to 2 x
 ``ERR_FLOOR`` at its top. When the running error power of the current window
 exceeds the top, the guard sets. The comparison is made as each error is
-added, so a write of ``ERR_FLOOR`` alone never sets the guard. While it is
-set every segment's control
-register says full precision, whatever its mode register says. It stays set
-until a write of 1 to ``GUARD`` bit 0 clears it. The guard is an output of
+added, so a write of ``ERR_FLOOR`` alone never sets the guard. While the
+guard is set, the control register of each segment reads full precision,
+whatever its mode register holds. It stays set until a write of 1 to ``GUARD`` bit 0 clears it. The guard is an output of
 the partition and a status bit of the top.
 
 .. list-table:: Error crossing to all segments on
@@ -285,10 +282,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``trst_n`` the ``tck`` domain. Both
-are active low and synchronous: each is sampled by a two-flop synchronizer in
-its own domain, so it takes effect on the third edge of its clock after it
-falls and releases on the third edge after it rises. The partitions get
-``rst_n`` two cycles later through the reset pipeline.
+are active low and can change at any time, because each is sampled by a
+two-flop synchronizer in its domain. Each takes effect on the third edge of
+its clock after it falls and releases on the third edge after it rises. The
+partitions get ``rst_n`` two cycles later through the reset pipeline.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -310,7 +307,7 @@ falls and releases on the third edge after it rises. The partitions get
        affected.
 
 ``trst_n`` acts on ``tck`` edges, unlike the asynchronous TRST of IEEE
-1149.1, because every flip-flop in the block has a synchronous reset. Hold
+1149.1, because all flip-flops in the block have a synchronous reset. Hold
 ``trst_n`` low for at least three ``tck`` edges, or hold TMS high for five.
 
 After ``rst_n`` the coefficients are not defined until you write them or run
@@ -420,8 +417,8 @@ registers, in ps.
      - in, out
      - 34 each
      - clk
-     - scan chains: bits 4p to 4p+3 pass through partition p, bits 32 and
-       33 are the top's own (bit 33 is the ``tck`` chain)
+     - scan chains. Bits 4p to 4p+3 pass through partition p, and bits 32
+       and 33 belong to the top (bit 33 is the ``tck`` chain).
 
 All four pairs of a port share the port's valid bits and phase, so
 ``ec_valid`` of a port comes from that port's first partition.
@@ -446,15 +443,15 @@ last-word flag. A packet starts with a header word.
    * - [23:16]
      - count, the number of data words, 1 to 255 (0 is invalid)
    * - [15:0]
-     - first register address; word i of the packet goes to address + i
+     - first register address. Word i of the packet goes to address + i.
 
 A write packet is the header and ``count`` data words, with the last flag on
 the last data word. A read packet is the header alone, with the last flag on
 it. The reply starts with a status word, the header with bits [31:28]
 replaced by the status (0 done, 1 error), and for a successful read goes on
-with ``count`` data words. The last flag marks its final word. A write's reply
-follows the last register write; a read's data words follow one another as
-the registers answer.
+with ``count`` data words. The last flag marks its final word. The reply to
+a write follows the last register write. The data words of a read follow one
+another as the registers answer.
 
 Errors
 ~~~~~~
@@ -467,20 +464,20 @@ Errors
    * - invalid operation, target or count, broadcast read, or a packet whose
        addresses run past the register space (0x3FF for a pair, 0xFF for
        the top)
-     - the words of the packet are dropped up to its last word; one error
-       reply
+     - the words of the packet are dropped up to its last word, then one
+       error reply
    * - a read header without the last flag
-     - taken as too long: no register is read, the words are dropped up to
+     - taken as too long. No register is read, the words are dropped up to
        and including the next last word, then one error reply
    * - last flag earlier than the count says (too short)
-     - the data words that came are written; one error reply; the word after
-       the last flag is a header
+     - the data words that came are written and one error reply follows. The
+       word after the last flag is a header
    * - no last flag when the count runs out (too long)
-     - the counted words are written; the words after them are dropped up to
-       and including the next last word; then one error reply
+     - the counted words are written, the words after them are dropped up to
+       and including the next last word, then one error reply
    * - the first packet after ``rst_n``
-     - dropped up to its last word; one error reply, since the decoder can't
-       know whether ``rst_n`` cut a packet in two
+     - dropped up to its last word, then one error reply, because the decoder
+       cannot know whether ``rst_n`` cut a packet in two
    * - coefficient access while BIST runs
      - that word's access is not made, and the reply is an error
    * - write of ``SEG_MODE`` while the policy owns the pair
@@ -491,8 +488,8 @@ Errors
 An error reply is the status word alone. Its bits [27:0] repeat those of the
 word that the decoder took as the header, which after ``rst_n`` can be a data
 word. In a write packet a refused word is skipped, the later words are still
-written, and the reply is an error. A read that fails part-way stops there:
-the data words already sent stay, and the final word of the reply is an
+written, and the reply is an error. A read that fails part-way stops there.
+The data words already sent stay, and the final word of the reply is an
 error status word with the last flag. A read whose first access fails gets
 the error status word alone. Broadcast writes go to every pair in turn, and
 a pair that refuses does not stop the others. The decoder takes at most one
@@ -504,11 +501,11 @@ Reply time
 
 A register access at a partition is answered within 4 cycles and a
 coefficient access within 24 cycles of its request at the partition. The
-decoder adds its own pipeline of at most 8 cycles, so the reply to a
-single-word coefficient read starts at most 32 cycles after the decoder took
-its header, provided ``cfg_out_ready`` is high. A coefficient access makes
-its own SRAM read, issued even for a gated segment, on a quiet port, or with adaptation frozen, so it never waits for
-the filter.
+decoder adds a pipeline of at most 8 cycles, so the reply to a single-word
+coefficient read starts at most 32 cycles after the decoder took its header,
+provided ``cfg_out_ready`` is high. A coefficient access makes a separate
+SRAM read, issued even for a gated segment, on a quiet port or with
+adaptation frozen, so it does not wait for the filter.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -519,8 +516,8 @@ Where requests meet
    * - requests
      - outcome
    * - coefficient read against the filter's read of the row
-     - the access reads the row in the row's own read slot; the filter's
-       read in that slot is the same SRAM read, so both see one value
+     - the access reads the row in the row's read slot. The filter's read in
+       that slot is the same SRAM read, so both see one value
    * - coefficient write against the LMS
      - the access reads the row in its read slot of frame m, merges the new
        coefficient and writes the row in the write slot of frame m + 1. The
@@ -528,8 +525,8 @@ Where requests meet
        to the same row if the LMS read that row before the coefficient write
        landed. The written value is kept, and later LMS steps start from it.
    * - coefficient read against a pending LMS write of the same row
-     - the read returns the row as stored in its read slot; the LMS write may
-       land after it. The order is free.
+     - the read returns the row as stored in its read slot, and the LMS write
+       may land after it. The order is free.
    * - two coefficient writes to one row
      - the decoder starts an access only after the previous one has been
        answered, and a write is answered after it has landed, so the second
@@ -537,8 +534,8 @@ Where requests meet
    * - configuration write of ``SEG_MODE`` against the policy
      - while a pair's bit of ``POLICY_EN`` is set the policy owns its mode
        registers, and a configuration write of them is refused with an error.
-       The policy and the decoder reach a partition over one register bus;
-       when both ask in the same cycle the decoder goes first.
+       The policy and the decoder reach a partition over one register bus.
+       When both ask in the same cycle the decoder goes first.
    * - guard against the policy
      - the guard wins in the control registers. A mode that the policy writes
        while the guard is set takes effect only when the guard clears.
@@ -548,8 +545,8 @@ Where requests meet
        and other registers work. BIST leaves every row at zero.
    * - access during a reset
      - the ``cfg_in`` stream is not ready while ``rst_n`` holds the clk
-       domain; TAP accesses of clk-domain status read reset values. A reset of
-       ``tck`` alone doesn't affect a configuration access.
+       domain, and TAP accesses of clk-domain status read reset values. A
+       reset of ``tck`` alone does not affect a configuration access.
 
 Registers
 ---------
@@ -573,7 +570,7 @@ Partition registers
      - ``PAIR_CTRL``
      - RW
      - 0
-     - [0] ``ADAPT_EN``; [11:8] ``ERR_DELAY`` k; [18:16] ``LMS_SHIFT`` s
+     - [0] ``ADAPT_EN``, [11:8] ``ERR_DELAY`` k, [18:16] ``LMS_SHIFT`` s
    * - 0x001
      - ``GUARD``
      - RW, W1C
@@ -583,7 +580,7 @@ Partition registers
      - ``ERR_FLOOR``
      - RW
      - 0xFFFFFFFF
-     - bottom of the 3 dB window; the top is twice this
+     - bottom of the 3 dB window, whose top is twice this
    * - 0x003
      - ``ERR_POWER``
      - RO
@@ -654,8 +651,8 @@ Top registers
      - RO
      - 0
      - [5:0] steps in force after the last window's action (0 after a
-       guard event), [13:8] record; writing 1 to the pair's bit of
-       ``POLICY_RECORD`` clears both the flag and the record
+       guard event), [13:8] record. Writing 1 to the pair's bit of
+       ``POLICY_RECORD`` clears both the flag and the record.
    * - 0x10
      - ``BIST_STATUS``
      - RO
@@ -698,10 +695,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, except for
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x10EC0001; selected after reset
+     - 32 bits, 0x10EC0001, selected after reset
    * - ``BIST_RUN``
      - 1000
-     - 1 bit, the request; Update-DR loads it
+     - 1 bit, the request, loaded in Update-DR
    * - ``BIST_STATUS``
      - 1001
      - 26 bits as ``BIST_STATUS``, captured in Capture-DR
@@ -715,7 +712,7 @@ least significant bit first.
 Partition ports
 ---------------
 
-``ec_pair`` registers every input and every output inside the partition.
+``ec_pair`` registers all inputs and outputs inside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -727,11 +724,11 @@ Partition ports
    * - ``clk``, ``rst_n``
      - in
      - 1 each
-     - clock; reset from the reset pipeline, active low
+     - clock, and reset from the reset pipeline, active low
    * - ``tx_symbol``, ``tx_valid``
      - in
      - 16, 1
-     - the port's symbols with the own pair in [3:0] and pair +i in
+     - the port's symbols, this pair's in [3:0] and pair +i's in
        [4i+3:4i]
    * - ``afe_sample``, ``afe_valid``
      - in
@@ -748,7 +745,7 @@ Partition ports
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - in
      - 1, 1, 10, 32
-     - register request, one cycle; the next only after the answer
+     - register request, one cycle, and the next only after the answer
    * - ``csr_ack``, ``csr_err``, ``csr_rdata``
      - out
      - 1, 1, 32
@@ -764,8 +761,8 @@ Partition ports
    * - ``bist_op``, ``bist_we``, ``bist_addr``, ``bist_data``
      - in
      - 1, 1, 6, 1
-     - one operation to every bank; the word is ``bist_data`` in all bits,
-       and a read expects it
+     - one operation to every bank. The word is ``bist_data`` in all bits,
+       and a read expects it.
    * - ``bist_clear``
      - in
      - 1
@@ -781,7 +778,7 @@ Partition ports
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan; ``test_mode`` opens every clock gate
+     - scan (``test_mode`` opens every clock gate)
 
 Implementation
 --------------
