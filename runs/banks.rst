@@ -3,8 +3,8 @@ Bank count
 
 The partition was planned at 25,000 cells with ``BANKS`` = 3, and its first
 synthesis at that count gave 41,619 cells. To choose the count, the partition
-was synthesized at 2, 3 and 4 banks with the flow's own synthesis script and
-settings (slow corner, RVT and LVT, registers kept), on the RTL of commit
+was synthesized at 2, 3 and 4 banks with the synthesis script and settings
+of the flow (slow corner, RVT and LVT, registers kept), on the RTL of commit
 aee70be with ``BANKS`` set as a parameter override::
 
   BANKS=2  27,631 cells, 4,506 registers, 6768.7 um2 with SRAMs, slack +3 ps (estimate)
@@ -41,7 +41,7 @@ aee70be with ``BANKS`` set as a parameter override::
      - 7,061
      - 5,701.7
      - 140.4
-     - first synthesis of the flow, recorded in runs/synthesis_first.rst
+     - first synthesis of the flow, recorded in First synthesis of both levels
    * - 4
      - 320
      - 52,476
@@ -58,8 +58,8 @@ partition has two SRAMs, 16 in all.
 First synthesis at two banks
 ----------------------------
 
-Commit 3b5e96f made two banks the RTL's default. The flow's synthesis of the
-partition gave the same figures as the trial run. The top's own logic is
+Commit 3b5e96f made two banks the RTL default. Synthesis of the partition in the
+flow gave the same figures as the trial run. The top-level logic is
 about the same size as at three banks (6,615 cells)::
 
   ec_pair    27,631 cells, 4,506 registers, 6768.7 um2 with SRAMs, slack +3 ps (estimate)
@@ -68,9 +68,9 @@ about the same size as at three banks (6,615 cells)::
 Outline and die
 ---------------
 
-The partition's core is as tall as the two SRAMs and their halo, 2 x 46.8 +
+The partition core is as tall as the two SRAMs and their halo, 2 x 46.8 +
 2 x 1.08 = 95.76 um, rounded up to 355 rows. Its width gives 54% for the
-cells, counted with each flop at its scan twin's size (4,062.4 um2), and the
+cells, counted with each flop at the size of its scan equivalent (4,062.4 um2), and the
 SRAMs (3,112.2 um2)::
 
   cells 4062.4 um2 with scan flops, macros 3112.2 um2 in 2 blocks
@@ -104,6 +104,6 @@ and spine::
      - 12 x 6
      - 12 x 5
 
-The partition is now wider than tall, so the pin edge that faces the spine
-is its long side. The plan's grid, IR and bump figures rest on the earlier
+The partition is now wider than tall, and the pin edge that faces the spine
+is its long side. The grid, IR and bump figures of the plan rest on the earlier
 die and must be derived again from these outlines.

@@ -1,28 +1,28 @@
 Bump feed points of the top
 ===========================
 
-The top's sign-off feeds its supply at the bumps. The feed-point script took
+Sign-off of the top feeds the supply at the bumps. The feed-point script took
 only the 48 bumps whose pads lie wholly on the die and gave each of their
-straps one point, at the bump's centre. The Gacrux-EC plan (section Bumps)
-feeds from every bump whose 20 um pad overlaps the die, under the part of the
-pad that lies on it, because the chip's bump array runs on past the block.
+straps one point, at the bump centre. The Gacrux-EC plan (section Bumps)
+feeds from each bump whose 20 um pad overlaps the die, under the part of the
+pad that lies on it, because the bump array of the chip continues past the block.
 
-The M9 bands were also off. The strap offset is taken to a strap's centre
-line, and a grid starts with ground unless told otherwise, so each band lay
+The M9 bands were also off. The strap offset is measured to the strap centre
+line, and a grid starts with ground unless told otherwise. Each band therefore lay
 0.8 um west of its bump column with VSS first. A VSS bump then had three
 straps of its rail under its pad and a VDD bump four.
 
 Fix
 ---
 
-The grid now lays a band under every bump column whose pad reaches the die,
+The grid now lays a band under each bump column whose pad reaches the die,
 centred on the column with VDD first. Straps that would reach past the die
 edge are not drawn, so the band under x = 625 um keeps four straps of each
 rail. The feed-point script walks the same bumps (while the bump centre less
 half a pad lies inside the die) and keeps the M9 straps of the bump's rail
 whose centre lies within half a pad of the bump and on the die. Each of them
-is fed at every M8 crossing of its rail under the part of the pad on the die,
-which is where the plan's drop estimate feeds the mesh (Gacrux-EC plan,
+is fed at each M8 crossing of its rail under the part of the pad on the die,
+which is where the drop estimate of the plan feeds the mesh (Gacrux-EC plan,
 section Top drop). The script stops if a bump gets no point or a point has no
 M8 to M9 via. From the placed top of run 10::
 
@@ -92,4 +92,4 @@ the same die. Its mesh ends with an M8 row at y = 224.4 um, while the grid
 has M8 straps of VDD at 227.04 um and of VSS at 229.68 um, so each strap
 under the north row gets three crossings here and two in the plan. That
 accounts for the 27 and 24 extra points. The drop estimate was not run again
-on the grid's rows, and the top's sign-off ``ir`` was not run.
+on the rows of the grid, and the sign-off ``ir`` of the top was not run.

@@ -16,20 +16,20 @@ Balance against the partitions
 
 The partition views give a clock tree path from ``clk`` to the registers of
 168 to 181 ps at SS (the ``max_clock_tree_path`` arc). The tree builder
-counts it, so the partition pins are clocked early and the top's registers
-late by about that much::
+counts this latency and clocks the partition pins early and the top-level
+registers late by about that much::
 
   gated 1796 registers: 391.2 to 429.2, median 408.6
   free 359 registers: 393.4 to 424.6, median 398.4
   partition pins 236.0 236.0 236.9 236.9 255.8 255.8 256.6 256.6
 
 The partition registers therefore see about 404 to 438 ps at SS, against
-391 to 429 ps at the top's own registers. The latency range of 208.9 to
+391 to 429 ps at the top-level registers. The latency range of 208.9 to
 428.5 ps that the stage prints is measured at the partition pins and
-includes no view latency, so it is not a skew figure at this level.
+includes no view latency and is therefore not a skew figure at this level.
 
 Building the tree only below the trunk nets (``-clk_nets`` with the spine
-net, ``tck`` and every clock gate's output) was tried first. The gated
+net, ``tck`` and the output of each clock gate) was tried first. The gated
 branches were then not balanced, and the 1,796 registers behind the top's 65
 clock gates came at 503 to 684 ps, against 414 to 436 ps for the others.
 Asking for balanced levels changed nothing. The stage therefore leaves the

@@ -3,13 +3,13 @@ Flat timing across the hierarchy
 
 The routed partition and the routed top were timed together, flat.
 ``tests/flat/run.sh`` (the command behind ``make flat-timing``) links the
-partition's final netlist under the top's, reads the top's SPEF, and reads the
-partition's SPEF once into each copy, ``u_pair0`` to ``u_pair7``. Each mode
-(``func``, ``shift``, ``bist``) is timed in a session of its own with the
-top's constraints of that mode, the built tree and propagated clocks, at SS
+final netlist of the partition under that of the top, reads the top SPEF, and
+reads the partition SPEF once into each copy, ``u_pair0`` to ``u_pair7``. Each
+mode (``func``, ``shift``, ``bist``) is timed in a separate session with the
+top constraints of that mode, the built tree and propagated clocks, at SS
 and FF with the RVT, LVT and SLVT cells of the corner. The SRAM has only the
-typical ``fakeram7_64x256.lib``, which serves both corners, so every figure at
-an SRAM pin is an estimate. Cells and wires are derated 5% each way by the
+typical ``fakeram7_64x256.lib``, which serves both corners, so all figures at
+SRAM pins are estimates. Cells and wires are derated 5% each way by the
 constraints, and the SRAM 10%.
 
 Two runs are recorded. Run A timed the first routed top and failed. Its
@@ -36,16 +36,16 @@ run B timed the rebuilt layouts and passed.
      - 7aeb1dbb607757c7, 12:43
 
 In each run the top was routed against the views of the same partition
-build. The layouts were built in the shared checkout next to flow and RTL
+build. The layouts were built in the working checkout alongside flow and RTL
 edits that were not committed yet, so they match no single commit, and the
 checksums name them. The runs were started directly rather than through make,
 because the stage stamps had moved with those edits, and make would have
 rebuilt both levels first. Run A took 2 min 21 s on four threads. Run B took
 1 min 53 s, since the final netlists no longer hold fillers and taps.
 
-Every loaded net is annotated in both runs. 654 drivers (run B 206) have no
-parasitics, none of them with a load, and no driver is annotated in part, so
-the partition's port nets join the top's. ``check_setup`` lists the first
+All loaded nets are annotated in both runs. 654 drivers (206 in run B) have
+no parasitics, none of them with a load, and no driver is annotated in part,
+so the port nets of the partition join those of the top. ``check_setup`` lists the first
 stages of the two reset synchronizers as unconstrained, but the
 ``set_max_delay`` from ``rst_n`` and ``trst_n`` times both, and no other
 register input is unconstrained.
@@ -100,22 +100,23 @@ Results
      - 10.5
 
 Run A failed in ``func`` and ``bist`` on setup at SS (TNS -585.5 ps). Run B
-passed every check. Its worst setup at SS is the top's own input path from
+passed all checks. Its worst setup at SS is a top-level input path from
 ``cfg_in_data[1]`` to ``u_decoder.in_data[1]`` (19.7 ps), and its worst hold,
-at FF, lies inside the partition (10.5 ps). Paths across the partition's
+at FF, lies inside the partition (10.5 ps). Paths across the partition
 boundary keep 70.8 ps of setup at SS, and no boundary path is among the 5000
 worst hold endpoints.
 
-The top's final stage, on the partition's views, gives 33.5 ps of setup at
-SS for run B's layout, on the same path. The input budget counts from the
-clock of the register nearest the mean arrival, and flat that mean takes in
-the partitions' registers, so the reference register is clocked at 474.3 ps
-(late) against 460.6 ps, and the flat run reads the path 13.8 ps tighter.
+The final stage of the top, on the partition views, gives 33.5 ps of setup
+at SS for the layout of run B, on the same path. The input budget counts from
+the clock of the register nearest the mean arrival. Flat, that mean takes in
+the partition registers, and the reference register is clocked at 474.3 ps
+(late) against 460.6 ps. The flat run therefore reads the path 13.8 ps
+tighter.
 
 Run A: skew between the levels
 ------------------------------
 
-Run A's worst paths at SS in ``func`` (``bist`` had the same)::
+The worst paths of run A at SS in ``func`` (``bist`` had the same)::
 
   u_pair0/regs.guard$_SDFFE_PP0P_ -> u_registers.rdata[0]$_DFF_P_            -152.38
   u_pair2/regs.guard$_SDFFE_PP0P_ -> u_registers.rdata[2]$_DFF_P_             -73.83
@@ -125,21 +126,21 @@ Run A's worst paths at SS in ``func`` (``bist`` had the same)::
   u_pair0/regs.csr_ack$_SDFF_PP0_ -> u_csr.g_pair[0].u_gate_answer.gate      -32.10
   err_valid[1] -> u_west.g_port[1].u_gate_err.gate                            -25.94
 
-All 20 failing endpoints but ``err_valid[1]`` started in a partition. Six
+All 20 failing endpoints except ``err_valid[1]`` started in a partition. Six
 were the configuration read-back of ``guard`` and ``bist_fail`` into
 ``u_registers.rdata``, one the ``csr_ack`` answer into its clock gate, and
 twelve were scan outputs, which ``func`` times at speed against the 333 ps
 test budget. On the worst path the launching register in ``u_pair0`` was
 clocked at 503.7 ps and the capturing register of the top at 385.4 ps.
 
-The partition's views had been timed right after ``extract_parasitics``. The
-timer sees extracted wires only once the SPEF is written and read back, so
-the views carried no wire delay, and the top's tree was balanced against a
-partition tree that was too short. Commit 04fb614 writes the views from the
+The partition views had been timed right after ``extract_parasitics``. The
+timer sees extracted wires only once the SPEF is written and read back. The
+views therefore carried no wire delay, and the tree of the top was balanced
+against a partition tree that was too short. Commit 04fb614 writes the views from the
 SPEF read back, and the top was then placed and routed again.
 
-Every tenth register was sampled with ``report_arrival`` in a session set up
-as the check's (the sampling script is not committed), at SS, midway between
+One register in ten was sampled with ``report_arrival`` in a session set up
+like that of the check (the sampling script is not committed), at SS, midway between
 early and late.
 
 .. list-table:: Before and after, SS
@@ -148,7 +149,7 @@ early and late.
    * - figure
      - run A
      - run B
-   * - tree path of the partition's view (``max_clock_tree_path``), ps
+   * - tree path of the partition view (``max_clock_tree_path``), ps
      - 168.0 to 213.3
      - 218.0 to 261.9
    * - partition clock pins, early to late, ps
@@ -181,7 +182,7 @@ Hold inside a partition
      - FF, A
      - SS, B
      - FF, B
-   * - flat, every copy
+   * - flat, all copies
      - 26.0
      - 8.0
      - 33.5
@@ -191,40 +192,41 @@ Hold inside a partition
      - 8.0
      - 33.5
      - 10.5
-   * - the partition's final stage, same build (``final.summary``)
+   * - final stage of the partition, same build (``final.summary``)
      - 9.8
      - -12.9
      - 33.5
      - 10.5
-   * - sign-off, run 13's layout (Port buffers and hold in shift mode)
+   * - sign-off, layout of run 13 (Port buffers and hold in shift mode)
      - 25.1
      - 5.5
      -
      -
 
-Flat and alone agree exactly, at the same endpoints in every copy (run B:
-``banks[1].bank_unit.operand_coefficient[86]`` into the scan input of
-``operand_coefficient[179]`` at FF). Paths inside a partition share the clock
-from its pin on, and clock reconvergence pessimism removal takes the top's
-part out, so the plan's reserve of 6 ps for a worse flat reading is not used.
-In run B the partition alone reads 7.8 ps at FF on its own port path from
-``scan_in[3]``, which flat is a boundary path with more slack.
+Flat and alone agree exactly, at the same endpoints in all copies. In run B
+the worst is ``banks[1].bank_unit.operand_coefficient[86]`` into the scan
+input of ``operand_coefficient[179]`` at FF. Paths inside a partition share the clock
+from its pin on, and clock reconvergence pessimism removal takes out the
+part in the top, so the reserve of 6 ps in the plan for a worse flat reading
+is not used. In run B the partition alone reads 7.8 ps at FF on its port path
+from ``scan_in[3]``, which in the flat run is a boundary path with more slack.
 
-The final stage of run A's build timed without wire delay, like the views.
+The final stage of the run A build timed without wire delay, like the views.
 On the build of 11:04 its worst hold at FF, from
-``banks[1].bank_unit.sram_addr[5]`` into the SRAM's ``addr_in[5]``, read
+``banks[1].bank_unit.sram_addr[5]`` into ``addr_in[5]`` of the SRAM, read
 -18.0 ps with clocks of 85.2 and 99.8 ps, and the same path with the SPEF
 read back, timed as ``--alone`` does, read +27.3 ps with clocks of 121.3 and
-135.0 ps. This is the likely cause of the disagreement between the flow's
-extracted hold and sign-off's at the SRAM inputs that the README lists as
-open. Run B's final stage reads the SPEF back and agrees with the flat run.
+135.0 ps. This is the likely cause of the disagreement between the extracted
+hold of the flow and that of sign-off at the SRAM inputs, which was then
+open. The final stage of run B reads the SPEF back and agrees with the flat
+run.
 
 Bad inputs
 ----------
 
 ``tests/flat/run_bad.sh`` (commit 7dd1548, at 12:42, 1 min 39 s) feeds the
-check three bad inputs, and passes only if each run fails with its own
-message. The top's final netlist was rewritten at 12:43 during these runs,
+check three bad inputs, and passes only if each run fails with its expected
+message. The final netlist of the top was rewritten at 12:43 during these runs,
 which fail either way.
 
 .. list-table::
@@ -234,7 +236,7 @@ which fail either way.
      - result
    * - ``shift`` at 416.667 ps, half the functional period
      - setup WNS -1741.6 ps at SS, 71,859 failing endpoints
-   * - every net renamed in the partition's SPEF
+   * - all nets renamed in the partition SPEF
      - warnings on reading it, and 251,856 drivers with loads unannotated
    * - no top SPEF
      - stops before loading, ``missing or empty``
@@ -248,26 +250,28 @@ Not checked
 
 The TT corner was not timed. Coupling capacitances count as grounded, so
 crosstalk is not in these figures. The regions in ``summary.txt`` (inside a
-partition, across its boundary, the top's own) are the worst among the 5000
+partition, across its boundary, top-level) are the worst among the 5000
 worst endpoints of each check, and ``none`` means that no such path was among
-them. ``make flat-timing`` was not run. Both levels are still being rebuilt
-in ``build/``, so these figures belong to the inputs named above.
+them. ``make flat-timing`` was not run at this point, because both levels
+were being rebuilt in ``build/``, so these figures belong to the inputs named
+above. The next section records that run.
 
 Rerun through make
 ------------------
 
 Once the layouts stood at commit b223dcb, ``make flat-timing`` and
 ``make flat-timing-bad`` ran on them (at commit 18ee1e2, which changes no
-layout), and both passed. The figures equal run B's: setup 19.7 ps at SS
-and hold 10.5 ps at FF, in ``func`` and ``bist``, with ``shift`` at 318.8 ps
+layout), and both passed. The figures equal those of run B, with setup 19.7 ps
+at SS and hold 10.5 ps at FF in ``func`` and ``bist``, ``shift`` at 318.8 ps
 and 10.5 ps, and no failing endpoint in any mode.
 
-On the top's layout of commit 290e2c8 (test_mode tree and wider M7 over the
+On the top layout of commit 290e2c8 (test_mode tree and wider M7 over the
 partitions, with the partition unchanged), ``make flat-timing`` failed in
-``func`` and ``bist``: setup -16.1 ps at SS, TNS -164.1 ps, 20 failing
-endpoints, all of them the top's own input paths such as ``cfg_in_data[1]``
+``func`` and ``bist`` with setup -16.1 ps at SS, TNS -164.1 ps and 20 failing
+endpoints, all of them top-level input paths such as ``cfg_in_data[1]``
 into ``u_decoder.in_data[1]``. On that path the reference register of the
-mean clock arrival, which flat counts over the partitions' registers too, is
+mean clock arrival, which the flat run counts over the partition registers
+too, is
 clocked at 495.4 ps (late) and the capturing register at 409.9 ps (early),
 and the data passes the port buffer and five hold buffers. Hold, ``shift``
 and the FF corner pass (hold 10.5 ps at FF). The miss stands in
@@ -276,11 +280,11 @@ and the FF corner pass (hold 10.5 ps at FF). The miss stands in
 Top tree balanced against the partitions
 ----------------------------------------
 
-The miss on the layout of commit 290e2c8 came from the top's clock tree,
-which clocked the top's registers 32 ps ahead of the partitions' registers
-at SS. The clock tree stage now delays the top's share of the tree after the
-tree builder has run, and run C, built with that stage, passes the flat
-check in every mode at SS and FF.
+The miss on the layout of commit 290e2c8 came from the clock tree of the top,
+which clocked the top-level registers 32 ps ahead of the partition registers
+at SS. The clock tree stage now delays the top-level part of the tree after
+the tree builder has run, and run C, built with that stage, passes the flat
+check in all modes at SS and FF.
 
 Run C (run 27 in the run table) was built from scratch with four threads
 in ``/var/cache/gacrux-ec/trial_flat/gates``, from the files of commit
@@ -314,10 +318,10 @@ Clock arrival by group
 
 You get these figures from ``make flat-arrivals``, which loads both levels
 as the flat check does, in the ``func`` mode, and writes the clock arrival
-of every register that the mean counts, midway between early and late, to
+of each register that the mean counts, midway between early and late, to
 ``flat/func_arrivals.txt``. Run it after the flat check, which clears that
-folder. The top's port registers are those fed from an input or feeding an output whose
-budget counts from the mean of ``clk``. Each partition copy holds 4,711 of
+folder. The top-level port registers are those fed from an input or feeding an
+output whose budget counts from the mean of ``clk``. Each partition copy holds 4,711 of
 these registers, and the top 2,090, so the partitions hold 95% of the
 39,778.
 
@@ -339,10 +343,10 @@ these registers, and the top 2,090, so the partitions hold 95% of the
    * - partition clock pins, early to late
      - 232.4 to 286.1
      - 234.4 to 277.8
-   * - mean of the top's registers
+   * - mean of the top registers
      - 433.5
      - 455.0
-   * - mean of the partitions' registers
+   * - mean of the partition registers
      - 465.5
      - 465.9
    * - gap between the two means
@@ -355,22 +359,22 @@ At FF the gap fell from 17.9 ps (top 259.5, partitions 277.4) to 5.4 ps
 Cause
 ~~~~~
 
-The tree builder balances the top's sinks against each partition's clock
-pin plus the view's ``max_clock_tree_path``. That figure is the late
-arrival of the partition's latest register. At SS, at the pins' slew of
-18 ps, it reads 223.3 ps, and the view's ``min_clock_tree_path`` reads
-186.6 ps, while flat the partition's registers sit 208.4 ps (median)
-after the pin. The builder counts every partition as one sink at that
-latest figure and keeps the sinks within its skew window, which was 60 ps
-wide by its own count. It left the 2,090 top registers at the early side of
-the window, 33.5 ps ahead of the partitions' mean at the clock tree stage.
-The top alone never sees this, since its mean counts only the top's
-registers. Flat, the mean moves with the partitions and the top's inputs
-lose that much setup.
+The tree builder balances the top-level sinks against the clock pin of each
+partition plus ``max_clock_tree_path`` of the view. That figure is the late
+arrival of the latest register in the partition. At SS, at a pin slew of
+18 ps, it reads 223.3 ps, and ``min_clock_tree_path`` of the view reads
+186.6 ps, while in the flat run the partition registers sit 208.4 ps
+(median) after the pin. The builder counts each partition as one sink at
+that latest figure and keeps the sinks within its skew window, which was
+60 ps wide as the builder reports it. It left the 2,090 top registers at the
+early side of the window, 33.5 ps ahead of the partition mean at the clock
+tree stage. The top alone does not see this, because its mean counts only
+the top registers. Flat, the mean moves with the partitions and the
+top-level inputs lose that much setup.
 
 Four variants of the tree were built on an earlier placement of the top and
-timed at SS, with the top's registers taken by the timer and the
-partitions' registers taken as pin arrival plus 208.4 ps:
+timed at SS, with the top registers read from the timer and the
+partition registers taken as pin arrival plus 208.4 ps:
 
 .. list-table:: Tree builder variants, SS, ps
    :header-rows: 1
@@ -387,36 +391,36 @@ partitions' registers taken as pin arrival plus 208.4 ps:
      - 440.3
      - 249.6 to 261.3
      - 23.8
-   * - view's ``min_clock_tree_path`` raised by 30 ps
+   * - ``min_clock_tree_path`` of the view raised by 30 ps
      - 440.3
      - 249.6 to 261.3
      - 23.8
-   * - view's ``max_clock_tree_path`` raised by 30 ps
+   * - ``max_clock_tree_path`` of the view raised by 30 ps
      - 462.9
      - 247.4 to 259.3
      - -0.1
 
 The tree was the same whichever corners were read, so the builder takes
-the SS view and no other corner. It follows ``max_clock_tree_path`` alone,
-and a later figure moves the top's registers later while the pins hardly
-move, so the partitions' pins are not reached late through the trunk.
+the SS view and no other corner. It follows ``max_clock_tree_path`` alone.
+A later figure moves the top registers later while the pins hardly move, so
+the partition pins are not reached late through the trunk.
 
 Fix
 ~~~
 
 After the tree, ``flow/cts.tcl`` measures at SS the mean arrival of the
-top's registers (the constraints' ``mean_clock_arrival``) and that of the
-partitions' registers, taken as each pin's arrival midway between early and
-late plus the middle of the view's min and max tree paths at the pin's
-slew. While the gap exceeds half a stage (10 ps at first), it puts one
-BUFx12 ahead of every clock gate and of every top register that no gate
-drives, so the gated registers move with their gates and the gating checks
-keep their timing. The delay buffers are kept from later repairs. The
-partition's path through the stage is unchanged.
+top registers (``mean_clock_arrival`` of the constraints) and that of the
+partition registers, taken as the arrival at each pin midway between early
+and late plus the middle of the min and max tree paths of the view at the
+pin slew. While the gap exceeds half a stage (10 ps at first), it puts one
+BUFx12 ahead of each clock gate and of each top register that no gate
+drives. The gated registers then move with their gates and the gating checks
+keep their timing. The delay buffers are kept from later repairs. The path
+of the partition through the stage is unchanged.
 
 At the clock tree stage of run C the delay buffers took the gap from 33.5 ps
-to 11.1 ps in one round. The stage's other figures are close to those of
-the layout in ``build/``, which was placed the same:
+to 11.1 ps in one round. The other figures of the stage are close to those of
+the layout in ``build/``, which was placed the same way:
 
 .. list-table:: Clock tree stage of the top
    :header-rows: 1
@@ -440,7 +444,7 @@ the layout in ``build/``, which was placed the same:
      - 33.1
      - 32.9
 
-A first version put the buffer at every register leaf (224 buffers) and left
+A first version put the buffer at each register leaf (224 buffers) and left
 the gates where they were. It closed the gap as well (flat 8.3 ps at SS),
 but the gating checks on the inputs lost the stage, and the flat setup at SS
 was 5.0 ps, on ``err_valid[1]`` into the enable of
@@ -453,9 +457,9 @@ Hold buffers on the top's inputs
 The hold check of an input counts from the early arrival of the reference
 register nearest the mean against the late arrival of the capturing
 register, and the two clock paths get no common-path credit. On
-``cfg_in_data[1]`` at FF, on run C's final layout, the reference is clocked
+``cfg_in_data[1]`` at FF, on the final layout of run C, the reference is clocked
 at 260.0 ps (early) and ``u_decoder.in_data[1]`` at 287.1 ps (late), which
-with the 8 ps of hold uncertainty and 3.7 ps of hold time asks for
+with the 8 ps of hold uncertainty and 3.7 ps of hold time requires
 38.9 ps of data delay. The port buffer and the logic give 36.7 ps. The
 repair at the clock tree stage, with its 6 ps margin, found the path short
 at FF and added two hold buffers, and the global route stage added one more
@@ -483,11 +487,11 @@ route.
      - 84.5
 
 Balancing does not remove the first two, because the reference and the
-capturing register are both top registers and move together, so the top
-alone asks for them at FF whatever the gap to the partitions. Without any
+capturing register are both top registers and move together. The top
+alone requires them at FF regardless of the gap to the partitions. Without any
 of the three the path would read -2.2 ps at FF. The third is padding beyond
-the margins, which only a change to the global route stage's repair would
-drop.
+the margins, which only a change to the repair in the global route stage
+would drop.
 
 Results
 ~~~~~~~
@@ -527,8 +531,8 @@ Results
      - 9.9
 
 In run C the worst setup at SS lies inside a partition (20.5 ps, as before),
-the top's own paths keep 23.5 ps, and boundary paths 71.2 ps. The worst
-hold at FF is the top's own (9.9 ps), and the partition's stays at 10.5 ps.
+top-level paths keep 23.5 ps, and boundary paths 71.2 ps. The worst hold at
+FF is top-level (9.9 ps), and that of the partition stays at 10.5 ps.
 The rerun of the layout in ``build/`` read -16.2 ps where the record above
 gives -16.1 ps.
 
@@ -551,7 +555,7 @@ gives -16.1 ps.
      - 161.4
      - 8.1
 
-Sign-off's slack and clocks items ran on run C's layout
+The slack and clocks items of sign-off ran on the layout of run C
 (``signoff run ... --only slack,clocks -j 4``, with a copy of
 ``signoff/gacrux_ec.toml`` whose files and partition views point at the
 trial folder), and both passed. Sign-off times the partitions by their
@@ -559,7 +563,7 @@ views, so these figures are those of the top alone. Its worst hold at FF is
 an input path too, from ``afe_sample[46]`` into
 ``u_west.g_port[0].afe[46]``.
 
-.. list-table:: Sign-off's clocks item, ``func``
+.. list-table:: Clocks item of sign-off, ``func``
    :header-rows: 1
 
    * - figure
@@ -586,6 +590,6 @@ Only the slack and clocks items of sign-off ran on run C, and no whole run.
 The flat check ran at SS and FF only, and ``make flat-timing-bad`` was not
 run again, since the check itself did not change. The arrival figures are
 those of the ``func`` mode. The tree builder variants were timed at the
-clock tree stage on placement estimates, not routed. Run C's layout is not
+clock tree stage on placement estimates, not routed. The layout of run C is not
 the one in ``build/``, so the miss listed for the flat check stays open
 until both levels are rebuilt there with this clock tree stage.

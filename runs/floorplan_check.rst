@@ -34,4 +34,5 @@ setting and the placed design::
 
 ``make ci-flow`` runs both, together with the placement checks and the
 equivalence proof, and took 1 min 15 s from an empty partition build folder on
-eight threads. At two banks, on a placed partition, it took 28 s. Sign-off's own checks of the same targets were not run here.
+eight threads. At two banks, on a placed partition, it took 28 s. The sign-off
+checks of the same targets were not run here.

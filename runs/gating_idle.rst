@@ -10,7 +10,7 @@ idle relies on:
    * - level, number
      - change
    * - partition, 10
-     - ``lms_gate.enable`` held at 1 (the update branch's clock gate)
+     - ``lms_gate.enable`` held at 1 (the clock gate of the update branch)
    * - partition, 16
      - ``datapath_gate.enable`` held at 1
    * - partition, 20
@@ -21,7 +21,7 @@ idle relies on:
      - ``decide_row[2]`` held at 0 in ``decide_row >= 3'd3`` of ``read_speculative``, bank 1 of ``u_pair1``
 
 None of them changes an output. The mutant check simulates the RTL as the
-synthesis tool reads it, without assertions, and judges only the bench's
+synthesis tool reads it, without assertions, and judges only the bench
 outputs, so it cannot see a clock that runs where it should stop. These
 changes show only as activity, and the idle figure of the plan (section Test
 and low-power idle) rests on that activity.
@@ -29,8 +29,8 @@ and low-power idle) rests on that activity.
 The check
 ---------
 
-``make gating`` (``tests/gating/run.sh``) runs the bench's ``idle`` test on
-the RTL with probes bound to every partition and bank
+``make gating`` (``tests/gating/run.sh``) runs the ``idle`` test of the bench on
+the RTL with probes bound to each partition and bank
 (``tests/gating/gating_probe.sv``). The test trains the coefficients, then
 leaves both ports quiet with adaptation frozen, apart from eight refresh
 bursts. At each falling clock edge a probe decides whether its branch must
@@ -45,21 +45,21 @@ there.
    * - update branch (``lms_clk``)
      - ADAPT_EN is clear and no frame update, coefficient access or energy sum is in progress
    * - datapath (``datapath_clk``)
-     - the port is quiet and every tap of its history is invalid
-   * - row 4 filter read (the bank's SRAM clock)
+     - the port is quiet and all taps of its history are invalid
+   * - row 4 filter read (the SRAM clock of the bank)
      - the port is quiet with an invalid history, and the access is a read of row 4 for the filter alone
    * - operand capture of rows 3 and 4
      - the port is quiet with an invalid history, and the read is of row 3 or 4 for the filter alone
 
 Reads for the update and for a coefficient access are excluded, since the
 design issues them on a quiet port too. The script also fails when a
-branch never had to hold, so that an idle test without quiet frames can't
+branch never had to hold, so that an idle test without quiet frames cannot
 pass it.
 
 ``make gating-bad`` (``tests/gating/run_bad.sh``) copies the RTL, changes one
 line and expects the check to fail on the branch named. The changes are the
-survivors 10, 16, 92 and 28, written into the RTL. They apply to every
-partition and bank, where the mutant changed one instance, and the probes
+survivors 10, 16, 92 and 28, written into the RTL. They apply to all
+partitions and banks, where the mutant changed one instance, and the probes
 count each instance alone.
 
 Results
@@ -80,10 +80,10 @@ four threads from an unknown state. The good design took 3 s::
    * - variant
      - survivor
      - result
-   * - update branch's gate held open
+   * - gate of the update branch held open
      - 10
      - update branch clocked in 88,445 cycles where it must hold
-   * - datapath's gate held open
+   * - datapath gate held open
      - 16
      - datapath clocked in 87,528 cycles where it must hold
    * - ``~lms_here`` inverted
@@ -99,9 +99,9 @@ Survivor 20
 -----------
 
 Survivor 20 has no test. With ``history_live`` held at 0 in ``sram_skip``, a
-bank skips its row 4 read in every frame without a symbol, also while the
+bank skips its row 4 read in each frame without a symbol, also while the
 history is still valid. Such a frame is not used, gives no sample and makes
-no update (interface, section Frame schedule), so the read it drops is never
+no update (Gacrux-EC interface, section Frame schedule), so the read it drops is never
 used. The variant saves SRAM accesses and breaks no specified behaviour. Run
 once by hand on the idle test with the same probes, it passed, with 88,522
 row 4 accesses against the 88,602 of the design.
@@ -110,7 +110,7 @@ Not checked
 -----------
 
 The probes run only in the ``idle`` test, on the RTL, with one seed. They
-are not run on the netlists, where synthesis keeps each clock gate as a kit
+are not run on the netlists, where synthesis keeps each clock gate as a library
 cell, and they do not bound the clocking of the branches during traffic.
 The sign-off mutant check still lists all five mutants as survivors, since
 it reads outputs alone.

@@ -2,8 +2,8 @@ Placed timing of both levels
 ============================
 
 Both levels were placed at 833.333 ps with scan flops, clock gates, 5% derates,
-10% on the SRAMs and 25 ps of setup uncertainty, at the slow corner. Clocks are
-ideal at this stage, so hold and skew figures are not yet meaningful. Run 3
+10% on the SRAMs and 25 ps of setup uncertainty, at the slow corner. With ideal
+clocks at this stage, hold and skew figures are not yet meaningful. Run 3
 used the RTL of commit 599defa. Run 2 placed the top on the abstract of an
 earlier partition RTL, and its lockup latches stood beside the launching flop.
 
@@ -19,7 +19,7 @@ inside the target of -42 ps, and after repair and detailed placement with
 
 An earlier RTL missed at global placement by 33.9 ps on the coefficient
 answer, ``answer_data <= operand_coefficient[bank][config_lane]`` in
-``ec_pair_coef``: the bank select ``coef.bank`` fans out to 48 loads and then
+``ec_pair_coef``. The bank select ``coef.bank`` fans out to 48 loads and then
 picks one of 3 x 16 coefficients through nine levels of AO and OA cells into
 ``coef.answer_data``. Repair closed it at +24.5 ps. If it returns, register
 the bank's row before the lane select.
@@ -42,9 +42,9 @@ repair, the top missed by 121.5 ps::
    -83.44  u_reset.u_sync_clk.q     -> u_west.g_pair[4].out[1]
    -74.92  u_west.g_pair[4].out[4]  -> ec_sample[60]
 
-The scan ports are timed at speed at 40% of the period, and the partition's
+The scan ports are timed at speed at 40% of the period, and the partition
 chains start and end wherever their flops lie. The synchronized reset feeds
-the west output registers of every pair straight from ``u_reset``. Repair
+the west output registers of each pair straight from ``u_reset``. Repair
 buffers all three, but a reset pipeline stage in ``gacrux_ec_west`` and chains
 that start and end near the partition's pin edge would remove them.
 
@@ -72,13 +72,13 @@ that start and end near the partition's pin edge would remove them.
      - -40.7
      - 21.5
 
-SLVT cells are 13.3% of the partition's and 7.0% of the top's cells, all
-added by repair, against the limit of 35%. The top's utilization column in the
-run table is its cells over the spine and channels.
+SLVT cells make up 13.3% of the partition cells and 7.0% of the top cells, all
+added by repair, against the limit of 35%. In the run table, the utilization
+of the top is its cell area over the spine and channels.
 
 Not checked here
 ----------------
 
-Routing, clock trees, hold and the fast corner are later stages. The top's
-figures rest on the partition's abstract, whose timing views were written
+Routing, clock trees, hold and the fast corner are later stages. The top
+figures rest on the partition abstract, whose timing views were written
 from the placed partition with ideal clocks, so they are estimates.

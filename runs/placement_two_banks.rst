@@ -6,7 +6,7 @@ scan flops, clock gates, 5% derates, 10% on the SRAMs and 25 ps of setup
 uncertainty, at the slow corner and with ideal clocks. Run 7 used the RTL of
 commit 3b5e96f, and its top was placed from the working tree while the
 policy unit was being edited. Run 8 used the RTL of commit 45013e0 and the
-scan stitching that starts and ends every chain near its pins, and run 9 the
+scan stitching that starts and ends each chain near its pins, and run 9 the
 RTL of commit 2943655 with the same flow.
 
 Outline and die
@@ -23,7 +23,7 @@ by 2.5 um. The height stays set by the two SRAMs::
 Run 9 gave 27,915 cells, a core of 140.940 x 95.850 um, an outline of
 143.100 x 98.010 um and a die of 632.286 x 231.660 um. Both levels meet
 after repair and detailed placement, with 28.3 ps at the partition and
-42.9 ps at the top (run 8: 38.3 ps and 36.7 ps).
+42.9 ps at the top.
 
 Partition
 ---------
@@ -74,23 +74,23 @@ scan ports inside the partition became faster:
      - 135.8
      - 127.5
 
-The first try of this order hung in the top's ``tck`` chain, which now ended
+The first try of this order hung in the top-level ``tck`` chain, which now ended
 in two synchronizer first stages. The step that keeps such a stage off the
-chain's end swapped the two for ever, until the 900 s time-out. It now moves
+end of the chain swapped the two endlessly until the 900 s time-out. It now moves
 the last other flop to the end instead.
 
-The top's scan ports are timed at speed in ``func``, at 40% of the period.
-On run 7's global placement the new stitching moved the top's worst placed
-slack from 20.9 ps to 32.9 ps, where scan_out paths had been the worst. The
+The top-level scan ports are timed at speed in ``func``, at 40% of the period.
+On the global placement of run 7, the new stitching moved the worst placed
+slack of the top from 20.9 ps to 32.9 ps, where scan_out paths had been the worst. The
 scan_in path that missed at an earlier top (-121.5 ps) no longer shows. In
 run 8 no scan_in path of ``clk`` is among the 20 worst of either stage.
 
 Top
 ---
 
-At global placement the top misses past the 42 ps allowed, in run 8 by
-69.2 ps on the west input registers of port 1 and the west output registers
-of port 1's pairs, and in run 9 by 56.1 ps on the output registers alone::
+At global placement the top misses by more than the 42 ps allowed. In run 8
+it misses by 69.2 ps on the west input registers of port 1 and the west output
+registers of the pairs of port 1, and in run 9 by 56.1 ps on the output registers alone::
 
   -69.20  afe_sample[54]              -> u_west.g_port[1].afe[6]
   -36.01  u_west.g_pair[5].out[11]    -> ec_sample[81]
@@ -114,11 +114,11 @@ again, and after detailed placement the worst paths are::
 
 If the miss at global placement has to go, the west input and output
 registers of ``gacrux_ec_west`` can be held in a region along the west
-channel. Run 7's top missed by 112.5 ps at global placement, and by 304.5 ps
+channel. The top of run 7 missed by 112.5 ps at global placement, and by 304.5 ps
 after the policy unit changed, on ``u_west.pair_err_valid[7]`` to
-``u_pair7``, so this stage swings widely between runs. On run 8's netlist
-the placer's net weighting moved it between -34.4 ps and -78.2 ps
-(``-timing_driven_nets_percentage`` 20, 30 and 50), with no trend, so no
+``u_pair7``. This stage swings widely between runs. On the netlist of run 8,
+the net weighting of the placer moved it between -34.4 ps and -78.2 ps
+(``-timing_driven_nets_percentage`` 20, 30 and 50) with no trend, and no
 setting was taken from that.
 
 .. list-table:: Worst setup slack, ps
@@ -150,13 +150,13 @@ setting was taken from that.
      - 36.7
      - 42.9
 
-SLVT cells are 9.5% of the partition's cells and 4.8% of the top's in
-run 9, against the limit of 35%.
+In run 9, SLVT cells make up 9.5% of the partition cells and 4.8% of the top
+cells, against the limit of 35%.
 
 Not checked here
 ----------------
 
 Routing, clock trees, hold and the fast corner are later stages, and the hold
-figures in the run table are with ideal clocks. The top's figures rest on the
-partition's abstract, written from the placed partition with ideal clocks, so
-they are estimates.
+figures in the run table are with ideal clocks. The top figures rest on the
+partition abstract, written from the placed partition with ideal clocks, and
+are therefore estimates.

@@ -2,21 +2,21 @@ Policy at the frame rate
 ========================
 
 In traffic the error of each port arrives once a frame (6 cycles), one
-``err_valid`` for every used frame, so a window of 8192 errors lasts 49,152
-cycles. The bench's ``policy`` test feeds an error every cycle to keep its
+``err_valid`` for each used frame, so a window of 8192 errors lasts 49,152
+cycles. The ``policy`` test of the bench feeds an error every cycle to keep its
 run short. The ``policy_frame`` test of the bench runs the policy at the
 real rate instead, over two whole windows, and then crosses the top of the
 window with a single error. At about 155,000 cycles it is too long for the
-bench run of sign-off, which does not list it, so it runs on the RTL as an
-own check (``make policy-frame``, ``tests/policy/run.sh``).
+bench run of sign-off, which does not list it. It runs on the RTL as an own
+check instead (``make policy-frame``, ``tests/policy/run.sh``).
 
 The run
 -------
 
-The test sets up every pair as the ``policy`` test does: the same
+The test sets up each pair as the ``policy`` test does: the same
 coefficient energies, pair 6 with one segment at 12 bits, ``ERR_FLOOR`` of
-5000 on pairs 2 and 6, adaptation on and ``POLICY_EN`` set for every pair.
-Each port then carries one symbol a frame, and every sample that comes back
+5000 on pairs 2 and 6, adaptation on and ``POLICY_EN`` set for all pairs.
+Each port then carries one symbol a frame, and each sample that comes back
 gets a zero error in the error window of ``ERR_DELAY`` 0. The steps are:
 
 1. Two whole windows of zero errors, one a frame. The policy must take one
@@ -31,12 +31,12 @@ gets a zero error in the error window of ``ERR_DELAY`` 0. The steps are:
    precision, record the steps in force at the guard (2 on pair 2, 3 on
    pair 6) and clear the guards.
 
-The bench checks every sample, every policy register against its model at
-each window's end, and ``GUARD_STATUS`` before and after. A probe bound to
+The bench checks all samples, all policy registers against their model at
+the end of each window, and ``GUARD_STATUS`` before and after. A probe bound to
 the bench (``tests/policy/frame_probe.sv``) counts the ``err_valid`` pulses
 of each port and times each guard crossing. Cycle 0 is the error at the
-west pins, and the count ends when every segment control register of the
-pair says full, as in the directed crossing simulation. The script requires
+west pins, and the count ends when all segment control registers of the
+pair read full, as in the directed crossing simulation. The script requires
 ``BENCH PASS``, no two errors closer than a frame, at least 2 x 8192 errors
 one frame apart on each port, and both crossings within 12 cycles.
 
@@ -62,7 +62,7 @@ threads from an unknown state. It took 35 s and passed, with logs in
   errors: port 1, 24896 errors, 0 closer than a frame, longest run one frame apart 16704
   policy: PASS, two windows at one error a frame, guard crossings within the limit
 
-.. list-table:: Pairs 2 and 6 at each window's end
+.. list-table:: Pairs 2 and 6 at the end of each window
    :header-rows: 1
 
    * - window
@@ -98,26 +98,26 @@ threads from an unknown state. It took 35 s and passed, with logs in
      - cycle 7
      - 12 cycles
 
-``tests/policy/run_bad.sh`` runs the same test with the crossing's limit
-lowered to 6 cycles (``+guard_limit=6``). It failed as it must, in 41 s::
+``tests/policy/run_bad.sh`` runs the same test with the crossing limit
+lowered to 6 cycles (``+guard_limit=6``). It failed as intended, in 41 s::
 
   guard: FAIL, pair 2 took 7 cycles, over the limit of 6
   guard: FAIL, pair 6 took 7 cycles, over the limit of 6
 
-Sign-off's bench check, which compiles the test but does not run it, passed
+The bench check of sign-off, which compiles the test but does not run it, passed
 on both levels with the changed bench (see "Memory BIST on the whole
 netlist", section "A fault in each SRAM in turn").
 
-Both steps are in the own checks that ``make signoff`` runs beside the
-partition's sign-off, and add about 80 s to them.
+Both steps are among the own checks that ``make signoff`` runs beside the
+partition sign-off, and they add about 80 s.
 
 What did not run
 ----------------
 
 - The netlists. The probe reads the segment control registers inside the
   RTL, so the run is made on the RTL only.
-- A window with a changing error. Every error is zero except the one that
-  crosses, so the policy never holds on an ``ERR_POWER`` between the bottom
+- A window with a changing error. All errors are zero except the one that
+  crosses, and the policy never holds on an ``ERR_POWER`` between the bottom
   and the top of the window in this run.
 - ``make policy-frame`` itself. The script was called directly with its work
   folder in ``/var/cache/gacrux-ec/trial_own``.

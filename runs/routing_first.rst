@@ -12,21 +12,21 @@ took under half a minute on 8 threads.
 SRAM clock pins
 ---------------
 
-Each SRAM is clocked through a clock gate of its own (``sram_gate``), which
+Each SRAM is clocked through a dedicated clock gate (``sram_gate``), which
 drives nothing else. The first run took the SRAM clock pins off their nets
 before the tree was built and joined them again afterwards. The gates were
 then left without sinks, so the tree was not balanced through them, and each
-ICGx1 drove its SRAM's clock pin about 30 um away. The SRAM clock came over
-200 ps after the registers' at SS, which cost 5,091 hold cells::
+ICGx1 drove the clock pin of its SRAM about 30 um away. The SRAM clock arrived over
+200 ps after the register clock at SS, which cost 5,091 hold cells::
 
    28.85  447.29  211.00  431.89 ^ banks[0].bank_unit.sram_gate.gate/GCLK (ICGx1_ASAP7_75t_R)
           337.52   21.16  453.05 ^ banks[0].bank_unit.sram.macro/clk (fakeram7_64x256)
 
 With the pins left on their gates, the tree builder moves each gate next to
 its SRAM, puts a BUFx12 behind it and balances the branch against the
-registers. The SRAM clock then arrives at 232 ps at SS, inside the registers'
-range of 222 to 236 ps, so the SRAMs hang on the register tree as they
-should. The stage now builds the tree with the pins connected.
+registers. The SRAM clock then arrives at 232 ps at SS, inside the register
+range of 222 to 236 ps, and the SRAMs hang on the register tree as
+intended. The stage now builds the tree with the pins connected.
 
 .. list-table:: Clock tree stage, after repair
    :header-rows: 1
@@ -56,8 +56,8 @@ should. The stage now builds the tree with the pins connected.
      - 9.1
      - 8.8
 
-The tree has 180 buffers in five or six levels over 4,723 sinks. Its own skew
-is 14.0 ps at SS. Measured by the timer over all register clock pins,
+The tree has 180 buffers in five or six levels over 4,723 sinks. The skew of the
+tree itself is 14.0 ps at SS. Measured by the timer over all register clock pins,
 including the scan lockup latches, the latency spans 186.6 to 244.6 ps at SS,
 107.1 to 140.5 ps at FF and 135.3 to 174.8 ps at TT. Before repair the tree
 missed setup by 3.9 ps at SS and hold by 48.8 ps at SS and 38.0 ps at FF.
@@ -99,7 +99,7 @@ The stage keeps the graded cut::
      - 2.1
      - 3.2
 
-ASAP7's technology LEF has no antenna rules, so antenna repair finds
+The ASAP7 technology LEF has no antenna rules, and antenna repair finds
 nothing. Timing on the global routes meets at both corners, so the stage
 passed its gate (a miss of 1% of the period at either corner stops it).
 
@@ -107,9 +107,9 @@ Detailed route
 --------------
 
 The detailed route ended with 3 markers. They lie at ``rd_out[0]`` of the
-upper SRAM (``banks[0]``), whose pin sits 48 nm above the SRAM's lower edge.
-The two SRAMs are stacked with no gap, so the lower SRAM's M4 obstruction
-lies 48 nm below any wire on that pin, where the rule for wide metal asks
+upper SRAM (``banks[0]``), whose pin sits 48 nm above the lower edge of the SRAM.
+The two SRAMs are stacked with no gap, and the M4 obstruction of the lower
+SRAM lies 48 nm below any wire on that pin, where the rule for wide metal asks
 for 72 nm::
 
   violation type: Metal Spacing
@@ -117,7 +117,7 @@ for 72 nm::
     bbox = (35.3650, 48.9600) - (35.4100, 49.0080) on Layer M4
 
 Other router seeds and pin access settings left the same 3 markers. The
-fill stage's own check of the filled layout finds the same 3, so the fillers
+check of the filled layout in the fill stage finds the same 3, so the fillers
 add none.
 
 The cure is in the floorplan. In a trial copy of it (run 11), the SRAMs were
@@ -125,7 +125,7 @@ set apart by 96 nm, two M4 pitches, which keeps their pins on the tracks.
 That grew the core by one row to 140.562 x 96.120 um, and the whole flow
 then routed with no marker. A gap of 48 nm was not enough, as the two
 obstructions then broke the same rule between themselves, and a gap of one
-row (270 nm) put the upper SRAM's pins off the M4 tracks.
+row (270 nm) put the pins of the upper SRAM off the M4 tracks.
 
 .. list-table:: Detailed route
    :header-rows: 1
@@ -151,8 +151,8 @@ Not checked
 
 Nothing was extracted, so timing after detailed routing and the sign-off
 checks are still to come. The hold figures here are on estimated wires at
-FF. The kit's fast RVT library has XOR and XNOR arcs that the slow one
+FF. The fast RVT library of the PDK has XOR and XNOR arcs that the slow one
 lacks, and these are left out at FF, so hold through those cells is only
-partly checked there. Run 11 was a trial only: its power
-grid, the top's fit to a partition 0.27 um taller and its scan chains were
-not checked, and the committed floorplan still abuts the SRAMs.
+partly checked there. Run 11 was a trial only. Its power
+grid, its scan chains and the fit of the top to a partition 0.27 um taller
+were not checked, and the committed floorplan still abuts the SRAMs.

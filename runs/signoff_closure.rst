@@ -1,11 +1,11 @@
 Whole sign-off at closure
 =========================
 
-``make signoff`` ran once from a clean clone of commit 0fc3ae5, with
+Run 33 is one ``make signoff`` from a clean clone of commit 0fc3ae5, with
 ``build`` linked to an empty folder (``/var/cache/gacrux-ec/release``). It
-built both levels to GDS and the hand-off views, ran the partition's whole
-sign-off with the own checks beside it, and then the top's whole sign-off.
-Both levels ended SIGNOFF PASS and every own check passed::
+built both levels to GDS and the hand-off views, ran the whole sign-off of the
+partition with the own checks beside it, and then the whole sign-off of the top.
+Both levels ended SIGNOFF PASS and all own checks passed::
 
   == build: make gds-pair abstract-ec_pair gds-top handoff
      pass (413 s)
@@ -26,7 +26,7 @@ The run began at 19:09 UTC and ended at 20:40 UTC. The pending list was
 empty. The figures of both runs are in ``runs/signoff.csv``.
 
 Commit d653d23 added a supply connection of the test-control tree cells at
-detailed placement, which only the placed partition's supply check in CI
+detailed placement, which only the supply check of the placed partition in CI
 needed. A rebuild with it gave final DEF, GDS and netlists of both levels
 byte for byte equal to this run's (sha256 of the top's ``final.gds``
 e53782f1f44de87d, of the partition's 6cfb3dbcd0f67948).
@@ -103,7 +103,7 @@ Results
      - 31,565, 10,661
      - 32,181, 10,982
 
-The top's own drop and the partition's add to 1.21% at the peak, and to
+The drops of the top and of the partition add to 1.21% at the peak, and to
 about 1.5% at 1.25 times the peak, against 3%.
 
 .. list-table:: Own checks of this run
@@ -128,8 +128,8 @@ about 1.5% at 1.25 times the peak, against 3%.
    * - idle power
      - 13.29% of full load (12.97 mW against 97.60 mW at SS)
 
-Each own check's failing variant failed as it must.
+The failing variant of each own check failed as intended.
 
-What this run does not show: the drc deck sampled 308 of the top's 1,536
-windows and 36 of the partition's 150, and the SRAM's figures remain
-estimates, since it has only a typical view.
+Two things are not shown by this run. The drc deck sampled only 308 of the
+top's 1,536 windows and 36 of the partition's 150, and the SRAM figures
+remain estimates because the SRAM has only a typical view.

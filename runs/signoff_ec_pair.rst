@@ -5,16 +5,16 @@ Run 12 took the partition from detailed placement to GDS on the RTL of
 commit 2943655, with the SRAMs set two M4 pitches (96 nm) apart in the
 floorplan, as in the trial of run 11 (see First clock tree and routing of the
 partition). The core grew by one row to 140.562 x 96.120 um. The detailed
-router and the fill stage's own check then left no marker, where run 9 left 3
+router and the check of the fill stage then left no marker, where run 9 left 3
 at ``rd_out[0]`` of the upper SRAM.
 
 The new ``final`` stage writes the database, DEF and netlist and times the
-extracted layout. The GDS is streamed with the platform's layer map and the
-kit's cell GDS, cells kept as instances. The kit has no layout of
-``fakeram7_64x256``, so the SRAM stays an empty cell, which sign-off takes as
+extracted layout. The GDS is streamed with the layer map of the platform and the
+cell GDS of the PDK, with cells kept as instances. The PDK has no layout of
+``fakeram7_64x256``, and the SRAM stays an empty cell, which sign-off takes as
 its LEF pins. The stream holds 206,194 cell instances for 206,194 components
-and the same top wires as the DEF on every layer. Without the SLVT GDS the
-same check failed on 63 empty cells, as it must. The abstract (LEF and a
+and the same top wires as the DEF on each layer. Without the SLVT GDS the
+same check failed on 63 empty cells, as intended. The abstract (LEF and a
 Liberty view each at SS, TT and FF) now comes from the routed database, one
 corner a session, from the common constraints without the boundary file.
 
@@ -42,12 +42,12 @@ corner a session, from the common constraints without the boundary file.
      - 314.8
      - -20.1
 
-The flow's FF hold miss lies at the SRAM inputs (``addr_in``, ``we_in``),
-where the SRAM clock arrives about 14 ps after the launching register's and
-the SRAM asks 50 ps of hold. Sign-off's own timing passes hold in ``func`` at
-every corner, so the two disagree there. A hold margin of 30 ps at the clock
-tree was tried and left the same path untouched, for 3,700 more cells, so it
-was not kept.
+The FF hold miss of the flow lies at the SRAM inputs (``addr_in``, ``we_in``),
+where the SRAM clock arrives about 14 ps after the clock of the launching
+register and the SRAM requires 50 ps of hold. The sign-off timing passes hold
+in ``func`` at all corners, and the two disagree there. A hold margin of 30 ps
+at the clock tree was tried. It left the same path untouched and added
+3,700 cells, and it was not kept.
 
 Sign-off
 --------
@@ -114,8 +114,8 @@ The port buffers come from ``buffer_ports`` at the start of detailed
 placement, for inputs and outputs. It skips inputs under case analysis, and
 the functional SDC holds ``scan_en`` and ``test_mode`` at 0, so the stage
 lifts that case analysis around the call and sets it again afterwards. The
-stage then places 103 input and 57 output buffers, one on every port but
-``clk``, which the tree's root buffer serves. Each buffer drives what the
+stage then places 103 input and 57 output buffers, one on each port except
+``clk``, which the root buffer of the tree serves. Each buffer drives what the
 port drove before, so the port registers and the reset and enable gates ahead
 of their D pins are unchanged.
 
@@ -154,14 +154,14 @@ Sign-off
 
 The other 24 checks passed, drc, ir, power and clocks among them. With the
 two rows removed from ``signoff/pending``, ``--only electrical,slack``
-passed (19 of 19 and 54 of 54). Sign-off's worst hold is now 25.1 ps at SS,
+passed (19 of 19 and 54 of 54). The worst hold in sign-off is now 25.1 ps at SS,
 15.2 ps at TT and 5.5 ps at FF, the same in ``func`` and ``shift``, and its
 worst setup in ``func`` is 21.6 ps at SS.
 
 The gate-level BIST test fails on the synthesized netlist as on the final
 one, so the layout is not its likely cause. The bench plants one stuck bit in
 ``u_pair5.banks[1]`` and expects flag 11, but the netlists raise no flag,
-while the later test with a stuck bit in every SRAM raises them. It stands in
+while the later test with a stuck bit in each SRAM raises them. It stands in
 ``signoff/pending``.
 
 .. list-table:: Before and after
@@ -213,7 +213,7 @@ while the later test with a stuck bit in every SRAM raises them. It stands in
 Recorded sign-off
 -----------------
 
-With that row listed, a second whole run wrote the partition's first row set
+With that row listed, a second whole run wrote the first row set of the partition
 to ``runs/signoff.csv`` (``--record``, commit 18af52b, same layout)::
 
   PASS  electrical   19 of 19 items passed, 267 s
@@ -229,29 +229,29 @@ one still misses it. The recorded figures include setup slack 21.6 ps, hold slac
 
 Not checked
 -----------
-The partition was not rebuilt after the top's clock trunk was added to the
+The partition was not rebuilt after the clock trunk of the top was added to the
 clock tree stage. That change applies only to the top, but it renews the
-partition's stage stamps, so the next ``make pair`` repeats its stages from
+stage stamps of the partition, so the next ``make pair`` repeats its stages from
 the clock tree. The gate-level BIST miss was not traced beyond its report,
-and the flow's extracted hold at SS (-1.4 ps, ``scan_in[3]`` into a scan
-input) disagrees with sign-off's 25.1 ps, as the FF figure did in run 12.
+and the extracted hold of the flow at SS (-1.4 ps, ``scan_in[3]`` into a scan
+input) disagrees with the 25.1 ps of sign-off, as the FF figure did in run 12.
 
 The SRAM model and bench then changed (commit 3fcf08a, which faults the
-bench's SRAM by pair and bank alone), and ``--only gatesim`` on the same
-layout passed every test but reported the BIST row empty::
+bench SRAM by pair and bank alone), and ``--only gatesim`` on the same
+layout passed all tests but reported the BIST row empty::
 
   FAIL  gatesim      20 of 21 items passed, 420 s
           fail pending/*/test=bist: nothing fails under the pending row ec_pair:gatesim:*/test=bist: remove the row
 
-The row is removed, so ``signoff/pending`` is empty. A whole run after that
-change has not been made.
+The row is removed, so ``signoff/pending`` is empty. The whole run after that
+change follows in the next section.
 
 Sign-off pass
 -------------
 
 A whole run on the layout of run 13, with the repository at commit 8137347
-(the bench's SRAM fault taken by pair and bank, and no pending row), passed
-every check that applies::
+(the bench SRAM fault taken by pair and bank, and no pending row) passed
+all checks that apply::
 
   PASS  lock, size, structure, design, equiv, placement, grid, lvs, macros,
         crossings, parasitics, electrical, corners, slack, routing, rtl,
@@ -260,4 +260,4 @@ every check that applies::
   N/A   frozen, antenna, rebuilt, levels, goals, faults
   SIGNOFF PASS ec_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The figures equal the recorded run's within the record check's 2%.
+The figures equal those of the recorded run within the 2% of the record check.

@@ -2,10 +2,10 @@ Whole sign-off of both levels
 =============================
 
 Both levels were built by ``make`` from commit b223dcb (RTL frozen at
-f13b9a0) and signed off whole, the partition first, since the top's
-``levels`` check reads the partition's run. The top's layout changed once
-after that for the items below, and the partition's DEF, views and GDS came
-out byte for byte the same each time, so its run stands for both.
+f13b9a0) and signed off whole. The partition came first because the ``levels`` check of
+the top reads the partition run. The top layout changed once after that for
+the items below, and the DEF, views and GDS of the partition came out byte
+for byte the same each time, so its run stands for both.
 
 Partition
 ---------
@@ -47,9 +47,9 @@ Partition
    * - mutants caught, all and control
      - 27 of 30, 19 of 20
 
-Maps of the drop on both rails, drawn by ``make ir-maps`` from this run's
-voltage files, are ``doc/pictures/ir_ec_pair_VDD.png`` and
-``ir_ec_pair_VSS.png``. The worst nodes are the SRAMs' supply pins, which
+Maps of the drop on both rails, drawn by ``make ir-maps`` from the voltage
+files of this run, are ``doc/pictures/ir_ec_pair_VDD.png`` and
+``ir_ec_pair_VSS.png``. The worst nodes are the supply pins of the SRAMs, which
 draw their 6 mW at a few points, and the rows show the drop of the logic
 beside them.
 
@@ -71,26 +71,26 @@ b223dcb) failed three checks::
 The other checks that reported passed: lock, size, structure, design,
 equiv, rtl, coverage, bench, placement, gatesim, parasitics, slack, corners,
 grid, macros, power, lvs, exceptions, clocks, constrained, sdc, routing and
-mutants. The run was stopped during drc, 200 of 308 windows done, since the
-layout was to change.
+mutants. The run was stopped during drc, with 200 of 308 windows done, because the
+layout was about to change.
 
 - The synchroniser entry named the BIST fail bits ``bist_fail*``, where the
-  layout names them after the partition's pins (``u_pair0.bist_fail[1]``).
+  layout names them after the partition pins (``u_pair0.bist_fail[1]``).
   The entry now reads ``u_pair*.bist_fail*``, and ``--only crossings``
   passed 10 of 10.
 - ``test_mode`` reached 13 clock gates along 300 um of the spine from one
   repair buffer. It now gets a buffer tree at the stitch stage, as
   ``scan_en`` does.
-- Sign-off draws each partition's 23.16 mW at one node of its pins, near
+- Sign-off draws the 23.16 mW of each partition at one node of its pins, near
   its centre (``u_pair6,VDD,M1,394.3410,61.5600`` in the voltage file), and
-  every partition's centre showed the same peak. The M7 straps over the
-  partitions were given a width of their own, 1.088 um, on the same stitch
+  the centre of each partition showed the same peak. The M7 straps over the
+  partitions were given a separate width, 1.088 um, on the same stitch
   lines.
 
 Top, second run
 ---------------
 
-``signoff run signoff/gacrux_ec.toml -j 7 --record`` on the top's layout of
+``signoff run signoff/gacrux_ec.toml -j 7 --record`` on the top layout of
 commit 290e2c8, with the crossing entry of commit 2ef4d5b::
 
   PASS  crossings    10 of 10 items passed
@@ -137,38 +137,38 @@ commit 290e2c8, with the crossing entry of commit 2ef4d5b::
      - 12.8
 
 Neither fix held. The test_mode tree of the stitch stage built nothing,
-since synthesis had already put a chain of three buffers on the net
-(``rebuffer128``, ``rebuffer134``, ``rebuffer135``), so the port drove one
+because synthesis had already put a chain of three buffers on the net
+(``rebuffer128``, ``rebuffer134``, ``rebuffer135``) and the port drove one
 load. A trial in a separate build folder took those buffers out and built
-the tree by location (four buffers for 73 loads); it left one gate at 2.3 ns
-in the flow's own timing, so it was not kept. The new M7 width raised the
-VDD drop from 1.41% to 1.49%, which the next section explains. Its grid report lists 23 M6 to M7 vias in each
+the tree by location (four buffers for 73 loads). It left one gate at 2.3 ns
+in the timing of the flow and was not kept. The new M7 width raised the
+VDD drop from 1.41% to 1.49%, which is explained below. The grid report lists 23 M6 to M7 vias in each
 partition that could not be placed, all on VSS, and VSS drops 0.87%, so the
 cause of the rise on VDD is not found. In the voltage file the worst node of
-the top's own cells drops 3.4 mV (0.54%); the eight partition nodes drop
+the top-level cells drops 3.4 mV (0.54%), and the eight partition nodes drop
 9.0 to 9.4 mV. Both items stand in ``signoff/pending``.
 
 The maps ``doc/pictures/ir_gacrux_ec_VDD.png`` and ``ir_gacrux_ec_VSS.png``
-come from this run's voltage files, on a scale from 0 to the worst drop of
+come from the voltage files of this run, on a scale from 0 to the worst drop of
 each rail. The partitions are blank, since sign-off gives each of them one
 node, the red point at its centre.
 
 
-The drc check took 69 minutes of the run's 70. Its one failing rule is the
-kit's largest width of M7, 640 nm, which every 1.088 um strap over the
-partitions broke where it leaves the partition's edge (the router's own
-check does not judge supply straps).
+The drc check took 69 of the 70 minutes of the run. Its one failing rule is
+the largest M7 width of the PDK, 640 nm, which each 1.088 um strap over the
+partitions broke where it leaves the partition edge. The check of the router
+does not judge supply straps.
 
-The grid script then turned out to have laid the first run's M7 over the
-partitions 1.6 um wide, not 0.544 um: it took the strap width from a
-variable that the M9 bands had set last. So the first run's 1.41% came from
-1.6 um straps, the second run's 1.088 um straps were narrower, not wider,
-and both break M7.W.2. A rebuild with 0.544 um straps over the partitions
-left 36 router markers on the top and stopped at the ECO stage's extraction
-(RCX-0577), so it was not kept either. The flow stays at 1.088 um, the
+The grid script then turned out to have laid the M7 of the first run over
+the partitions 1.6 um wide, not 0.544 um. It took the strap width from a
+variable that the M9 bands had set last. The 1.41% of the first run
+therefore came from 1.6 um straps, the 1.088 um straps of the second run
+were narrower, not wider, and both break M7.W.2. A rebuild with 0.544 um straps over the partitions
+left 36 router markers on the top and stopped at the extraction of the ECO stage
+(RCX-0577) and was not kept either. The flow stays at 1.088 um, the
 layout of this run, and the M7 width over the partitions is an open item in
-``signoff/pending``: straps within 640 nm need more of them, or more M8,
-to hold the drop, and a top that routes clean beside them.
+``signoff/pending``. Straps of at most 640 nm must be more numerous, or need
+more M8, to hold the drop, and the top must still route clean beside them.
 
 .. list-table:: Top figures of the second run
    :header-rows: 1
@@ -183,7 +183,7 @@ to hold the drop, and a top that routes clean beside them.
      - 187.9 mW, of which 185.3 mW in the partitions
    * - IR drop, VDD and VSS
      - 1.49% and 0.87%
-   * - cells of the top's own logic, placed cells
+   * - cells of the top-level logic, placed cells
      - 6,645, 10,661
    * - cells of both levels
      - 235,285

@@ -5,18 +5,18 @@ Cause
 -----
 
 ``fakeram7_64x256`` has a typical view only, with 218 ps from clock to read
-data and 50 ps of setup and of hold. The partition's constraints derated its
-delays by 10% each way at every corner and left its pin checks as they were.
-The kit's own cells are about 1.39 times slower at SS than at TT, so at SS
-the read data was timed at 240 ps where the kit's trend gives about 304 ps,
-and the SRAM inputs were checked against 50 ps where the flip-flops' trend
-gives about 68 ps of setup and 64 ps of hold.
+data and 50 ps of setup and of hold. The partition constraints derated its
+delays by 10% each way at all corners and left its pin checks as they were.
+The standard cells of the PDK are about 1.39 times slower at SS than at TT.
+At SS the read data was therefore timed at 240 ps where the PDK trend gives
+about 304 ps, and the SRAM inputs were checked against 50 ps where the
+flip-flop trend gives about 68 ps of setup and 64 ps of hold.
 
 Derivation
 ----------
 
-``python3 doc/derive_sram_derate.py`` compares every delay table of the
-kit's RVT, LVT and SLVT libraries, and the setup and hold tables of its
+``python3 doc/derive_sram_derate.py`` compares each delay table of the
+RVT, LVT and SLVT libraries of the PDK, and the setup and hold tables of the
 flip-flops, point by point with TT. The rule that turns the medians into
 factors is given in Gacrux-EC plan, section SRAM corner model. The script
 printed::
@@ -47,11 +47,11 @@ an ``SDFHx1`` read 5.97 ps with and without them.
 Fix
 ---
 
-The derate section of the partition's common constraints sets all four
+The derate section of the common constraints of the partition sets all four
 factors for the corner of the session. Sign-off names the corner in
-``SIGNOFF_CORNER`` and the partition's timing views in ``CORNER``. Every
-other session, such as the flow's stages from synthesis to the final
-timing, takes the late factors of SS and the early factors of FF.
+``SIGNOFF_CORNER`` and the timing views of the partition in ``CORNER``. All
+other sessions, such as the flow stages from synthesis to the final
+timing, take the late factors of SS and the early factors of FF.
 ``signoff run signoff/ec_pair.toml --only sdc -j 4`` on the layout in
 ``build`` passed all 29 items with the new constraints, the ``derate`` item
 of each mode included, at hold check derates of 1.36 and 1.10.
@@ -59,8 +59,8 @@ of each mode included, at hold check derates of 1.36 and 1.10.
 Flat timing read one SDC for SS and FF together and then set the SRAM back
 to 0.90 and 1.10. It now defines one mode for each corner and reads the SDC
 once for each with ``CORNER`` set. At the top level, whose constraints leave
-the SRAMs to the partitions' views, it takes the factors from the
-partition's constraints. A copy of the script with two path reports added
+the SRAMs to the partition views, it takes the factors from the
+partition constraints. A copy of the script with two path reports added
 read, on the trial layout below, 320.46 ps from clock to read data and 71.5
 and 68.0 ps of setup and hold at the SRAM at SS, and 239.8, 55.0 and 55.0 ps
 at FF, as the factors give.
@@ -69,11 +69,11 @@ Worst SRAM paths
 ----------------
 
 The signed-off partition (``build/signoff/ec_pair``, layout of commit
-b223dcb) was timed in ``openroad`` with sign-off's libraries and SPEF of
+b223dcb) was timed in ``openroad`` with the sign-off libraries and SPEF of
 each corner, once with the constraints of commit 42114e3 (before) and once
 with those of this change (after, run 23). The trial layout (run 24, below) was
-timed likewise on its own sign-off SPEF. ``func`` and ``bist`` gave the same
-figures in every case.
+timed likewise on its sign-off SPEF. ``func`` and ``bist`` gave the same
+figures in all cases.
 
 .. list-table:: Worst SRAM paths, slack in ps
    :header-rows: 1
@@ -143,7 +143,7 @@ Trial layout
 
 ``make BUILD=/var/cache/gacrux-ec/trial_sram THREADS=4 gds-pair
 abstract-ec_pair`` built the partition from commit 42114e3 with the
-constraints of this change (run 24). The same commit with its own
+constraints of this change (run 24). The same commit with its original
 constraints, built to the final stage in
 ``/var/cache/gacrux-ec/trial_sram/base``, gave a DEF byte for byte equal to
 the signed-off one, so the signed-off layout stands for the old constraints.
@@ -217,11 +217,11 @@ point at the trial folder, with ``--only slack,electrical,sdc,constrained
 Not checked
 -----------
 
-The SRAM has no view at SS or FF, so every figure at its pins remains an
-estimate, and no run can check the factors themselves. The whole sign-off
+The SRAM has no view at SS or FF, so all figures at its pins remain
+estimates, and no run can check the factors themselves. The whole sign-off
 was not run on the trial layout, and the top was not rebuilt on its views.
 Flat timing of the top ran only on the layouts in ``build``, where its SRAM
-paths do not bind. It read -16.2 ps of setup at SS on the top's input paths,
-where it read -16.1 before, because each corner now picks its own reference
+paths do not bind. It read -16.2 ps of setup at SS on the top input paths,
+where it read -16.1 before, because each corner now picks its reference
 register for the port budgets, as sign-off does. ``shift`` gave the same
 figures as before.

@@ -5,16 +5,17 @@ The test controls ``scan_en`` and ``test_mode`` are now buffered by location at
 detailed placement, at both levels. Run 25 rebuilt both levels from synthesis
 in ``/var/cache/gacrux-ec/trial_test/base`` on commit 42114e3 with this change
 alone. Run 26 rebuilt them in ``/var/cache/gacrux-ec/trial_test`` with the same
-change and the working versions, at that hour, of the power grid with
-0.544 um M7 over the partitions, the top's clock tree and the partition's SRAM
-derates (the last two were since committed as e0055fd and 7d8fd7a).
+change and the then-current working versions of the power grid with
+0.544 um M7 over the partitions, the clock tree of the top and the SRAM
+derates of the partition (the last two have since been committed as e0055fd
+and 7d8fd7a).
 
 Cause
 -----
 
 The last whole sign-off of the top (layout of commit 290e2c8) failed
 ``electrical`` on slew, with 9 pins over at SS in each of the three modes,
-every one on the ``test_mode`` net::
+all on the ``test_mode`` net::
 
   u_west.g_pair[7].u_gate_out.gate/SE     0.320000    1.348825   -1.028825 (VIOLATED)
   u_west.g_pair[5].u_gate_out.gate/SE     0.320000    1.346866   -1.026867 (VIOLATED)
@@ -23,7 +24,7 @@ every one on the ``test_mode`` net::
 
 At detailed placement these clock gates lay on the spine near their enable
 logic, and ``test_mode`` reached them at 41 ps on the placement estimate. The
-tree builder then moves every clock gate to its registers. The output gate of
+tree builder then moves each clock gate to its registers. The output gate of
 pair 7 went from (363.3, 114.8) to (64.0, 111.2) um, by the west pins, and
 that of pair 5 went 391 um to (107.2, 221.4) um. The buffer that drove them
 (``rebuffer135``, a BUFx5 that the setup repair had put behind two smaller
@@ -31,22 +32,22 @@ ones) stayed on the spine at (347.3, 112.9) um, so after the tree it drove
 about 300 um of wire. No stage after detailed placement repairs slew on these
 nets, because the clock tree, global route and ECO stages run only
 ``repair_timing``, which sees the controls as constants in ``func`` mode. The
-positions are those of the shared build folder, whose clock tree stage puts
-both gates exactly where the signed-off layout has them.
+positions are those of the common build folder, whose clock tree stage puts
+both gates at the same positions as in the signed-off layout.
 
-The partition passed, with little to spare: ``test_mode`` reached
-``banks[1].bank_unit.pipeline_gate.gate/SE`` at 284 ps of 320 in its last whole
-sign-off (layout of commit b223dcb).
+The partition passed with little to spare. In its last whole sign-off (layout
+of commit b223dcb), ``test_mode`` reached
+``banks[1].bank_unit.pipeline_gate.gate/SE`` at 284 ps of 320.
 
 Fix
 ---
 
 Detailed placement now sources ``flow/test_trees.tcl`` before the port
-buffers. It first moves every clock gate to the mean position of its
+buffers. It first moves each clock gate to the mean position of its
 registers, as the tree builder will, and legalizes. Then, for each control
 in ``test_trees``, it follows the port's net through buffers and inverters,
-records each load's polarity and removes those cells (in run 25, 257 on the
-partition's ``scan_en``, 136 on the top's ``scan_en`` and 11 on its
+records the polarity of each load and removes those cells (in run 25, 257 on
+``scan_en`` of the partition, 136 on ``scan_en`` of the top and 11 on its
 ``test_mode``). The new tree is built by location:
 
 - a BUFx8 at the port
@@ -56,23 +57,23 @@ partition's ``scan_en``, 136 on the top's ``scan_en`` and 11 on its
 - those buffers joined in pairs, or in fours where they lie within 80 um, by
   BUFx8s at the centres, with a repeater wherever a wire would exceed 80 um
 - loads behind an odd number of inverters on a tree of their own behind an
-  INVx4 at the port (neither level has any, so every load keeps its polarity
+  INVx4 at the port (neither level has any, and all loads keep their polarity
   on the direct tree)
 
-Every tree cell is marked dont_touch. Without that, the setup repair at the
-top's detailed placement, which sees the controls as constants, removed 128 of
+All tree cells are marked dont_touch. Without that, the setup repair at
+detailed placement of the top, which sees the controls as constants, removed 128 of
 the 255 ``scan_en`` tree cells in an earlier build in the same folder, and the
 worst ``scan_en`` slew at placement rose from 74.9 to 165.1 ps. A first version
-that joined the groups level by level, with no bound on wire length, left the
-partition's ``scan_en`` at 280 ps after routing, on the wires from the port
+that joined the groups level by level, with no bound on wire length, left
+``scan_en`` of the partition at 280 ps after routing, on the wires from the port
 buffer.
 
 The stitch stage no longer buffers the controls, and ``buffer_ports`` leaves
 them to their trees, since they are under case analysis there.
 ``repair_design`` still runs with the controls free and added no cell to
 either tree. The settings are ``scan_buffer``, ``scan_trunk_buffer``,
-``scan_inverter``, ``scan_fanout``, ``scan_span`` and ``scan_wire`` in each
-level's configuration.
+``scan_inverter``, ``scan_fanout``, ``scan_span`` and ``scan_wire`` in the
+configuration of each level.
 
 Results
 -------
@@ -80,8 +81,8 @@ Results
 Each figure is the worst slew at SS on the pins of a net and its tree, with
 the controls free of case analysis, read by the timer on a final layout and
 its SS parasitics. The figures before come from the layout and parasitics of
-each level's last whole sign-off, and agree with sign-off's own 1.349 ns and
-0.284 ns.
+the last whole sign-off of each level, and agree with the 1.349 ns and
+0.284 ns that sign-off reported.
 
 .. list-table:: Worst slew at SS, ps (limit 320)
    :header-rows: 1
@@ -135,22 +136,22 @@ each level's last whole sign-off, and agree with sign-off's own 1.349 ns and
      - 50.2
      - no final layout
 
-Run 26's top has no final layout. Its detailed route left 6 markers, shorts
+The top of run 26 has no final layout. Its detailed route left 6 markers, shorts
 and a cut spacing fault on M2 to M4 at x 323.3 to 323.7 um in the spine centre,
 none on a tree net, and the extraction of the ECO stage stopped on them
 (RCX-0577), as in run 22.
 
 The BIST select is a register output at both levels and is timed in
-``func`` mode, so the ordinary repairs keep it within the limit without a tree
-of its own. Apart from the clocks, no other input of either level reaches more
+``func`` mode, so the ordinary repairs keep it within the limit without a dedicated
+tree. Apart from the clocks, no other input of either level reaches more
 than 13 loads (``tms`` at the top).
 
-Sign-off's ``electrical`` and ``slack`` items were run on run 25's layouts of
-both levels and on run 26's partition, each from a copy of the level's
-configuration that points into its build folder. Run 25's partition was
-judged from a copy of the project with the committed constraints, with which
-it was built. Every slew and capacitance item passed, at every corner and in
-every mode, and no test-control pin is among the worst.
+The sign-off items ``electrical`` and ``slack`` were run on the layouts of
+both levels from run 25 and on the partition of run 26, each from a copy of
+the level configuration that points into its build folder. The partition of
+run 25 was judged from a copy of the project with the committed constraints,
+with which it was built. All slew and capacitance items passed at all corners
+and in all modes, and no test-control pin is among the worst.
 
 .. list-table:: Sign-off, ``electrical`` and ``slack`` only
    :header-rows: 1
@@ -176,31 +177,31 @@ every mode, and no test-control pin is among the worst.
      - 23.6
      - 8.4
 
-The top's ``slack`` failed at SS in ``func`` and ``bist`` on two scan inputs
+The ``slack`` item of the top failed at SS in ``func`` and ``bist`` on two scan inputs
 that pass straight through to a partition::
 
   fail setup/func/SS: -0.006066 ns (at least 0), scan_in[13] to u_pair3/scan_in[1]; 2 of 5305 endpoints miss, by 0.007581 ns in all
 
 That path holds no tree cell. It runs from the port buffer through six slew
-buffers to the partition's pin, against the 333 ps test budget, and run 21's
-sign-off met setup by 8.5 ps. In run 25 the repair on the global routes
+buffers to the partition pin, against the 333 ps test budget, and the
+sign-off of run 21 met setup by 8.5 ps. In run 25 the repair on the global routes
 resized 6,965 cells and inserted 6,081 buffers for seven endpoints that
 missed by up to 28 ps, so the top left global route with 17,318 cells, against
 10,523 in run 21 and 10,943 in run 26 with the same trees. The miss was not
-traced. It did not come back once the fixes were built together: the whole
+traced. It did not come back once the fixes were built together. The whole
 sign-off of commit 0fc3ae5 (run 33, Whole sign-off at closure), with these
-trees, passes the top's ``slack`` at +21.4 ps and ``electrical`` in every
-mode.
+trees, passes ``slack`` of the top at +21.4 ps and ``electrical`` in all
+modes.
 
-The partition's ``scan_en`` tree has 384 cells where synthesis had left 257.
+The ``scan_en`` tree of the partition has 384 cells where synthesis had left 257.
 At detailed placement in run 25 the partition had 30,170 cells and
-4,358.8 um2 of cell area, against 29,997 and 4,325.3 um2 in the shared build.
+4,358.8 um2 of cell area, against 29,997 and 4,325.3 um2 in the common build.
 
-Run 25's placed partition is equivalent to its RTL by the flow's
-equivalence check, which holds ``scan_en`` at 0, and the scan shift check
-passed on run 25's routed netlists of both levels, with no wrong bit on any
-chain. Both were run from a copy of the project whose build folder points at
-run 25's.
+The placed partition of run 25 is equivalent to its RTL by the equivalence
+check of the flow, which holds ``scan_en`` at 0, and the scan shift check
+passed on the routed netlists of both levels from run 25, with no wrong bit
+on any chain. Both were run from a copy of the project whose build folder
+points at that of run 25.
 
 Not checked
 -----------

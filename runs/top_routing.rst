@@ -3,8 +3,8 @@ First routing of the top
 
 Runs 14 to 20 took the top from its first clock tree to a routed, filled and
 streamed layout, and rebuilt the partition with the clock gates of commit
-f13b9a0 on the way. Every run started from a checkout whose build folder
-was empty, so both levels were rebuilt from synthesis each time the flow or
+f13b9a0 on the way. Each run started from a checkout with an empty build
+folder, so both levels were rebuilt from synthesis each time the flow or
 the RTL changed.
 
 Pins against the supply straps
@@ -12,16 +12,16 @@ Pins against the supply straps
 
 Run 14 routed the top for the first time, with its pins on M4 and M6 on the
 west and east edges and on M5 and M7 on the north edge. The router left 79
-markers, all at pins on the die edge: 27 shorts and 52 spacing faults
-between M5 or M6 pins and the straps that reach the edge::
+markers, all at pins on the die edge. They were 27 shorts and 52
+spacing faults between M5 or M6 pins and the straps that reach the edge::
 
   Short | net:err_sample[79] net:VSS | (0.0000, 57.0960) on Layer M6
   Lef58EolKeepOut | net:scan_out[1] net:VSS | (285.6000, 232.2000) on Layer M5
 
 The pins were moved to M3 and M4, which carry no straps. Run 15 then left 24
-markers, every one a north pin on M3 against the VSS via stack that joins
-the top row's rail to an M5 strap at the die edge. From run 16 the pin
-placer keeps every north pin out of a window of one strap width each side of
+markers, each at a north pin on M3 against the VSS via stack that joins
+the rail of the top row to an M5 strap at the die edge. From run 16 the pin
+placer keeps each north pin out of a window of one strap width each side of
 each M5 strap, and the router has left no marker on the top since.
 
 Run 15 also tried ``repair_design`` on the global routes. It added 5,446
@@ -32,10 +32,11 @@ there with ``repair_timing`` alone.
 Timing read in the session
 --------------------------
 
-Run 16 reached the final stage with setup +87.2 ps at SS and hold -28.1 ps,
+Run 16 reached the final stage with setup +87.2 ps at SS and a hold miss
+(table Top by run),
 read straight after ``extract_parasitics``. Flat timing of the same build
-(runs/flat_timing.rst) found that the timer gives that annotation no wire
-delay: only a SPEF written and read back carries it. On the partition the
+(see Flat timing across the hierarchy) found that the timer gives that
+annotation no wire delay. Only a SPEF written and read back carries it. On the partition the
 two readings were:
 
 .. list-table:: Partition, run 17, ps
@@ -50,44 +51,44 @@ two readings were:
    * - SPEF written and read back
      - 20.5
      - 10.5
-   * - sign-off, run 13's layout
+   * - sign-off, layout of run 13
      - 21.6
      - 5.5
 
-This was the flow's disagreement with sign-off at the SRAM inputs. The
-final stage, the ECO stage and the partition's timing views now all read the
-SPEF back. With views that carried no wire delay, the top's tree had been
-balanced to partition registers about 67 ps early. With the views rebuilt
+This was the disagreement between the flow and sign-off at the SRAM inputs.
+The final stage, the ECO stage and the timing views of the partition now all
+read the SPEF back. With views that carried no wire delay, the tree of the
+top had been balanced to partition registers about 67 ps early. With the views rebuilt
 (run 18), the tree builder put the partition clock pins at 223 to 253 ps at
-SS and the top's registers at 437 to 487 ps, against the partition's 218 to
-262 ps from pin to register.
+SS and the top-level registers at 437 to 487 ps, against 218 to 262 ps from
+pin to register inside the partition.
 
 Spine congestion and scan ports
 -------------------------------
 
-Run 18's global route stopped with congestion (GRT-0116): 1.5% of the die
-above what detailed routing can fill, up to 141% at (324.9, 108.3) um, where
-the channel between columns 1 and 2 meets the spine. The spine's lowest
-gcells asked 34 horizontal tracks where 22 were left. Run 19 placed the top
+The global route of run 18 stopped with congestion (GRT-0116), with 1.5% of
+the die above what detailed routing can fill, up to 141% at (324.9, 108.3) um, where
+the channel between columns 1 and 2 meets the spine. The lowest gcells of
+the spine asked for 34 horizontal tracks where 22 were left. Run 19 placed the top
 at a density of 0.4 instead of 0.5, and global routing then converged.
 
-With the views right, the worst paths at the clock tree were the
-partitions' ``scan_out`` ports, timed at speed in ``func`` against the 333 ps
-test budget. They ran from each partition's pins along the north channel to
+With the views corrected, the worst paths at the clock tree were the
+``scan_out`` ports of the partitions, timed at speed in ``func`` against the 333 ps
+test budget. They ran from the pins of each partition along the north channel to
 the 60 um of north pins at the centre, up to 73 ps short::
 
   u_pair0/scan_out[1] -> scan_out[1]   -72.61   (run 19, clock tree)
 
-From run 20 each partition's eight scan ports sit on the north edge
-straight above its own scan pins, and the wires climb over the partitions on
+From run 20 the eight scan ports of each partition sit on the north edge
+straight above its scan pins, and the wires climb over the partitions on
 M7. Setup at the clock tree went to +6.1 ps.
 
-Run 20's global route read -102.5 ps on the symbol nets from ``u_east``
+The global route of run 20 read -102.5 ps on the symbol nets from ``u_east``
 along the spine, with 200 ps stages of one inverter where the incremental
 route after hold repair had detoured round the crowded centre. On the
 detailed routes, extracted and read back, the same layout met setup by
 +24.0 ps at SS and hold by +10.5 ps at FF, and the ECO stage found nothing
-to repair. The top's bar at global route is therefore -120 ps, set in its
+to repair. The bar of the top at global route is therefore -120 ps, set in the top
 settings with this reason.
 
 .. list-table:: Top by run, ps and markers
@@ -147,13 +148,13 @@ Run 17 (the clock gates and fixed outline, with the views still carrying no
 wire delay) reached -8.5 ps at global route on the top and is left out of
 the table, since its views were wrong. The figures of runs 14 to 16 come
 from a flow whose final stage read no wire delay, and are not comparable
-with run 20's.
+with those of run 20.
 
 Not checked here
 ----------------
 
 The TT corner is timed only by sign-off. The GDS of run 20 streamed with
-the partition's abstract missing from the LEF list, since a relative LEF
-path was read from the DEF's folder. The partition's cell came from its
-GDS, and the stream check passed on all cell instances and top wires; the
+the partition abstract missing from the LEF list, because a relative LEF
+path was read from the folder of the DEF. The partition cell came from its
+GDS, and the stream check passed on all cell instances and top wires. The
 stream script now takes absolute LEF paths.

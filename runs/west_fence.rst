@@ -37,10 +37,10 @@ placement only. Kept through detailed placement, those regions made
 legalizing move cells by up to 115 um (56 um once released), and a
 ``scan_out`` path missed by 149.9 ps.
 
-Every ``afe``, ``err`` and ``ec`` register of the spine (288) ended within a
-channel's width of its partition, at both stages. After detailed placement in
-run 9, 184 of them lay elsewhere, those of pair 5's ``ec`` over column 2 for
-example.
+All 288 ``afe``, ``err`` and ``ec`` registers of the spine ended within one
+channel width of their partitions, at both stages. After detailed placement in
+run 9, 184 of them lay elsewhere, for example the ``ec`` registers of pair 5
+over column 2.
 
 Results
 -------
@@ -107,7 +107,7 @@ partitions::
 The goal of -42 ps at global placement is not met. The miss has moved from
 the port paths to register paths inside the top, which repair closes, at the
 cost of 1,297 more cells than without the fence. Four runs with other
-settings of the placer's net weighting and buffering gave -127.8 to
+settings of the net weighting and buffering of the placer gave -127.8 to
 -254.0 ps. Holding the spine registers only in the half of the way nearer
 their partition met the input paths (+42.8 ps, with the stage at -61.1 ps on
 a ``scan_out`` path) but left those of pairs 5 and 7 near x = 310 um, 165 um
@@ -118,9 +118,9 @@ Not checked
 -----------
 
 The stage figures are read in the session that placed the design. Read again
-from the written database, the top's detailed placement gives -58.5 ps on
-``u_west.g_port[1].err[37]`` to ``u_west.g_pair[7].err[7]`` (no fence:
-34.4 ps; run 9: 15.1 ps), and the clock-tree stage will see these figures.
+from the written database, the detailed placement of the top gives -58.5 ps on
+``u_west.g_port[1].err[37]`` to ``u_west.g_pair[7].err[7]`` (34.4 ps with
+no fence, 15.1 ps in run 9), and the clock-tree stage will see these figures.
 The clock gates of the output registers are not in the fence and sit up to
 460 um from their registers. Clock trees, hold, routing and the fast corner
 were not run.
