@@ -33,11 +33,10 @@ Timing read in the session
 --------------------------
 
 Run 16 reached the final stage with setup +87.2 ps at SS and a hold miss
-(table Top by run),
-read straight after ``extract_parasitics``. Flat timing of the same build
-(see Flat timing across the hierarchy) found that the timer gives that
-annotation no wire delay. Only a SPEF written and read back carries it. On the partition the
-two readings were:
+(table Top by run), read straight after ``extract_parasitics``. Flat timing
+of the same build (see Flat timing across the hierarchy) found that the
+timer gives that annotation no wire delay. Only a SPEF written and read back
+carries it. On the partition the two readings were:
 
 .. list-table:: Partition, run 17, ps
    :header-rows: 1
