@@ -7,6 +7,12 @@ cd "$(dirname "$0")/.."
 export STEP_LOGS=build/signoff_steps
 source scripts/steps.sh
 
+# Apply the release bars with RELEASE=1, under which an open item fails
+release=()
+if [ -n "${RELEASE:-}" ]; then
+    release=(--release)
+fi
+
 # Build both levels to GDS, with the views and the hand-off
 step build make gds-pair abstract-ec_pair gds-top handoff
 
@@ -37,7 +43,7 @@ own_checks > "$out/own_checks.log" 2>&1 &
 own_pid=$!
 
 # Sign off the partition first, since the top's levels check reads its run
-step signoff_pair signoff run signoff/ec_pair.toml -j 7 --record
+step signoff_pair signoff run signoff/ec_pair.toml -j 7 --record "${release[@]}"
 
 # Wait for the own checks before the top, which needs the memory
 echo "== own_checks: waiting for the own checks (log $out/own_checks.log)"
@@ -51,7 +57,7 @@ else
 fi
 grep -E '^== |^   (pass|FAIL)|^failed:|passed, ' "$out/own_checks.log" | sed 's/^/   | /'
 
-step signoff_top signoff run signoff/gacrux_ec.toml -j 8 --record
+step signoff_top signoff run signoff/gacrux_ec.toml -j 8 --record "${release[@]}"
 
 # Show each level's verdict, since an open verdict still passes its step
 echo
