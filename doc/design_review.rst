@@ -169,9 +169,9 @@ that covers the row, or "not yet run" until that run has been made.
        so its figure could leave out most of the die's current.
      - The top's sign-off loads each ``ec_pair`` with the power at SS from
        the partition's sign-off run (23.08 mW in run 33, with 6 mW for each
-       SRAM), fed from the bumps. The sign-off command draws that power at one node of the
-       partition's supply pins, near its centre, which is harsher than the
-       spread load of the stitch points.
+       SRAM), fed from the bumps. The sign-off command draws that power at
+       one node of the partition's supply pins, near its centre, which is
+       harsher than the spread load of the stitch points.
      - top sign-off ``ir``
      - The first whole runs of the top read VDD 1.41% and 1.49% with M7
        straps over the partitions that broke the kit's 640 nm width limit.
@@ -198,8 +198,8 @@ that covers the row, or "not yet run" until that run has been made.
      - The bump array keeps the architecture's origin at (25, 25) um. Every
        bump whose 20 um pad overlaps the die feeds its rail's M9 straps under
        the part of its pad that lies on the die. This gives 13 x 5 bumps,
-       with the east column at x = 625 um and the north row at y = 225 um (Gacrux-EC
-       plan, section Bumps).
+       with the east column at x = 625 um and the north row at y = 225 um
+       (Gacrux-EC plan, section Bumps).
      - the plan's mesh estimate, then top sign-off ``ir``
      - The estimate gives 0.73%. The flow's grid and feed points follow
        the rule since commit ab65c14 (33 VDD and 32 VSS bumps). The top's
@@ -213,9 +213,9 @@ that covers the row, or "not yet run" until that run has been made.
        slower at SS, so the SRAM's 218 ps clock-to-output was timed about
        65 ps fast at SS, and its pin checks were not derated at all.
      - The SRAM's delays and pin checks are derated by corner from the kit
-       cells' trend with 5% added and a floor of 10%: 1.47 late and 1.43 for setup checks
-       at SS, 0.71 early at FF, 1.36 for hold checks at SS (Gacrux-EC plan,
-       section SRAM corner model). Timing that covers SS and FF together
+       cells' trend with 5% added and a floor of 10%: 1.47 late and 1.43
+       for setup checks at SS, 0.71 early at FF, 1.36 for hold checks at SS
+       (Gacrux-EC plan, section SRAM corner model). Timing that covers SS and FF together
        takes the late factors of SS and the early ones of FF.
      - partition sign-off ``slack`` and ``sdc`` with the factors, and flat
        timing of both levels
