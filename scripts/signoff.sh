@@ -7,10 +7,11 @@ cd "$(dirname "$0")/.."
 export STEP_LOGS=build/signoff_steps
 source scripts/steps.sh
 
-# Apply the release bars with RELEASE=1, under which an open item fails
-release=()
+# Record the figures, or with RELEASE=1 apply the release bars, under which an open item fails
+# A release run compares its figures with runs/signoff.csv and may not write them.
+run_flag=--record
 if [ -n "${RELEASE:-}" ]; then
-    release=(--release)
+    run_flag=--release
 fi
 
 # Build both levels to GDS, with the views and the hand-off
@@ -43,7 +44,7 @@ own_checks > "$out/own_checks.log" 2>&1 &
 own_pid=$!
 
 # Sign off the partition first, since the top's levels check reads its run
-step signoff_pair signoff run signoff/ec_pair.toml -j 7 --record "${release[@]}"
+step signoff_pair signoff run signoff/ec_pair.toml -j 7 "$run_flag"
 
 # Wait for the own checks before the top, which needs the memory
 echo "== own_checks: waiting for the own checks (log $out/own_checks.log)"
@@ -57,7 +58,7 @@ else
 fi
 grep -E '^== |^   (pass|FAIL)|^failed:|passed, ' "$out/own_checks.log" | sed 's/^/   | /'
 
-step signoff_top signoff run signoff/gacrux_ec.toml -j 8 --record "${release[@]}"
+step signoff_top signoff run signoff/gacrux_ec.toml -j 8 "$run_flag"
 
 # Show each level's verdict, since an open verdict still passes its step
 echo
