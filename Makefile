@@ -269,11 +269,13 @@ ir-maps:
 
 # Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/gacrux_ec/final.gds $(BUILD)/gacrux_ec/abstract.done
+handoff: $(BUILD)/gacrux_ec/final.gds $(BUILD)/gacrux_ec/abstract.done $(BUILD)/ec_pair/abstract.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/gacrux_ec/final.gds $(HANDOFF)/gacrux_ec.gds
 	cp $(BUILD)/gacrux_ec/gacrux_ec.lef $(BUILD)/gacrux_ec/gacrux_ec_SS.lib $(BUILD)/gacrux_ec/gacrux_ec_TT.lib \
 	  $(BUILD)/gacrux_ec/gacrux_ec_FF.lib $(HANDOFF)/
+	cp $(BUILD)/ec_pair/ec_pair.lef $(BUILD)/ec_pair/ec_pair_SS.lib $(BUILD)/ec_pair/ec_pair_TT.lib \
+	  $(BUILD)/ec_pair/ec_pair_FF.lib $(HANDOFF)/
 	cp $(BUILD)/gacrux_ec/final.v $(HANDOFF)/gacrux_ec.v
 	cp $(BUILD)/ec_pair/final.v $(HANDOFF)/ec_pair.v
 	cp $(BUILD)/gacrux_ec/final.spef $(HANDOFF)/gacrux_ec.spef

@@ -199,14 +199,18 @@ missing or out of date. The views of run 33 are in
        layout of it. You must merge the memory's layout before the chip's DRC
        and LVS.
    * - LEF
-     - ``gacrux_ec.lef``
-     - The abstract, 633.312 x 232.200 um, with the pins of the table at
-       the top of this page, the supply stubs at the edge and an obstruction
-       on every layer.
+     - ``gacrux_ec.lef``, ``ec_pair.lef``
+     - The abstract of the block, 633.312 x 232.200 um, with the pins of the
+       table at the top of this page, the supply stubs at the edge and an
+       obstruction on every layer. The partition's abstract is the one that
+       the top was placed and routed with, for a hierarchical analysis.
    * - Liberty
-     - ``gacrux_ec_SS.lib``, ``gacrux_ec_TT.lib``, ``gacrux_ec_FF.lib``
-     - One timing view for each corner, with the insertion delay of the
-       table in "Clock and reset".
+     - ``gacrux_ec_SS.lib``, ``gacrux_ec_TT.lib``, ``gacrux_ec_FF.lib``,
+       ``ec_pair_SS.lib``, ``ec_pair_TT.lib``, ``ec_pair_FF.lib``
+     - One timing view of each level for each corner, each written with
+       only that corner loaded. The block's views carry the insertion delay
+       of the table in "Clock and reset". The partition's views are those
+       that the top's flow and sign-off read.
    * - netlist
      - ``gacrux_ec.v``, ``ec_pair.v``
      - The final netlists of the top and of ``ec_pair``, without fillers and
