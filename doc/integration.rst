@@ -11,7 +11,8 @@ partition ``ec_pair``, each with a core of 141.210 x 96.120 um and two SRAMs,
 since two banks a partition came nearest to the target size. The floorplan,
 the clocking and the grid are derived in Gacrux-EC plan. Every figure on
 this page comes from run 33, the whole sign-off of both levels on commit
-0fc3ae5, unless another run is named.
+0fc3ae5, unless another run is named. Run 34, the release run of 1.0 on
+commit ba32021, gave the same layout and the same figures.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -183,8 +184,7 @@ Hand-off views
 ``make handoff`` builds the views below into ``handoff`` in the build folder,
 with a list of their sha256 checksums in ``SHA256SUMS``. It needs the top's
 final GDS and its abstract, and make builds both levels first if they are
-missing or out of date. The views of run 33 are in
-``/var/cache/gacrux-ec/release/handoff``.
+missing or out of date.
 
 .. list-table::
    :header-rows: 1

@@ -9,22 +9,23 @@ memory BIST and a 1149.1 TAP. Trial synthesis set the bank count to two, so
 each partition has 160 taps (64 echo, 96 NEXT) in two 64 x 256 SRAMs, 16
 SRAMs in all.
 
-<img src="doc/pictures/gacrux_ec.png" alt="gacrux_ec placed, eight partitions about the spine" width="640">
+<img src="doc/pictures/gacrux_ec.png" alt="gacrux_ec placed, eight partitions about the spine" width="480">
 
-The design is **signed off** at commit 0fc3ae5: one `make signoff` from a
-clean clone built both levels to GDS and the hand-off views, and gave
-SIGNOFF PASS for the partition `ec_pair` (28 checks passed) and for the top
-`gacrux_ec` (29 checks passed), with every own check and its failing
-variant passing (runs/signoff_closure.rst). The pending list is empty.
-Later commits change only documents, records and one supply connection of
-the test-control trees at detailed placement, after which a rebuild gave
-the same final DEF, GDS and netlists of both levels, byte for byte.
+This is **release 1.0** (tag `v1.0`). The design is **signed off**. Run
+34, one `make signoff RELEASE=1` from a clean clone of commit ba32021,
+built both levels to GDS and the hand-off views and gave SIGNOFF PASS under
+the sign-off command's release bars for the partition `ec_pair` (29 checks
+passed) and for the top `gacrux_ec` (30 checks passed). Every own check
+and its failing variant passed (runs/release_1_0.rst). The pending list is
+empty. Commits after ba32021 change the README, documents and records, and
+add the partition's LEF and Liberty views to the hand-off.
 
 ## Targets and measured results
 
-Every figure below comes from that run of commit 0fc3ae5 (the layouts of
-the RTL frozen at commit f13b9a0), from the sign-off of each level
-(recorded in runs/signoff.csv) or from the own check named.
+Every figure below comes from run 34 (commit ba32021, RTL frozen at commit
+f13b9a0), from the sign-off of each level or from the own check named,
+which `make signoff` runs. The release bars held each level's figures to
+runs/signoff.csv, written by run 33, and each was the same as there.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -32,68 +33,73 @@ the RTL frozen at commit f13b9a0), from the sign-off of each level
 | hold at SS, TT and FF, every mode | slack >= 0 | partition +8.4 ps at FF; top +12.2 ps at FF; flat +9.0 ps at FF | sign-off of each level; `make flat-timing` | met |
 | static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top, at peak) | partition 0.268%; top VDD 0.94%, VSS 0.91%, each partition drawn at one node; 1.21% added at peak, about 1.5% at 1.25 x | sign-off `ir` of each level; maps in doc/pictures | met |
 | power at SS, peak workload | recorded | 187.3 mW for the block, 23.08 mW a partition | sign-off `power` of each level | recorded |
-| idle standard-cell power | at most 15% of full load | 13.29% (12.97 mW against 97.60 mW at SS, whole netlist) | `make power-ratio`, runs/power_ratio.rst | met |
+| idle standard-cell power | at most 15% of full load | 13.29% (12.97 mW against 97.60 mW at SS, whole netlist) | `make power-ratio` | met |
 | SLVT share of cells | at most 35% | 8.99% in total, 9.11% a partition, 6.22% in the top, routed netlists | `make check-slvt` | met |
 | echo latency, east pins to west pins | at most 20 cycles | 13 cycles, every pair | bench `+test=latency` | met in simulation |
 | error crossing to all segments on | at most 12 cycles | 7 cycles; at one error a frame, 7 cycles on both pairs | `make crossing`, `make policy-frame` | met in simulation |
 | throughput | 6 cycles a sample | 6 | bench `+test=workload` | met in simulation |
-| memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 SRAMs, the planted fault flagged alone, and a fault in each SRAM in turn flagged in that SRAM alone | `make bist-netlist`, runs/bist_netlist.rst | met |
+| memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 SRAMs, the planted fault flagged alone, and a fault in each SRAM in turn flagged in that SRAM alone | `make bist-netlist` | met |
 | scan shift through every chain | every bit out as shifted in | 34 chains at the top, 0 bits wrong | `make check-scan` | met |
 | no control output unknown after reset | none | 0 cycles with an unknown output | `make check-reset` | met |
 | outline | partition at most 14,091 um2, top at most 147,056 um2 | 14,090 um2 and 147,055 um2 | sign-off `goals` | met |
 | partition size | about 25,000 cells | 28,942 cells synthesized, 32,181 placed | partition sign-off | recorded |
 | top size | about 10,000 cells | 6,648 cells of its own logic synthesized, 10,982 placed | top sign-off | recorded |
 
-<img src="doc/pictures/ir_gacrux_ec_VDD.png" alt="VDD drop of the top, worst 0.944% at the load node of u_pair7" width="640">
+<img src="doc/pictures/ir_gacrux_ec_VDD.png" alt="VDD drop of the top, worst 0.944% at the load node of u_pair7" width="480">
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst) and the plan (doc/plan.rst),
 the review table (doc/design_review.rst, rows R1 to R12, S1 to S3, B1 and
-C1), the RTL of both levels, frozen at commit f13b9a0, the reference model
-and the self-checking testbench, the constraints of both levels in the
-modes `func`, `shift` and `bist`, and the flow of both levels from synthesis
+C1, each with the test or run that covers it and its result), the RTL of
+both levels, frozen at commit f13b9a0, the reference model and the
+self-checking testbench, the constraints of both levels in the modes
+`func`, `shift` and `bist`, and the flow of both levels from synthesis
 through scan, clock trees, routing, a timing and slew ECO stage, fill and
 GDS, with each level's views at SS, TT and FF and the hand-off views
-(`make handoff`). Both levels pass their whole sign-off, flat timing passes
-in every mode at SS and FF, and every own check passes with a failing
-variant that fails. The closure work is recorded by class: the SRAM derated
-by corner (runs/sram_derate.rst), the top's grid over the partitions
-(runs/top_grid.rst), the test controls buffered by location
+(`make handoff`, listed in doc/integration.rst with what you need to use
+them). Both levels pass their whole sign-off under the release bars, flat
+timing passes in every mode at SS and FF, and every own check passes with a
+failing variant that fails. The closure work is recorded by class: the SRAM
+derated by corner (runs/sram_derate.rst), the top's grid over the
+partitions (runs/top_grid.rst), the test controls buffered by location
 (runs/test_controls.rst), the top's registers balanced against the
-partitions (runs/flat_timing.rst; in the signed-off run the stage measured a
-gap of 9.0 ps and needed no delay buffer), and the fixes built together
-(runs/closure_integration.rst). Coverage of the RTL is checked in CI.
+partitions (runs/flat_timing.rst), and the fixes built together
+(runs/closure_integration.rst). The clock gating of low-power idle has a
+check of its own (runs/gating_idle.rst).
 
-Open:
-
-- The hand-back for release 1.0: the documents brought up to date with the
-  signed-off design, the tests that the surviving mutants ask for, and a
-  release run at a tagged commit.
+Open: nothing in the design. No target is missed, and signoff/pending is
+empty.
 
 Known weaknesses of the checks:
 
-- Mutants survive at both levels: four at the partition (two clock-gate
-  enables held at 1, and two that change only a speculative SRAM read of the
-  tap-0 rows in a quiet frame) and one at the top. No output of the design
-  shows the difference, and no test answers them yet; the bars pass
-  (partition and top, `mutants` 2 of 2 items).
+- The sign-off mutant check lists five survivors: four at the partition
+  (two clock-gate enables held at 1, and two that change only a speculative
+  SRAM read of the tap-0 rows in a quiet frame) and one at the top. No
+  output shows them, and the bars pass. Four of them fail the clock-gating
+  check (`make gating`) when written into the RTL. Survivor 20 has no test,
+  since it only drops a row-4 read in a frame that is not used, and no
+  output or specified behaviour shows it (runs/gating_idle.rst).
+- The clock-gating check runs the idle test on the RTL only, with one seed.
 - The bench's own policy run feeds an error every cycle so that four error
   windows fit its time budget. The run at one error a frame over two
   8192-error windows is an own simulation of the RTL (`make policy-frame`),
   not part of the sign-off bench.
-- The error-crossing and frame-rate simulations look inside the design for
-  the segment control registers; the sign-off bench does not.
+- The error-crossing, frame-rate and clock-gating simulations look inside
+  the design; the sign-off bench does not.
 - The SRAM has only a typical Liberty view. Its delays and pin checks are
   derated by corner from the kit cells' trend (doc/plan.rst, section SRAM
   corner model), but every timing figure at an SRAM pin stays an estimate.
-- The drc deck samples windows: 308 of the top's 1,536 and 36 of the
-  partition's 150 in the run above.
+- The drc deck samples windows: 308 of the top's 1,536 and 36 of
+  the partition's 150 in run 34.
 - The top's global route reads up to 125 ps slower than the routed,
   extracted layout on its spine nets, so the top may start detailed routing
   from -120 ps (flow/gacrux_ec.cfg.tcl, runs/top_routing.rst).
 - The gate-level power and BIST runs use zero-delay cells, so glitch power
   is not counted, and run at SS with one seed.
+- A trial of the top's grid with 0.544 um M7 straps left 36 router markers
+  whose report was not kept, so they were never read. They did not recur
+  with the grid that was signed off.
 
 ## Checks
 
@@ -105,24 +111,28 @@ It runs, and counts as passed or failed, each of these: the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks of both
 levels, the elaboration of the partition at two, three and four banks, the
 directed error-crossing simulation, the four-state reset simulation of the
-RTL, the partition's flow through placement with its checks for
+RTL, the clock-gating check of idle with its changed designs, the
+partition's flow through detailed placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence proof of the placed partition against
 its RTL, the floorplan and scan check, and the sign-off command's early
 constraint checks of both levels. It passed in a fresh clone on commit
-d653d23 (9 of 9 steps, about 25 minutes).
+e4f1108 (11 of 11 steps, 22 minutes).
 
     make signoff
 
 rebuilds both levels from a clean checkout to GDS and the hand-off views,
 runs the whole sign-off of the partition and then of the top, and runs every
-own check on the routed netlists with its failing variant:
-`check-slvt`, `check-scan`, `check-reset`, `crossing`, `flat-timing`,
-`bist-netlist`, `policy-frame` and `power-ratio`. The own checks run beside
-the partition's sign-off. It took 91 minutes on this machine,
-and prints each level's verdict; only SIGNOFF PASS at both levels, with
-every own check passing, is a sign-off. `make ir-maps` then draws the IR
-drop of both rails at each level from the sign-off runs' voltage files.
+own check with its failing variant: `check-slvt`, `check-scan`,
+`check-reset`, `crossing`, `flat-timing`, `bist-netlist`, `policy-frame`,
+`gating` and `power-ratio`. The own checks run beside the partition's
+sign-off. Each level's run writes its figures to runs/signoff.csv.
+`make signoff RELEASE=1` applies the sign-off command's release bars
+instead, under which any open item fails and the figures must match
+runs/signoff.csv. Run 34 took 103 minutes on this machine. Only SIGNOFF
+PASS at both levels, with every own check passing, is a sign-off.
+`make ir-maps` then draws the IR drop of both rails at each level from the
+sign-off runs' voltage files.
 
 ## Tools
 
@@ -143,7 +153,7 @@ and SDC. Each stage reruns only when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | rtl/, sim/ | the RTL of both levels, and the SRAM's simulation model |
-| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist, policy at the frame rate and power ratio |
+| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist, policy at the frame rate, clock gating in idle and power ratio |
 | constraints/ | SDC by level and mode |
 | flow/, tools/, Makefile | the physical flow, one script a stage |
 | scripts/ | CI, `make signoff`, and the helpers of the checks and maps |
