@@ -145,8 +145,8 @@ ASAP7 kit and OpenROAD's flow are used where they are installed
 
 `make gds-pair abstract-ec_pair gds-top` builds both levels from a clean
 checkout into `build/`, through routing, the partition's views and both
-GDS; `make handoff` collects the block's GDS, LEF, Liberty, netlists, SPEF
-and SDC. Each stage reruns only when the content of its inputs changes.
+GDS; `make handoff` collects the block's GDS, the LEF and Liberty views of
+both levels, the netlists, SPEF and SDC. Each stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
