@@ -99,11 +99,41 @@ Results
 The pictures and IR maps drawn by ``make pictures ir-maps`` from run 34 are
 byte for byte those of run 33, so the committed ones stand.
 
+Run at the tag
+--------------
+
+Commit f9c4ba5, tagged ``v1.0``, differs from ba32021 in the README, the
+documents and records, and the hand-off list, which now holds the
+partition's LEF and Liberty views. Run 35 repeated ``make signoff
+RELEASE=1`` from a clean clone at the tag, with ``build`` linked to an
+empty folder. It took 108 minutes (build 427 s, partition 1959 s, top
+3970 s) and ended::
+
+  signoff_pair: SIGNOFF PASS ec_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff_top: SIGNOFF PASS gacrux_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All 17 own-check steps passed. The layouts, the figures of both levels, the
+flat timing table, the IR drops and the figures of the own checks were those
+of run 34. The hand-off held 18 views with their checksums::
+
+  e53782f1f44de87d  gacrux_ec.gds
+  90eaa03b38e1f618  gacrux_ec.lef
+  0ed31551512cfbf8  ec_pair.lef
+  3ec473a0705b96df  gacrux_ec_SS.lib
+  2025e41aa6ac5299  ec_pair_SS.lib
+  84d6f55ed0cf7d50  gacrux_ec.v
+  c20c946b00bf3063  ec_pair.v
+  318ff1c3154994d8  gacrux_ec.spef
+  f7b94eabc037cd48  ec_pair.spef
+
+(the first 16 hex digits of each sha256; the TT and FF views and the five
+SDC files are listed in ``SHA256SUMS`` beside them).
+
 Not checked
 -----------
 
 The drc deck sampled 308 of the top's 1,536 windows and 36 of the
 partition's 150. The SRAM figures remain
 estimates, because the SRAM has only a typical view. The hand-off of run 34
-does not yet hold the partition's LEF and Liberty views, which a later
-commit adds to ``make handoff``.
+did not hold the partition's LEF and Liberty views, which the tagged commit
+adds and run 35 built.

@@ -152,3 +152,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 34,gacrux_ec,sign-off with the release bars,21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_0.rst
 34,gacrux_ec,flat with both levels at SS,13.2,0.0,32.1,,,,,,,release_1_0.rst
 34,gacrux_ec,flat with both levels at FF,168.9,0.0,9.0,,,,,,,release_1_0.rst
+35,ec_pair,sign-off with the release bars at the tag,23.6,0.0,8.4,,0,4553.6,,32181,9.1,release_1_0.rst
+35,gacrux_ec,sign-off with the release bars at the tag,21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_0.rst
+35,gacrux_ec,flat with both levels at SS,13.2,0.0,32.1,,,,,,,release_1_0.rst
+35,gacrux_ec,flat with both levels at FF,168.9,0.0,9.0,,,,,,,release_1_0.rst

@@ -18,7 +18,9 @@ the sign-off command's release bars for the partition `ec_pair` (29 checks
 passed) and for the top `gacrux_ec` (30 checks passed). Every own check
 and its failing variant passed (runs/release_1_0.rst). The pending list is
 empty. Commits after ba32021 change the README, documents and records, and
-add the partition's LEF and Liberty views to the hand-off.
+add the partition's LEF and Liberty views to the hand-off. Run 35 repeated
+the release run from a clean clone of the tagged commit f9c4ba5 and gave the
+same verdicts, layouts and figures, with all 18 hand-off views.
 
 ## Targets and measured results
 
@@ -117,7 +119,7 @@ unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence proof of the placed partition against
 its RTL, the floorplan and scan check, and the sign-off command's early
 constraint checks of both levels. It passed in a fresh clone on commit
-e4f1108 (11 of 11 steps, 22 minutes).
+c28bdc0 (11 of 11 steps, 26 minutes beside a sign-off run).
 
     make signoff
 
