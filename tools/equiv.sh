@@ -7,7 +7,9 @@ database=$2
 shift 2
 
 # Work in the real folder, since the checker refuses a path through a link
-work=$(realpath build)/$level/equiv
+# EQUIV_BUILD names another build folder of the level, with its synthesis stages.
+build_dir=${EQUIV_BUILD:-build/$level}
+work=$(realpath "$build_dir")/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "== equiv: $level, $database against the RTL, in $work"
@@ -31,7 +33,7 @@ timeout 600 gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") --r
 # Write the placed netlist without the chains
 echo "== equiv: netlist"
 EQUIV_DB=$database EQUIV_NETLIST=$work/in/net.v timeout 600 laypnr -exit -no_splash tools/equiv_netlist.tcl
-cp -r "build/$level/stages" "$work/in/stages"
+cp -r "$build_dir/stages" "$work/in/stages"
 
 # An x in the reference may take any value only where the RTL leaves it open
 golden_x=free
