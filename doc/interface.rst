@@ -278,6 +278,70 @@ the steps in force stay at most r - 1, so it walks back down to the setting
 before the step that tripped the guard and holds there. Writing 1 to a
 pair's bit of ``POLICY_RECORD`` clears its record.
 
+Coefficient clear
+-----------------
+
+Added in release 1.1. A write of 1 to ``COEF_CLEAR`` bit 0 sets every
+coefficient of the pair to zero within a few frames, without the 160
+coefficient writes or the BIST run that release 1.0 needed. It follows the
+partition's free-running frame counter, so it also runs on a quiet port, in
+frames that are not used and with ``ADAPT_EN`` clear.
+
+Let the write's request be at the partition's pins in cycle a. Cycles below
+are the partition's, and cycle 0 to 5 of a frame is the phase of its frame
+counter (see "Frame schedule"; the partition input register holds the
+frame's symbol in cycle 3).
+
+.. list-table:: Course of a clear
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - a
+     - write of 1 to ``COEF_CLEAR`` at the partition's pins, with no clear
+       running and ``bist_sel`` low at the partition's input register
+   * - a + 2
+     - the clear runs from here: ``csr_ack`` answers the write without error
+   * - first five cycles 3, from a + 2 on
+     - in the k-th of them (k = 0 to 4) every bank decides a write of zeros
+       into row k, which is made in the write slot of that frame (cycle 5).
+       The LMS write due in that slot is dropped.
+   * - fifth such cycle 3 (s)
+     - last row decided. A read of ``COEF_CLEAR`` whose request is at the
+       pins in cycle s or later returns 0, one before it returns 1.
+
+The figure clear_cycles is s - a. With the frame phase unchanged it is at
+most 31 cycles. A phase change during the clear (a symbol that arrives in
+another cycle than 3, see "Frame schedule") can remove one cycle 3 and so
+add up to 5 cycles. The specified bound is 42 cycles, seven frames, with at
+most one phase change during the clear; each further change can add up to 5
+cycles. The derivation is in Gacrux-EC plan, section Coefficient clear.
+
+While the clear runs:
+
+- The filter reads go on in their slots and see each row as stored, so the
+  estimate of a frame uses the rows whose zeros landed before its reads and
+  the old values of the others.
+- No LMS write is made from a row read in a frame whose cycle 3 is one of the
+  five above, so the write slot after the last cleared row carries none, and a
+  row that the LMS read before its zero landed is never written back.
+  Adaptation afterwards starts from zero. The row counter u still steps after
+  each processed frame.
+- A coefficient read or write to the pair is not made and replies with an
+  error, as while BIST runs.
+- Modes, guard, error power, window count and the policy record are not
+  touched. ``ENERGY[k]`` keeps the value measured when its row was last
+  processed, which can be that of a row read before its zero landed, and is
+  measured again when its row is next processed.
+
+A clear ends early in two cases. ``rst_n`` ends it, ``COEF_CLEAR`` reads 0
+after the reset, and the rows keep what they hold, zeros for those already
+written. BIST ends it in the first cycle in which ``bist_sel`` is high at
+the partition's input register, and leaves every row at zero. A write of 1
+while a clear runs or while BIST runs, and a write of 0, are answered without
+error and do nothing. A write to every pair (target 8) reaches the pairs in
+turn and starts a clear in each.
+
 Resets
 ------
 
@@ -310,8 +374,9 @@ partitions get ``rst_n`` two cycles later through the reset pipeline.
 1149.1, because all flip-flops in the block have a synchronous reset. Hold
 ``trst_n`` low for at least three ``tck`` edges, or hold TMS high for five.
 
-After ``rst_n`` the coefficients are not defined until you write them or run
-BIST, which leaves every row at zero.
+After ``rst_n`` the coefficients are not defined until you write them, run
+BIST, which leaves every row at zero, or, from release 1.1, clear the pair
+with ``COEF_CLEAR``.
 
 Top-level ports
 ---------------
@@ -480,6 +545,9 @@ Errors
        cannot know whether ``rst_n`` cut a packet in two
    * - coefficient access while BIST runs
      - that word's access is not made, and the reply is an error
+   * - coefficient access while a coefficient clear of its pair runs
+       (release 1.1)
+     - that word's access is not made, and the reply is an error
    * - write of ``SEG_MODE`` while the policy owns the pair
      - that word's access is not made, and the reply is an error
    * - an address inside the register space that the map does not list
@@ -543,6 +611,51 @@ Where requests meet
      - while BIST runs, the SRAMs belong to BIST, ``ec_valid`` is low,
        the LMS and coefficient accesses stop (accesses reply with an error),
        and other registers work. BIST leaves every row at zero.
+   * - coefficient clear against the LMS (release 1.1)
+     - the LMS write due in a slot that the clear takes is dropped, and no
+       LMS write is made from a row read in a frame whose cycle 3 the clear
+       takes, so no row read before its zero landed is written back. The
+       write slot after the last cleared row carries no LMS write.
+       Adaptation afterwards starts from zero.
+   * - coefficient clear against the filter's reads
+     - the reads go on and see each row as stored: zero from the frame after
+       its clear slot, the old value before it
+   * - coefficient clear against a coefficient access
+     - the access is not made and replies with an error while the clear
+       runs. An access started before the clear was answered before the
+       write of ``COEF_CLEAR`` reached the pair, because the decoder starts
+       an access only after the previous one has been answered, and a
+       coefficient write is answered after it has landed, so the clear
+       overwrites it
+   * - coefficient clear against a write of ``COEF_CLEAR``
+     - a write of 1 while the clear runs, and a write of 0, do nothing. The
+       clear runs its five rows once
+   * - coefficient clear against a read-modify-write of ``PAIR_CTRL``
+     - ``PAIR_CTRL`` holds no clear bit, so writing back a value read during
+       or after a clear starts nothing. ``ADAPT_EN``, ``ERR_DELAY`` and
+       ``LMS_SHIFT`` take effect as in release 1.0, and the clear runs on
+       whatever they hold
+   * - coefficient clear against a change of frame phase
+     - the clear takes the next cycles 3 that the counter reaches. A frame
+       that the change cuts before its cycle 3 has no write slot and is not
+       counted, which adds up to 5 cycles to the clear
+   * - coefficient clear on a quiet port, with ``ADAPT_EN`` clear or with
+       segments gated
+     - the clear runs the same way and writes every row of every bank,
+       gated segments included
+   * - coefficient clear against BIST
+     - BIST wins: the clear ends in the first cycle of BIST and writes no
+       further row, and BIST leaves every row at zero. A write of 1 to
+       ``COEF_CLEAR`` while BIST runs starts nothing
+   * - coefficient clear against ``rst_n``
+     - the clear ends and ``COEF_CLEAR`` reads 0. Rows already cleared stay
+       zero and the others keep their values
+   * - coefficient clear against the guard, the policy and the monitor
+     - none of them is touched. The policy reads ``ENERGY[k]``, which is
+       measured again when row k is next processed
+   * - write of ``COEF_CLEAR`` to every pair (target 8)
+     - each pair starts its own clear when the write reaches it, in turn.
+       The pairs' clears overlap and end in the order they started
    * - access during a reset
      - the ``cfg_in`` stream is not ready while ``rst_n`` holds the clk
        domain, and TAP accesses of clk-domain status read reset values. A
@@ -553,7 +666,7 @@ Registers
 
 Registers are 32 bits wide. A field not listed reads 0 and ignores writes.
 RO is read-only (writes are accepted and ignored), RW read and write, W1C
-clears where you write 1.
+clears where you write 1, W1S starts an action where you write 1.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -591,6 +704,12 @@ Partition registers
      - RO
      - 0
      - [15:0] windows completed, wrapping
+   * - 0x005
+     - ``COEF_CLEAR``
+     - W1S
+     - 0
+     - [0] coefficient clear running. Writing 1 starts a clear of the pair
+       (see "Coefficient clear"). Added in release 1.1.
    * - 0x020 + k
      - ``SEG_MODE[k]``
      - RW
@@ -749,7 +868,8 @@ Partition ports
    * - ``csr_ack``, ``csr_err``, ``csr_rdata``
      - out
      - 1, 1, 32
-     - answer, one cycle
+     - answer, one cycle. ``csr_rdata`` is the read data when ``csr_err`` is
+       low and is not defined with an error
    * - ``csr_window``
      - out
      - 1
