@@ -268,18 +268,21 @@ ir-maps:
 	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VSS.png && ) true
 
 # Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
+# They are release 1.1's: the released top with the partition of the coefficient clear ECO.
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/gacrux_ec/final.gds $(BUILD)/gacrux_ec/abstract.done $(BUILD)/ec_pair/abstract.done
+HANDOFF_TOP := $(BUILD)/clear/gacrux_ec
+HANDOFF_PAIR := $(BUILD)/clear/ec_pair
+handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/abstract.done $(HANDOFF_PAIR)/abstract.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/gacrux_ec/final.gds $(HANDOFF)/gacrux_ec.gds
-	cp $(BUILD)/gacrux_ec/gacrux_ec.lef $(BUILD)/gacrux_ec/gacrux_ec_SS.lib $(BUILD)/gacrux_ec/gacrux_ec_TT.lib \
-	  $(BUILD)/gacrux_ec/gacrux_ec_FF.lib $(HANDOFF)/
-	cp $(BUILD)/ec_pair/ec_pair.lef $(BUILD)/ec_pair/ec_pair_SS.lib $(BUILD)/ec_pair/ec_pair_TT.lib \
-	  $(BUILD)/ec_pair/ec_pair_FF.lib $(HANDOFF)/
-	cp $(BUILD)/gacrux_ec/final.v $(HANDOFF)/gacrux_ec.v
-	cp $(BUILD)/ec_pair/final.v $(HANDOFF)/ec_pair.v
-	cp $(BUILD)/gacrux_ec/final.spef $(HANDOFF)/gacrux_ec.spef
-	cp $(BUILD)/ec_pair/final.spef $(HANDOFF)/ec_pair.spef
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gacrux_ec.gds
+	cp $(HANDOFF_TOP)/gacrux_ec.lef $(HANDOFF_TOP)/gacrux_ec_SS.lib $(HANDOFF_TOP)/gacrux_ec_TT.lib \
+	  $(HANDOFF_TOP)/gacrux_ec_FF.lib $(HANDOFF)/
+	cp $(HANDOFF_PAIR)/ec_pair.lef $(HANDOFF_PAIR)/ec_pair_SS.lib $(HANDOFF_PAIR)/ec_pair_TT.lib \
+	  $(HANDOFF_PAIR)/ec_pair_FF.lib $(HANDOFF)/
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/gacrux_ec.v
+	cp $(HANDOFF_PAIR)/final.v $(HANDOFF)/ec_pair.v
+	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/gacrux_ec.spef
+	cp $(HANDOFF_PAIR)/final.spef $(HANDOFF)/ec_pair.spef
 	cp constraints/gacrux_ec_*.sdc $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
@@ -291,3 +294,6 @@ signoff:
 # Own checks that keep their rules beside their scripts
 include $(wildcard tests/*/rules.mk)
 
+
+# Release 1.1, the coefficient clear
+include eco/eco.mk
