@@ -311,9 +311,9 @@ frame's symbol in cycle 3).
        pins in cycle s or later returns 0, one before it returns 1.
 
 The figure clear_cycles is s - a. With the frame phase unchanged it is at
-most 31 cycles. A phase change during the clear (a symbol that arrives in
-another cycle than 3, see "Frame schedule") can remove one cycle 3 and so
-add up to 5 cycles. The specified bound is 42 cycles, seven frames, with at
+most 31 cycles. A phase change during the clear can remove one cycle 3 and so
+add up to 5 cycles: when the input register holds a symbol in another cycle
+than 3, the next cycle is cycle 4 of a new frame (see "Frame schedule"). The specified bound is 42 cycles, seven frames, with at
 most one phase change during the clear; each further change can add up to 5
 cycles. The derivation is in Gacrux-EC plan, section Coefficient clear.
 
@@ -328,7 +328,10 @@ While the clear runs:
   Adaptation afterwards starts from zero. The row counter u still steps after
   each processed frame.
 - A coefficient read or write to the pair is not made and replies with an
-  error, as while BIST runs.
+  error, as while BIST runs. This holds for a request at the pins in cycle
+  a + 1 to s - 1, the cycles in which a read of ``COEF_CLEAR`` returns 1. An
+  access whose request is in cycle s or later is made, and sees every row
+  as cleared.
 - Modes, guard, error power, window count and the policy record are not
   touched. ``ENERGY[k]`` keeps the value measured when its row was last
   processed, which can be that of a row read before its zero landed, and is
