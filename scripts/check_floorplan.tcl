@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
-set stage_input place_detail
+# Check the placed partition, or the stage that CHECK_STAGE names
+set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place_detail"}]
 source flow/setup.tcl
 set block [ord::get_db_block]
 set failures {}
@@ -25,17 +26,27 @@ foreach {name layer} [list max_routing_layer $max_routing_layer supply_pin_layer
 }
 
 # Measure utilization as cells, taps and SRAMs over the core
+# Skip the fillers of a routed layout, which would count its whole free area.
 step "utilization"
 set core [$block getCoreArea]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 set placed [expr {100.0 * $area / ([$core dx] * [$core dy])}]
-puts [format "  %.1f%% placed" $placed]
-if {abs($placed - 100 * $utilization) > 2.0} {
-  fail [format "placed utilization %.1f%% is not %.0f%% +- 2" $placed [expr {100 * $utilization}]]
+puts [format "  %.1f%% of the core in cells at %s" $placed $stage_input]
+
+# Judge utilization only on the placed database, since the target leaves out the clock tree and later repair
+if {$stage_input eq "place_detail"} {
+  if {abs($placed - 100 * $utilization) > 2.0} {
+    fail [format "placed utilization %.1f%% is not %.0f%% +- 2" $placed [expr {100 * $utilization}]]
+  }
+} else {
+  puts "  SKIPPED: placed utilization is not judged at $stage_input, which holds the clock tree and repair cells"
 }
 
 # Check SRAM orientation, pin edge and keep-out

@@ -8,6 +8,7 @@ top=${1:-build/gacrux_ec/final.v}
 pair=${2:-build/ec_pair/final.v}
 work=${BIST_WORK:-${CHECK_WORK:-build/own}/bist}
 gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
+bench=${BENCH_DIR:-tb}
 starts=${BIST_STARTS:-random:1 random:2 random:3 ones}
 # Name the SRAM that the planted fault must flag (PAIR:BANK or none), then the SRAMs to fault one at a time (all or none)
 fault_expect=${FAULT_EXPECT:-5:1}
@@ -28,9 +29,9 @@ fail() {
 tests/gates/netlist.sh "$top" "$pair" "$gates" || { echo "bist: FAIL, no netlist to simulate"; exit 1; }
 {
   cat "$gates/design.f"
-  echo tb/ec_model_pkg.sv
-  echo tb/gacrux_ec_pins.sv
-  echo tb/gacrux_ec_tb.sv
+  echo "$bench/ec_model_pkg.sv"
+  echo "$bench/gacrux_ec_pins.sv"
+  echo "$bench/gacrux_ec_tb.sv"
   echo tests/bist/sram_probe.sv
 } > "$work/files.f"
 

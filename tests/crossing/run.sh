@@ -5,14 +5,16 @@ cd "$(dirname "$0")/../.."
 
 # Take the limit in cycles as the first argument
 limit=${1:-12}
-work=build/tb2/crossing
+work=${CROSSING_WORK:-build/tb2/crossing}
+rtl=${RTL_DIR:-rtl}
+bench=${BENCH_DIR:-tb}
 mkdir -p "$work"
 
 # Build the simulation
 echo "crossing: building in $work"
 if ! timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --top-module crossing_tb -Mdir "$work/obj" -j 4 \
-    sim/fakeram7_fault_pkg.sv sim/fakeram7_64x256.sv tb/ec_model_pkg.sv rtl/*.sv \
+    sim/fakeram7_fault_pkg.sv sim/fakeram7_64x256.sv "$bench/ec_model_pkg.sv" "$rtl"/*.sv \
     "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     tests/crossing/crossing_tb.sv > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"

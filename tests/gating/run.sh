@@ -4,8 +4,10 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Simulate the RTL under the bench's idle test with the gating probes: run.sh [RTL_FOLDER]
-# RTL_FOLDER holds copies of the design's sources to use in place of rtl/ (the bad variants).
-rtl=${1:-rtl}
+# RTL_FOLDER holds copies of the design's sources to use in place of those that DESIGN_JSON lists (the bad variants).
+rtl=${1:-}
+design=${DESIGN_JSON:-design.json}
+bench=${BENCH_DIR:-tb}
 work=${GATING_WORK:-${CHECK_WORK:-build/own}/gating}
 mkdir -p "$work"
 start=$SECONDS
@@ -21,15 +23,15 @@ fail() {
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl/|"
-  echo tb/ec_model_pkg.sv
-  echo tb/gacrux_ec_pins.sv
-  echo tb/gacrux_ec_tb.sv
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | sed "${rtl:+s|^.*/|$rtl/|}"
+  echo "$bench/ec_model_pkg.sv"
+  echo "$bench/gacrux_ec_pins.sv"
+  echo "$bench/gacrux_ec_tb.sv"
   echo tests/gating/gating_probe.sv
 } > "$work/files.f" || exit 1
 
 # Run the idle test, in which both ports go quiet with adaptation frozen between refresh bursts
-echo "gating: simulating $rtl with +test=idle in $work"
+echo "gating: simulating ${rtl:-the RTL of $design} with +test=idle in $work"
 SIM_TIMEOUT=${SIM_TIMEOUT:-900} tools/sim.sh gacrux_ec_tb "$work/files.f" 1 +test=idle > "$work/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$work/sim.log" || grep -q "BENCH FAIL" "$work/sim.log"; then

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 work=${CHECK_WORK:-build/own}/gating_bad
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$work"
 failures=0
 
@@ -12,7 +13,7 @@ variant() {
   local name=$1 file=$2 old=$3 new=$4
   rm -rf "$work/$name"
   mkdir -p "$work/$name"
-  cp rtl/*.sv "$work/$name/"
+  cp "$rtl"/*.sv "$work/$name/"
   python3 - "$work/$name/$file" "$old" "$new" <<'PY' || exit 1
 import sys
 path, old, new = sys.argv[1:]

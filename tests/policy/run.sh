@@ -5,6 +5,8 @@ cd "$(dirname "$0")/../.."
 
 # Simulate the RTL under the bench's frame-rate policy test: run.sh [+PLUSARG ...]
 work=${POLICY_WORK:-${CHECK_WORK:-build/own}/policy}
+design=${DESIGN_JSON:-design.json}
+bench=${BENCH_DIR:-tb}
 window_errors=8192
 mkdir -p "$work"
 start=$SECONDS
@@ -20,10 +22,10 @@ fail() {
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
-  echo tb/ec_model_pkg.sv
-  echo tb/gacrux_ec_pins.sv
-  echo tb/gacrux_ec_tb.sv
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
+  echo "$bench/ec_model_pkg.sv"
+  echo "$bench/gacrux_ec_pins.sv"
+  echo "$bench/gacrux_ec_tb.sv"
   echo tests/policy/frame_probe.sv
 } > "$work/files.f" || exit 1
 

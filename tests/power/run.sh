@@ -11,6 +11,7 @@ pair=${3:-build/ec_pair/final.v}
 pair_spef=${4:-build/ec_pair/final.spef}
 work=${POWER_WORK:-${CHECK_WORK:-build/own}/power}
 gates=${GATES_WORK:-${CHECK_WORK:-build/own}/gates}
+bench=${BENCH_DIR:-tb}
 seed=${SEED:-1}
 workload_cycles=${WORKLOAD_CYCLES:-6000}
 # Let the bad runs change what is measured as idle and where the activity is read
@@ -54,9 +55,9 @@ fi
 tests/gates/netlist.sh "$views/gacrux_ec.v" "$views/ec_pair.v" "$gates" || fail "no netlist to simulate"
 {
   cat "$gates/design.f"
-  echo tb/ec_model_pkg.sv
-  echo tb/gacrux_ec_pins.sv
-  echo tb/gacrux_ec_tb.sv
+  echo "$bench/ec_model_pkg.sv"
+  echo "$bench/gacrux_ec_pins.sv"
+  echo "$bench/gacrux_ec_tb.sv"
 } > "$work/files.f"
 
 # Simulate one run of the bench, and its activity over the window of its FIGURE lines: measure NAME TEST [+PLUSARG ...]

@@ -32,11 +32,11 @@ fi
     echo "$top"
   else
     echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    # Take the RTL list from RESET_RTL where it is given
+    # Take the RTL list from RESET_RTL where it is given, else from DESIGN_JSON
     if [ -n "${RESET_RTL:-}" ]; then
       cat "$RESET_RTL"
     else
-      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"
     fi
   fi
   echo tests/reset/reset_tb.sv

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 pair=${1:-build/ec_pair/place_detail.v}
 top=${2:-build/gacrux_ec/place_detail.v}
 work=${CHECK_WORK:-build/own}/reset_bad
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$work"
 failures=0
 
@@ -28,13 +29,14 @@ expect_fail() {
 }
 
 # Remove the partitions' reset: the pipeline drives them out of reset from the start
-sed 's/pair_rst_n <= {8{clk_rst_n}};/pair_rst_n <= {8{1'"'"'b1}};/' rtl/gacrux_ec_reset.sv > "$work/gacrux_ec_reset.sv"
-if cmp -s rtl/gacrux_ec_reset.sv "$work/gacrux_ec_reset.sv"; then
+reset_rtl=$(python3 -c 'import json, sys; print(*[f for f in json.load(open(sys.argv[1]))["files"] if f.endswith("/gacrux_ec_reset.sv")])' "$design")
+sed 's/pair_rst_n <= {8{clk_rst_n}};/pair_rst_n <= {8{1'"'"'b1}};/' "$reset_rtl" > "$work/gacrux_ec_reset.sv"
+if [ ! -s "$reset_rtl" ] || cmp -s "$reset_rtl" "$work/gacrux_ec_reset.sv"; then
   echo "reset_bad: FAIL, the reset pipeline's line was not found"
   exit 1
 fi
-python3 -c 'import json, sys; print("\n".join(sys.argv[1] if f == "rtl/gacrux_ec_reset.sv" else f for f in json.load(open("design.json"))["files"]))' \
-  "$work/gacrux_ec_reset.sv" > "$work/no_pair_reset.f"
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] if f == sys.argv[2] else f for f in json.load(open(sys.argv[3]))["files"]))' \
+  "$work/gacrux_ec_reset.sv" "$reset_rtl" "$design" > "$work/no_pair_reset.f"
 expect_fail no_pair_reset env RESET_RTL="$work/no_pair_reset.f" tests/reset/run.sh
 
 # Hold rst_n for two edges, too few to reach the partitions before the watch starts
