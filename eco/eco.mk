@@ -2,7 +2,7 @@
 
 include tools/clear.mk
 
-.PHONY: clear-sources clear-edit clear-pair clear-top clear-equivalence clear-equivalence-bad clear-start-bad
+.PHONY: clear-start clear-sources clear-edit clear-pair clear-top clear-equivalence clear-equivalence-bad clear-start-bad clear-picture
 CLEAR := $(BUILD)/clear
 CLEAR_PATCHES := eco/rtl.patch eco/tb.patch
 
@@ -100,3 +100,13 @@ clear-start-bad: $(RELEASED)
 	  > $(CLEAR)/start_bad/check.log 2>&1
 	grep -q "start_bad/final.def: FAILED" $(CLEAR)/start_bad/check.log
 	@echo "clear-start-bad: the start check failed on a changed DEF, as it must"
+
+# Picture of the ECO'd partition with the added cells marked in red
+doc/pictures/ec_pair_clear.png: $(CLEAR_PAIR)/final.def eco/clear_picture.tcl eco/clear_marks.py
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CLEAR_PAIR) PICTURE_PNG=$(CLEAR_PAIR)/picture.png \
+	  timeout 600 openroad -no_init -exit eco/clear_picture.tcl > $(CLEAR_PAIR)/picture.log 2>&1
+	$(PYTHON_EXE) eco/clear_marks.py $(CLEAR_PAIR)/picture.png $(CLEAR_PAIR)/clear_edit.rpt \
+	  --die 143.37 98.28 --resolution 0.22 --out $@
+clear-picture: doc/pictures/ec_pair_clear.png
+clear-start: $(CLEAR)/start.done
