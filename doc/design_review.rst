@@ -5,7 +5,8 @@ Each fault below was found by working a concrete case through the plan, and
 its row gives the failing case. Rows R1 to R12 come from the review of the
 plan and rows S1 to S3 from a second review. Row B1 was found when the plan
 was derived again at ``BANKS`` = 2, and row C1 when the SRAM's timing was
-compared with the kit's corners during closure. All fixes are now in the plan
+compared with the kit's corners during closure. Rows E1 to E5 come from the
+review of the plan's section on release 1.1, the coefficient clear. All fixes are now in the plan
 and the specification. The last column gives the result of the test or run
 that covers the row, or "not yet run" until that run has been made.
 
@@ -223,3 +224,60 @@ that covers the row, or "not yet run" until that run has been made.
        derated by corner). The whole run of commit 0fc3ae5 passes the
        partition's ``slack`` (setup +23.6 ps at SS, hold +8.4 ps at FF) and
        ``sdc``, and flat timing passes in all modes at SS and FF.
+   * - E1
+     - serious
+     - An adapting port, LMS row counter at 0 when the clear's first row
+       lands. Each clear slot drops the LMS write due there, but in the last
+       clear frame the LMS reads row 4 in cycle 3, before its zero lands, and
+       its job lands in the next slot, which the clear no longer takes. Row 4
+       of every bank, the tap-0 echo and NEXT segments, gets its old value
+       back in one clear of five.
+     - No LMS write is created from a row read while the clear runs, and any
+       due in a clear slot is dropped: each bank clears its write job while
+       the clear runs, so a row read before its zero landed is never written
+       back (Gacrux-EC plan, section Release 1.1: coefficient clear).
+     - bench, a clear on an adapting port started at each value of the LMS
+       row counter, then every coefficient of the pair read back as zero
+     - not yet run
+   * - E2
+     - serious
+     - The first bound of 36 cycles counted six frames, with no margin. A
+       port that restarts its symbols in another phase during the clear, the
+       retrain case, lengthens one frame by up to 5 cycles.
+     - A bound of 42 cycles, seven frames, with at most one phase change
+       during the clear. Each further change can add up to 5 cycles.
+     - bench FIGURE clear_cycles against the sign-off goal of 42, with one
+       clear across a phase change
+     - not yet run
+   * - E3
+     - serious
+     - A clear bit in the RW ``PAIR_CTRL`` reads 1 while running, so a
+       read-modify-write of ``PAIR_CTRL`` (to change ``LMS_SHIFT``, say)
+       could write 1 back after the clear ended and wipe a converged
+       canceller on a live link, depending only on the engine's latency.
+     - A register of its own, ``COEF_CLEAR`` at 0x005, write 1 to start.
+       ``PAIR_CTRL`` is unchanged.
+     - bench, a read-modify-write of ``PAIR_CTRL`` during and after a clear
+       starts no second clear
+     - not yet run
+   * - E4
+     - moderate
+     - The obvious clock for the new flops is a neighbour's. The
+       ``PAIR_CTRL`` flops are on a branch enabled only by register writes,
+       and most flops near the SRAM port on the LMS branch, which is off on
+       a quiet port with adaptation frozen, the case the clear is for. On
+       either, the clear never ends.
+     - The new flops take the leaf of the ungated clock tree that clocks the
+       nearest SRAM port register.
+     - bench, a clear on a quiet port with adaptation frozen; equivalence of
+       the ECO'd netlist with the patched RTL
+     - not yet run
+   * - E5
+     - minor
+     - Four new scan flops stitched into the nearest chain leave chain
+       lengths four or five apart, which the floorplan and scan check fails.
+     - The new flops are spread over the chains, shortest first, so that no
+       two differ by more than one.
+     - floorplan and scan check and the scan shift simulation on the ECO'd
+       partition
+     - not yet run

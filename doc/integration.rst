@@ -149,6 +149,21 @@ Gacrux-EC interface, section Configuration stream. Note these points:
 * Each pair has 10 segments of 16 coefficients, so its segment registers run
   from k = 0 to 9 and its coefficients take addresses 0x100 to 0x19F.
 
+Coefficient clear
+-----------------
+
+From release 1.1 each pair has ``COEF_CLEAR`` at address 0x005. A write of 1
+zeroes the pair's 160 coefficients in the write slots of the next five
+frames, on a quiet port and with adaptation frozen too. A write to target 8
+clears all eight pairs. Use it after power-up, or when one port retrains,
+in place of 160 coefficient writes a pair or a BIST run, which stops both
+ports. Bit 0 reads 1 while the clear runs. It reads 0 at most 42 cycles
+after the write reaches the pair, with at most one change of the port's
+frame phase in between, so you can poll it or wait. A coefficient access to
+the pair during the clear is refused with an error. Adaptation goes on from
+zero once the clear has ended (Gacrux-EC interface, section Coefficient
+clear).
+
 Test access
 -----------
 
@@ -180,6 +195,16 @@ zero, before you rely on the cancelled samples.
 
 Hand-off views
 --------------
+
+Release 1.1 changes the partition by a functional ECO and keeps the top as
+released. For the integrator the register map gains ``COEF_CLEAR``, and the
+GDS of the block, the partition's netlist and SPEF and the Liberty views of
+both levels change. The pins, the LEF views of both levels, the top's
+netlist, DEF and SPEF and the SDC files are those of release 1.0. The
+partition's scan chains hold 1,179, 1,178, 1,178 and 1,178 flops, one or two
+more than in release 1.0, so regenerate the scan patterns from the
+partition's new netlist.
+
 
 ``make handoff`` builds the views below into ``handoff`` in the build folder,
 with a list of their sha256 checksums in ``SHA256SUMS``. It needs the top's
