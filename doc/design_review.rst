@@ -238,7 +238,10 @@ that covers the row, or "not yet run" until that run has been made.
        back (Gacrux-EC plan, section Release 1.1: coefficient clear).
      - bench, a clear on an adapting port started at each value of the LMS
        row counter, then every coefficient of the pair read back as zero
-     - not yet run
+     - bench ``+test=clear`` passes on the patched RTL in the sign-off of
+       both ECO levels (runs 36 and 37). A copy of the RTL that writes back
+       rows read during the clear fails both clear runs (COEF[0][0] reads
+       ff80 after the clear at u = 0).
    * - E2
      - serious
      - The first bound of 36 cycles counted six frames, with no margin. A
@@ -248,7 +251,9 @@ that covers the row, or "not yet run" until that run has been made.
        during the clear. Each further change can add up to 5 cycles.
      - bench FIGURE clear_cycles against the sign-off goal of 42, with one
        clear across a phase change
-     - not yet run
+     - the bench times 17 clears to the cycle, worst 36 cycles across a
+       phase change, and the partition's sign-off ``goals`` passes
+       ``bench_max_clear_cycles`` 36 against 42 (run 36)
    * - E3
      - serious
      - A clear bit in the RW ``PAIR_CTRL`` reads 1 while running, so a
@@ -259,7 +264,9 @@ that covers the row, or "not yet run" until that run has been made.
        ``PAIR_CTRL`` is unchanged.
      - bench, a read-modify-write of ``PAIR_CTRL`` during and after a clear
        starts no second clear
-     - not yet run
+     - bench ``+test=clear`` passes on the patched RTL (runs 36 and 37),
+       with read-modify-writes of ``PAIR_CTRL`` inside a clear, across its
+       end and after it
    * - E4
      - moderate
      - The obvious clock for the new flops is a neighbour's. The
@@ -271,7 +278,11 @@ that covers the row, or "not yet run" until that run has been made.
        nearest SRAM port register.
      - bench, a clear on a quiet port with adaptation frozen; equivalence of
        the ECO'd netlist with the patched RTL
-     - not yet run
+     - bench ``+test=clear`` passes with a clear on a quiet port with
+       ``ADAPT_EN`` clear (runs 36 and 37). The four new flops are on
+       ``clknet_leaf_17_clk``, a leaf of the ungated tree, and the ECO'd
+       partition is proved equal to the patched RTL by sign-off ``equiv``
+       and ``rtl`` (run 36) and by ``make clear-equivalence``.
    * - E5
      - minor
      - Four new scan flops stitched into the nearest chain leave chain
@@ -280,4 +291,6 @@ that covers the row, or "not yet run" until that run has been made.
        two differ by more than one.
      - floorplan and scan check and the scan shift simulation on the ECO'd
        partition
-     - not yet run
+     - ``make clear-floorplan`` passes with chains of 1,179, 1,178, 1,178
+       and 1,178 flops, and ``make clear-scan`` shifts every chain with no
+       bit wrong (run 36, runs/clear_eco.rst)

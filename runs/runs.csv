@@ -156,3 +156,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 35,gacrux_ec,sign-off with the release bars at the tag,21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_0.rst
 35,gacrux_ec,flat with both levels at SS,13.2,0.0,32.1,,,,,,,release_1_0.rst
 35,gacrux_ec,flat with both levels at FF,168.9,0.0,9.0,,,,,,,release_1_0.rst
+36,ec_pair,ECO edit to final (eco/clear_edit.tcl and the release's fill and final stages),15.3,0.0,9.0,,0,,56.8,32240,9.1,clear_eco.rst
+36,ec_pair,sign-off of release 1.1 (recording),23.4,0.0,8.4,,0,4560.7,,32240,9.1,clear_eco.rst
+36,gacrux_ec,flat with both levels at SS (release 1.1),15.0,0.0,32.1,,,,,,,clear_eco.rst
+36,gacrux_ec,flat with both levels at FF (release 1.1),170.1,0.0,9.0,,,,,,,clear_eco.rst
+37,gacrux_ec,sign-off of release 1.1 (recording; frozen stopped),21.4,0.0,12.2,,0,1678.8,,10982,6.2,clear_eco.rst
+38,ec_pair,release 1.0 configuration on the rebuilt release 1.0 layout,23.6,0.0,8.4,,0,4553.6,,32181,9.1,clear_eco.rst

@@ -18,6 +18,26 @@ ec_pair,setup_slack_ns,0.023573
 ec_pair,synth_cells,28942
 ec_pair,timed_endpoints,34838
 ec_pair,wire_length_um,188558
+ec_pair-clear,bench_clear_cycles,36
+ec_pair-clear,bench_cycles_per_sample,6
+ec_pair-clear,bench_echo_latency_cycles,13
+ec_pair-clear,bench_idle_from_ns,4409
+ec_pair-clear,bench_idle_to_ns,11730
+ec_pair-clear,bench_lms_residual_db,-9.9
+ec_pair-clear,bench_workload_from_ns,1838
+ec_pair-clear,bench_workload_to_ns,26928
+ec_pair-clear,cell_area_um2,4560.68
+ec_pair-clear,core_area_um2,10064.3
+ec_pair-clear,die_area_um2,14090.4
+ec_pair-clear,excepted_endpoints,0
+ec_pair-clear,exceptions,4
+ec_pair-clear,hold_slack_ns,0.008387
+ec_pair-clear,period_ns,0.833333
+ec_pair-clear,power_mw,23.0955
+ec_pair-clear,setup_slack_ns,0.023435
+ec_pair-clear,synth_cells,28151
+ec_pair-clear,timed_endpoints,34872
+ec_pair-clear,wire_length_um,189179
 gacrux_ec,bench_cycles_per_sample,6
 gacrux_ec,bench_echo_latency_cycles,13
 gacrux_ec,bench_idle_from_ns,4409
@@ -38,3 +58,24 @@ gacrux_ec,setup_slack_ns,0.021385
 gacrux_ec,synth_cells,6648
 gacrux_ec,timed_endpoints,18649
 gacrux_ec,wire_length_um,303545
+gacrux_ec-clear,bench_clear_cycles,36
+gacrux_ec-clear,bench_cycles_per_sample,6
+gacrux_ec-clear,bench_echo_latency_cycles,13
+gacrux_ec-clear,bench_idle_from_ns,4409
+gacrux_ec-clear,bench_idle_to_ns,11730
+gacrux_ec-clear,bench_lms_residual_db,-9.9
+gacrux_ec-clear,bench_workload_from_ns,1838
+gacrux_ec-clear,bench_workload_to_ns,26928
+gacrux_ec-clear,cell_area_um2,1678.81
+gacrux_ec-clear,core_area_um2,147055
+gacrux_ec-clear,die_area_um2,147055
+gacrux_ec-clear,excepted_endpoints,126
+gacrux_ec-clear,exceptions,12
+gacrux_ec-clear,hold_slack_ns,0.012196
+gacrux_ec-clear,max_delays_ns,0.833333
+gacrux_ec-clear,period_ns,0.833333
+gacrux_ec-clear,power_mw,187.444
+gacrux_ec-clear,setup_slack_ns,0.021385
+gacrux_ec-clear,synth_cells,6648
+gacrux_ec-clear,timed_endpoints,18649
+gacrux_ec-clear,wire_length_um,303545
