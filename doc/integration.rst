@@ -12,7 +12,9 @@ since two banks a partition came nearest to the target size. The floorplan,
 the clocking and the grid are derived in Gacrux-EC plan. Every figure on
 this page comes from run 33, the whole sign-off of both levels on commit
 0fc3ae5, unless another run is named. Run 34, the release run of 1.0 on
-commit ba32021, gave the same layout and the same figures.
+commit ba32021, gave the same layout and the same figures. Release 1.1 keeps
+the top and its figures, and changes the partition as the sections
+Coefficient clear and Hand-off views say (runs 36 and 37).
 
 .. list-table:: Pins
    :header-rows: 1

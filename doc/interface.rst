@@ -945,4 +945,7 @@ RTL freeze
 The RTL that this page describes was frozen at commit f13b9a0. After the
 freeze, an RTL change needs a reason from a sign-off report, a review or a
 failing test, and is listed here with that reason. No change has been made
-since the freeze.
+to ``rtl/`` since the freeze. Release 1.1 adds the coefficient clear, a new
+function, as the patch ``eco/rtl.patch`` on a copy of the frozen RTL: the
+new unit ``ec_pair_clear`` and its connections in ``ec_pair``,
+``ec_pair_regs`` and ``ec_pair_bank``. The top's RTL is unchanged.
