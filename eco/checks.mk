@@ -57,7 +57,7 @@ clear-flat-timing-bad: $(CLEAR_ROUTED) $(CLEAR_SPEF)
 	BUILD=$(CLEAR) CHECK_WORK=$(CLEAR_CHECKS) tests/flat/run_bad.sh
 
 # Floorplan and scan targets of the routed partition
-# The bad run must fail on the utilization setting itself, since the routed layout can miss other targets too.
+# The bad run must fail on the utilization setting itself, which is judged at every stage.
 CLEAR_FLOORPLAN := $(CLEAR_CHECKS)/floorplan
 clear-floorplan: $(CLEAR_PAIR)/final.odb
 	mkdir -p $(CLEAR_FLOORPLAN)

@@ -131,7 +131,9 @@ partition at two, three and four banks and the error-crossing, reset,
 clock-gating and policy simulations, each on the released RTL and on the
 patched one, the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
-sign-off command's early constraint checks of both levels.
+sign-off command's early constraint checks of both levels. It passed in a
+fresh clone of commit 7c9fdf7, which holds every script of release 1.1
+(20 of 20 steps, 40 minutes beside a sign-off run).
 
     make signoff
 
