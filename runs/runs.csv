@@ -162,3 +162,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 36,gacrux_ec,flat with both levels at FF (release 1.1),170.1,0.0,9.0,,,,,,,clear_eco.rst
 37,gacrux_ec,sign-off of release 1.1 (recording; frozen stopped),21.4,0.0,12.2,,0,1678.8,,10982,6.2,clear_eco.rst
 38,ec_pair,release 1.0 configuration on the rebuilt release 1.0 layout,23.6,0.0,8.4,,0,4553.6,,32181,9.1,clear_eco.rst
+39,ec_pair,release run of 1.1 with the release bars,23.4,0.0,8.4,,0,4560.7,,32240,9.1,release_1_1.rst
+39,gacrux_ec,release run of 1.1 with the release bars (frozen and goals open as tool items),21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_1.rst

@@ -22,14 +22,19 @@ routes only the nets that it touched. The top is the released one, with
 the new partition inside.
 
 Release 1.1 is **signed off at the partition and open at the top** on one
-item that the sign-off command cannot judge. The partition's sign-off gives
-SIGNOFF PASS (run 36, 29 checks passed, with its `frozen` table and goals
-met). The top's passes every check but `frozen` and the two goals that read
-its figures (run 37, 28 checks passed): the top is release 1.0's byte for
-byte, and the `frozen` check refuses a start whose bytes equal the final
-layout. These stay open as tool items in signoff/pending, and
-`make clear-start`, which compares the top's DEF and GDS with release 1.0's
-checksums, stands in.
+item that the sign-off command cannot judge. Run 39, one
+`make signoff RELEASE=1` from a clean clone of commit 6f42a20, rebuilt
+release 1.0 byte for byte, applied the ECO and gave, under the release bars,
+SIGNOFF PASS for the partition `ec_pair` (30 checks passed, with its
+`frozen` table and goals met) and, for the top `gacrux_ec`, 29 checks passed
+and `frozen` and `goals` failed (runs/release_1_1.rst). The top is release
+1.0's byte for byte, and the `frozen` check refuses a start whose bytes
+equal the final layout, so it measures nothing and the two goals that read
+its figures have none. These three items stand in signoff/pending as tool
+items, and `make clear-start`, which compares the top's DEF and GDS with
+release 1.0's checksums, stands in. Every own check of release 1.1 passed
+(20 of 20). Commits after 6f42a20 change documents, records and comments
+only.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -37,9 +42,11 @@ buildable from that commit, and its sign-off configurations
 
 ## Targets and measured results
 
-Release 1.1's figures come from run 36 (the ECO build and the partition's
-sign-off), run 37 (the top's sign-off) and the own checks of release 1.1,
-all on the layout that commit ab85bbc builds (its ECO stage has not changed since). Release 1.0's are those of
+Release 1.1's figures come from run 39, the release run from a clean clone
+of commit 6f42a20, whose layouts and figures are those of run 36 (the ECO
+build, the own checks and the partition's sign-off) and run 37 (the top's
+sign-off). The own checks' figures are from run 36, and run 39 passed them
+all again. Release 1.0's are those of
 run 35. The limits are the locked ones of release 1.0, unchanged.
 
 | target | limit | release 1.0 (run 35) | release 1.1 | source | status |
@@ -89,9 +96,8 @@ Open:
   clear-start` stands in, and fails on a DEF changed by one character
   (`make clear-start-bad`). Under the release bars these items fail the
   top's run.
-- The release run of 1.1, one `make signoff RELEASE=1` from a clean clone
-  at the release commit, has not been made at this commit. Under the
-  release bars the top's tool items above fail its run.
+- Run 39, the release run of 1.1, therefore ends with SIGNOFF FAIL at the
+  top on those three items alone, and `make signoff` exits with an error.
 
 Known weaknesses of the checks:
 
