@@ -238,10 +238,12 @@ that covers the row, or "not yet run" until that run has been made.
        back (Gacrux-EC plan, section Release 1.1: coefficient clear).
      - bench, a clear on an adapting port started at each value of the LMS
        row counter, then every coefficient of the pair read back as zero
-     - bench ``+test=clear`` passes on the patched RTL in the sign-off of
-       both ECO levels (runs 36 and 37). A copy of the RTL that writes back
-       rows read during the clear fails both clear runs (COEF[0][0] reads
-       ff80 after the clear at u = 0).
+     - bench ``+test=clear`` reads all 160 coefficients of the pair back as
+       zero after each of the five clears (u = 0 to 4), and passes on the
+       patched RTL (run 42, and the sign-off of both ECO levels in the
+       release run, run 43). A copy of the RTL that writes back rows read during the
+       clear fails both clear runs (COEF[0][0] reads ff80 after the clear at
+       u = 0, found in run 36 with the bench of then).
    * - E2
      - serious
      - The first bound of 36 cycles counted six frames, with no margin. A

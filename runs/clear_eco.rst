@@ -248,6 +248,60 @@ the first floorplan run, below.
      - pass
      - pass
 
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws its mutants from the patched RTL. Both
+levels passed its bars, with these survivors (partition: run 36, and run 42
+with the bench that reads every coefficient after each clear; top: run 37):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - test
+   * - partition, 10
+     - ``lms_gate.enable`` held at 1
+     - ``make clear-gating``: the update branch clocks where it must hold
+   * - partition, 17
+     - ``datapath_gate.enable`` held at 1
+     - ``make clear-gating``: the datapath clocks where it must hold
+   * - partition, 21
+     - ``history_live`` held at 0 in ``sram_skip`` of bank 1
+     - none; it drops only row 4 reads of frames that give no sample and no
+       update (record Clock gating in low-power idle, section Survivor 20)
+   * - partition, 92
+     - ``~lms_here`` inverted in ``read_speculative`` of bank 1
+     - ``make clear-gating``: row 4 read and operands captured where they
+       must hold
+   * - top, 29
+     - ``decide_row[2]`` held at 0 in ``read_speculative`` of ``u_pair1``
+     - ``make clear-gating``: as 92
+   * - top, 99
+     - ``~bist_sel_reg`` held at 1 in ``lms_here`` of bank 0 of ``u_pair5``,
+       so that the LMS read decision ignores BIST
+     - none possible; it changes no output (below)
+
+Survivors 10, 17, 92 and 29 are release 1.0's, renumbered; the patch moved
+their lines. ``make clear-gating-bad`` writes each of them into a copy of the
+patched RTL, and the gating check fails on each (run 42).
+
+Survivor 99 is new in the draw, not in the design: the term that it removes
+was in release 1.0 and is not touched by the patch. ``read_lms`` goes only
+to its bank (ec_pair.sv), and the bank's ``bist_sel`` input is the same
+register ``bist_sel_reg``. The bank uses ``read_lms`` in two places
+(ec_pair_bank.sv). It sets ``lms_issued`` only in the branch where
+``bist_sel`` is low, and clears it where ``bist_sel`` is high. It is also
+copied to ``issue_lms``, then ``data_lms``, whose only use is
+``operand_lms = operand_enable & data_lms``. ``operand_enable`` needs
+``data_read``, the copy of ``issue_read``, which the same clock edge sets to
+0 when ``bist_sel`` is high. So a read decision made while ``bist_sel_reg``
+is high creates neither a write job nor an operand, with the term or
+without it, and no output changes. The term is redundant, and no bench can
+catch its removal. The mutant check's own proof did not decide it within
+its time.
+
 Failed or left unchecked
 ------------------------
 
@@ -266,10 +320,13 @@ Failed or left unchecked
   SRAMs, pins, chains within one flop) on the ECO'd partition, where it
   passes. The ``frozen`` check shows that the outline, pins and placement
   did not change.
-- In the bench, the clear at each value of the LMS row counter reads all
-  160 coefficients back only at u = 0. At u = 1 to 4 it reads the row that
-  the LMS read in the last clear frame and all ten ``ENERGY`` registers, and
-  checks every sample, because the run list is at 37.5 s of its 40 s budget.
+- In runs 36 to 39 the bench's clear at each value of the LMS row counter
+  read all 160 coefficients back only at u = 0, and at u = 1 to 4 the row
+  that the LMS read in the last clear frame, all ten ``ENERGY`` registers
+  and every sample, to keep the run list under 40 s. From run 42 it reads
+  all 160 after each of the five clears. The twelve runs then took 43 s
+  together, with two sign-off runs beside them, and the sign-off command
+  notes that over 40 s its gate-level and mutant repeats are slow.
 - While the ECO was built, a change to the make include of the tools made
   every released stage run again twice. Each rebuild passed the start
   check, so the released layouts stayed byte for byte those of release 1.0.

@@ -22,8 +22,10 @@ routes only the nets that it touched. The top is the released one, with
 the new partition inside.
 
 Release 1.1 is **signed off at the partition and open at the top** on one
-item that the sign-off command cannot judge. Run 39, one
-`make signoff RELEASE=1` from a clean clone of commit 6f42a20, rebuilt
+item that the sign-off command cannot judge. Run 43, one
+`make signoff RELEASE=1` from a clean clone of commit b795cd9 (a commit
+that was lost before it landed; the release 1.1 files of this repository
+are its files, committed again), rebuilt
 release 1.0 byte for byte, applied the ECO and gave, under the release bars,
 SIGNOFF PASS for the partition `ec_pair` (30 checks passed, with its
 `frozen` table and goals met) and, for the top `gacrux_ec`, 29 checks passed
@@ -33,8 +35,10 @@ equal the final layout, so it measures nothing and the two goals that read
 its figures have none. These three items stand in signoff/pending as tool
 items, and `make clear-start`, which compares the top's DEF and GDS with
 release 1.0's checksums, stands in. Every own check of release 1.1 passed
-(20 of 20). Commits after 6f42a20 change documents, records and comments
-only.
+(20 of 20). Run 39 gave the same at commit 6f42a20, whose bench read every
+coefficient back only after the first of its five clears on an adapting
+port. The commit that holds the files of b795cd9 again changes only
+documents and records besides them.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -42,11 +46,11 @@ buildable from that commit, and its sign-off configurations
 
 ## Targets and measured results
 
-Release 1.1's figures come from run 39, the release run from a clean clone
-of commit 6f42a20, whose layouts and figures are those of run 36 (the ECO
+Release 1.1's figures come from run 43, the release run from a clean clone
+of commit b795cd9 (files as here), whose layouts and figures are those of run 36 (the ECO
 build, the own checks and the partition's sign-off) and run 37 (the top's
-sign-off). The own checks' figures are from run 36, and run 39 passed them
-all again. Release 1.0's are those of
+sign-off). The own checks' figures are from run 36, and runs 39 and 43
+passed them all again. Release 1.0's are those of
 run 35. The limits are the locked ones of release 1.0, unchanged.
 
 | target | limit | release 1.0 (run 35) | release 1.1 | source | status |
@@ -81,11 +85,13 @@ with the bound's derivation, cell estimate, placement and scan
 eco/tb.patch), the ECO stage on the released routed partition
 (eco/clear_edit.tcl, runs/clear_eco.rst), the equivalence of the result
 with the patched RTL, every own check on the patched RTL and the ECO'd
-netlists, the partition's whole sign-off (SIGNOFF PASS, run 36), the
+netlists, the partition's whole sign-off (SIGNOFF PASS in run 36, and
+under the release bars in runs 39 and 43), the
 hand-off views of release 1.1 (`make handoff`), and the integration notes
-(doc/integration.rst). The partition's release 1.0 configuration still
-passes on the rebuilt release 1.0 layout (run 38, SIGNOFF PASS ec_pair, 29
-passed, its record matched).
+(doc/integration.rst). Both release 1.0 configurations still pass on the
+rebuilt release 1.0 layouts: the partition's in run 38 (SIGNOFF PASS
+ec_pair, 29 passed, its record matched) and the top's in run 41, under the
+release bars (SIGNOFF PASS gacrux_ec, 30 passed, its record matched).
 
 Open:
 
@@ -95,16 +101,20 @@ Open:
   keeps the top's DEF byte for byte (sha256 945618730e109361). `make
   clear-start` stands in, and fails on a DEF changed by one character
   (`make clear-start-bad`). Under the release bars these items fail the
-  top's run.
-- Run 39, the release run of 1.1, therefore ends with SIGNOFF FAIL at the
-  top on those three items alone, and `make signoff` exits with an error.
+  top's run. Tried again with signoff 1.6d (run 40), also with the start
+  copied to another path: the same stop.
+- Run 43, the release run of 1.1 (as run 39 before it), therefore ends with
+  SIGNOFF FAIL at the top on those three items alone, and `make signoff`
+  exits with an error.
 
 Known weaknesses of the checks:
 
-- The bench's clear at each value of the LMS row counter reads all 160
-  coefficients back only at u = 0. At u = 1 to 4 it reads the row that the
-  LMS read in the last clear frame and all ten `ENERGY` registers and checks
-  every sample, because the run list is at 37.5 s of its 40 s budget.
+- The bench's twelve runs took 38.6 s together in run 43's partition
+  sign-off and 40.4 s in the top's, and 43 s in run 42 with two sign-off
+  runs beside them, about the 40 s that the sign-off command advises for
+  its gate-level and mutant repeats (a note where it is over, not a failed
+  check). Reading all 160 coefficients back after each of the five clears
+  on an adapting port added about 1.5 s.
 - The bench finds the decoder's delay from the DUT itself, so a fault that
   shifted every request by the same number of cycles would not show in
   clear_cycles.
@@ -112,11 +122,14 @@ Known weaknesses of the checks:
   database. On the routed ECO'd partition it prints that item as skipped
   (56.8% of the core in cells, the released routed partition 56.8% too) and
   judges the rest.
-- The sign-off mutant check lists four survivors at the partition and four
-  at the top, none in the clear's logic; they are clock-gate enables and
-  speculative-read conditions of release 1.0, as before.
-- Only the partition's release 1.0 configuration was run again in this
-  release's work. The top's was last run in run 35.
+- The sign-off mutant check lists four survivors at the partition (10, 17,
+  21 and 92) and two at the top (29 and 99), none in the clear's logic
+  (runs/clear_eco.rst, section Surviving mutants). Five change only clock
+  gating or speculative reads and no output; the clock-gating check
+  (`make clear-gating`) catches 10, 17, 92 and 29, and 21 has no test.
+  Survivor 99 drops the term `~bist_sel_reg` from the LMS read decision,
+  which the bank repeats at the same clock edge, so no output changes and no
+  test can catch it.
 - The SRAM has only a typical Liberty view, so every figure at an SRAM pin
   is an estimate. The drc deck samples windows (36 of the partition's 150,
   308 of the top's 1,536).
@@ -138,8 +151,9 @@ clock-gating and policy simulations, each on the released RTL and on the
 patched one, the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
-fresh clone of commit 7c9fdf7, which holds every script of release 1.1
-(20 of 20 steps, 40 minutes beside a sign-off run).
+fresh clone of commit de23a2b (lost before it landed, with the files of
+release 1.1 as here), which holds the release 1.1 bench of run 43
+(20 of 20 steps, 50 minutes beside the release run, run 43).
 
     make signoff
 
@@ -159,7 +173,8 @@ configurations run with `signoff run signoff/ec_pair.toml` and
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check
-that it makes; only its SIGNOFF PASS is a sign-off. Synthesis, place and
+that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 43 used its
+version 1.6d. Synthesis, place and
 route, simulation and equivalence run through the tools listed in
 [tools/README.rst](tools/README.rst), which also gives their versions. The
 ASAP7 kit and OpenROAD's flow are used where they are installed
