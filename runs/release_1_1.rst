@@ -150,8 +150,9 @@ Run 43
 
 Run 43 is the release run of commit b795cd9, which holds the bench of run
 42. That commit and commit de23a2b were lost before they landed, with the
-machine that held them; their files are committed again, unchanged, in the
-commit that records this run. Run 43 was one ``make signoff RELEASE=1`` from a clean clone, with ``build`` linked
+machine that held them; their files are committed again, unchanged, in
+commit b30d9e2, and run 44 repeats the release run there. Run 43 was one
+``make signoff RELEASE=1`` from a clean clone, with ``build`` linked
 to an empty folder, as run 39. It took 115 minutes, with a CI run in a
 clean clone of commit de23a2b beside it for 50 of them. Every step passed
 but the top's sign-off::
@@ -188,3 +189,53 @@ partition, +21.4 ps and +12.2 ps at the top; IR drop 0.268% and 0.95%;
 power 23.10 mW and 187.4 mW. The bench's twelve runs took 38.6 s in the
 partition's run and 40.4 s in the top's. The mutant survivors were those of
 runs 36, 37 and 42 (partition 10, 17, 21 and 92; top 29 and 99).
+
+Run 44
+------
+
+Run 44 is the release run of commit b30d9e2, which holds the files of run
+43's commit: one ``make signoff RELEASE=1`` from a clean clone on a new
+machine, with ``build`` linked to an empty folder and signoff 1.6d. It took
+104 minutes (12:25 to 14:09), with a CI run in a clean clone of the same
+commit beside it for 35 of them (20 of 20 steps passed). Every step passed
+but the top's sign-off::
+
+  == build_release: make gds-pair abstract-ec_pair gds-top
+     pass (624 s)
+  == clear_start: make clear-start clear-start-bad
+     pass (11 s)
+  == clear_build: make clear-pair clear-top
+     pass (129 s)
+  == clear_equivalence: make clear-equivalence
+     pass (37 s)
+  == clear_equivalence_bad: make clear-equivalence-bad
+     pass (83 s)
+  == handoff: make handoff
+     pass (5 s)
+  == signoff_pair: signoff run signoff/ec_pair_clear.toml -j 7 --release
+     pass (1882 s)
+  == own_checks_clear: waiting for the own checks
+     pass
+     | 20 passed, 0 failed
+  == signoff_top: signoff run signoff/gacrux_ec_clear.toml -j 8 --release
+
+  signoff_pair: SIGNOFF PASS ec_pair-clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff_top: SIGNOFF FAIL gacrux_ec-clear (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The top's ``frozen`` check, tried again, stopped as in runs 37 to 43::
+
+  ERROR frozen       0 of 1 items passed, 30 s
+          error run: frozen.start is the final layout itself [open: tool: ...]
+
+and the goals ``cells_moved`` and ``cells_added`` had no figure; nothing
+else failed. ``make clear-start`` found the rebuilt release 1.0 DEF and GDS
+of both levels equal to release 1.0's checksums. The layouts are those of
+runs 36 to 43 byte for byte: partition DEF e7592fa4c041987e and GDS
+f2810fba7171fd36, top GDS db4261843664b17f, top DEF 945618730e109361
+(release 1.0's). Partition: setup +23.4 ps, hold +8.4 ps, IR drop 0.268%,
+power 23.10 mW, 59 cells added, none moved, 109 nets rerouted,
+``bench_clear_cycles`` 36. Top: setup +21.4 ps, hold +12.2 ps, IR drop
+0.95%, power 187.4 mW. The bench's runs took 43 s in the partition's run and
+44 s in the top's, which the sign-off command notes as over its advised 40
+s. The mutant survivors were those of runs 36 to 43 (partition 10, 17, 21
+and 92; top 29 and 99).

@@ -169,3 +169,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 42,ec_pair,release 1.1 bench with every coefficient read after each clear: bench coverage gatesim mutants,,,,,,,,,,release_1_1.rst
 43,ec_pair,release run of 1.1 at commit b795cd9 with the release bars,23.4,0.0,8.4,,0,4560.7,,32240,9.1,release_1_1.rst
 43,gacrux_ec,release run of 1.1 at commit b795cd9 with the release bars (frozen and goals open as tool items),21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_1.rst
+44,ec_pair,release run of 1.1 at commit b30d9e2 with the release bars,23.4,0.0,8.4,,0,4560.7,,32240,9.1,release_1_1.rst
+44,gacrux_ec,release run of 1.1 at commit b30d9e2 with the release bars (frozen and goals open as tool items),21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_1.rst

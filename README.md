@@ -22,23 +22,22 @@ routes only the nets that it touched. The top is the released one, with
 the new partition inside.
 
 Release 1.1 is **signed off at the partition and open at the top** on one
-item that the sign-off command cannot judge. Run 43, one
-`make signoff RELEASE=1` from a clean clone of commit b795cd9 (a commit
-that was lost before it landed; the release 1.1 files of this repository
-are its files, committed again), rebuilt
-release 1.0 byte for byte, applied the ECO and gave, under the release bars,
-SIGNOFF PASS for the partition `ec_pair` (30 checks passed, with its
-`frozen` table and goals met) and, for the top `gacrux_ec`, 29 checks passed
-and `frozen` and `goals` failed (runs/release_1_1.rst). The top is release
-1.0's byte for byte, and the `frozen` check refuses a start whose bytes
-equal the final layout, so it measures nothing and the two goals that read
-its figures have none. These three items stand in signoff/pending as tool
-items, and `make clear-start`, which compares the top's DEF and GDS with
-release 1.0's checksums, stands in. Every own check of release 1.1 passed
-(20 of 20). Run 39 gave the same at commit 6f42a20, whose bench read every
-coefficient back only after the first of its five clears on an adapting
-port. The commit that holds the files of b795cd9 again changes only
-documents and records besides them.
+item that the sign-off command cannot judge. Run 44, one
+`make signoff RELEASE=1` from a clean clone of commit b30d9e2 on an empty
+build folder, rebuilt release 1.0 byte for byte, applied the ECO and gave,
+under the release bars, SIGNOFF PASS for the partition `ec_pair` (30 checks
+passed, with its `frozen` table and goals met) and, for the top
+`gacrux_ec`, 29 checks passed and `frozen` and `goals` failed
+(runs/release_1_1.rst). The top is release 1.0's byte for byte, and the
+`frozen` check refuses a start whose bytes equal the final layout, so it
+measures nothing and the two goals that read its figures have none. These
+three items stand in signoff/pending as tool items, and `make clear-start`,
+which compares the top's DEF and GDS with release 1.0's checksums, stands
+in. Every own check of release 1.1 passed (20 of 20). Runs 39 (commit
+6f42a20, whose bench read every coefficient back only after the first of
+its five clears on an adapting port) and 43 (commit b795cd9, which was lost
+before it landed and whose files b30d9e2 holds again) gave the same.
+Commits after b30d9e2 change documents and records only.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -46,10 +45,10 @@ buildable from that commit, and its sign-off configurations
 
 ## Targets and measured results
 
-Release 1.1's figures come from run 43, the release run from a clean clone
-of commit b795cd9 (files as here), whose layouts and figures are those of run 36 (the ECO
+Release 1.1's figures come from run 44, the release run from a clean clone
+of commit b30d9e2, whose layouts and figures are those of run 36 (the ECO
 build, the own checks and the partition's sign-off) and run 37 (the top's
-sign-off). The own checks' figures are from run 36, and runs 39 and 43
+sign-off). The own checks' figures are from run 36, and runs 39, 43 and 44
 passed them all again. Release 1.0's are those of
 run 35. The limits are the locked ones of release 1.0, unchanged.
 
@@ -86,7 +85,7 @@ eco/tb.patch), the ECO stage on the released routed partition
 (eco/clear_edit.tcl, runs/clear_eco.rst), the equivalence of the result
 with the patched RTL, every own check on the patched RTL and the ECO'd
 netlists, the partition's whole sign-off (SIGNOFF PASS in run 36, and
-under the release bars in runs 39 and 43), the
+under the release bars in runs 39, 43 and 44), the
 hand-off views of release 1.1 (`make handoff`), and the integration notes
 (doc/integration.rst). Both release 1.0 configurations still pass on the
 rebuilt release 1.0 layouts: the partition's in run 38 (SIGNOFF PASS
@@ -102,16 +101,17 @@ Open:
   clear-start` stands in, and fails on a DEF changed by one character
   (`make clear-start-bad`). Under the release bars these items fail the
   top's run. Tried again with signoff 1.6d (run 40), also with the start
-  copied to another path: the same stop.
-- Run 43, the release run of 1.1 (as run 39 before it), therefore ends with
+  copied to another path, and in the release run on a new machine (run 44):
+  the same stop.
+- Run 44, the release run of 1.1 (as runs 39 and 43 before it), therefore ends with
   SIGNOFF FAIL at the top on those three items alone, and `make signoff`
   exits with an error.
 
 Known weaknesses of the checks:
 
-- The bench's twelve runs took 38.6 s together in run 43's partition
-  sign-off and 40.4 s in the top's, and 43 s in run 42 with two sign-off
-  runs beside them, about the 40 s that the sign-off command advises for
+- The bench's twelve runs took 43 s together in run 44's partition
+  sign-off and 44 s in the top's (38.6 s and 40.4 s in run 43, 43 s in run
+  42 with two sign-off runs beside it), about the 40 s that the sign-off command advises for
   its gate-level and mutant repeats (a note where it is over, not a failed
   check). Reading all 160 coefficients back after each of the five clears
   on an adapting port added about 1.5 s.
@@ -151,9 +151,8 @@ clock-gating and policy simulations, each on the released RTL and on the
 patched one, the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
-fresh clone of commit de23a2b (lost before it landed, with the files of
-release 1.1 as here), which holds the release 1.1 bench of run 43
-(20 of 20 steps, 50 minutes beside the release run, run 43).
+fresh clone of commit b30d9e2, the commit of release run 44 (20 of 20
+steps, 35 minutes beside that run).
 
     make signoff
 
@@ -173,7 +172,7 @@ configurations run with `signoff run signoff/ec_pair.toml` and
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check
-that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 43 used its
+that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 44 used its
 version 1.6d. Synthesis, place and
 route, simulation and equivalence run through the tools listed in
 [tools/README.rst](tools/README.rst), which also gives their versions. The
