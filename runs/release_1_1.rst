@@ -239,3 +239,59 @@ power 23.10 mW, 59 cells added, none moved, 109 nets rerouted,
 44 s in the top's, which the sign-off command notes as over its advised 40
 s. The mutant survivors were those of runs 36 to 43 (partition 10, 17, 21
 and 92; top 29 and 99).
+
+Run 45
+------
+
+Run 45 made three reviews on run 44's layouts, in a checkout of commit
+04da748 with the build folder of run 44.
+
+First, the top's ``frozen`` check alone (``--only frozen``), from a copy of
+signoff/gacrux_ec_clear.toml in the build folder whose start was the
+released top's database file, build/gacrux_ec/final.odb, in place of its
+DEF. The place-and-route tool writes that file in a newer schema than the
+sign-off command's OpenROAD reads, so the check stopped on reading it::
+
+  OPEN  frozen       0 of 1 items passed, 111 s
+          error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+With the DEF (runs 37 to 44), a copy of the DEF (run 40) and the database
+file (run 45) the check has now been tried in three ways, and the three tool
+items in signoff/pending stay open.
+
+Second, the drc check with four more draws of windows (``signoff run
+signoff/ec_pair_clear.toml --only drc --seed N -j 3`` for N = 11 to 14, side
+by side, 19 to 21 minutes each). Each passed, with no judged marker and
+26,000 to 27,700 markers in the rules that stock blocks break too, against
+28,381 in run 44. scripts/drc_windows.py read the windows' files and the
+added cells' places::
+
+  drc_windows: build/signoff/ec_pair-clear/drc: 36 windows, 36 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s11/drc: 36 windows, 16 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s12/drc: 36 windows, 14 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s13/drc: 36 windows, 7 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s14/drc: 36 windows, 6 not read by an earlier folder
+  drc_windows: 79 distinct windows with a box, 0 window files without a via
+  drc_windows: 59 of the 59 added cells lie inside a window that was read
+
+So five draws read 79 of the partition's 150 windows, and every cell that
+the ECO added lies in one of them. Run 44's draw alone held 54 of the 59:
+``clear_eco_b0_job_due``, ``clear_eco_b0_sram_ce``, ``clear_eco_b1_job_due``,
+``clear_eco_b1_sram_ce`` and ``clear_eco_decide_write`` lay outside it. A
+window's box is the extent of its via layers, which can be smaller than the
+window, so the count of cells inside is a lower bound. The 109 rerouted
+nets were not traced window by window, and 71 windows were read by none of
+the draws.
+
+Third, the top's drc check with two more draws (``signoff run
+signoff/gacrux_ec_clear.toml --only drc --seed N -j 7`` for N = 11 and 12,
+side by side, 54 and 57 minutes). Both passed, with no judged marker and
+475,564 and 478,832 markers in the stock rules, against 478,653 in run 44::
+
+  drc_windows: build/signoff/gacrux_ec-clear/drc: 308 windows, 308 not read by an earlier folder
+  drc_windows: build/try/drc_top_s11/drc: 308 windows, 170 not read by an earlier folder
+  drc_windows: build/try/drc_top_s12/drc: 308 windows, 130 not read by an earlier folder
+  drc_windows: 608 distinct windows with a box, 0 window files without a via
+
+So three draws read 608 of the top's 1,536 windows. The top adds no cell in
+release 1.1, and its drc reads the partitions as their own runs judged them.

@@ -37,7 +37,9 @@ in. Every own check of release 1.1 passed (20 of 20). Runs 39 (commit
 6f42a20, whose bench read every coefficient back only after the first of
 its five clears on an adapting port) and 43 (commit b795cd9, which was lost
 before it landed and whose files b30d9e2 holds again) gave the same.
-Commits after b30d9e2 change documents and records only.
+Commits after b30d9e2 change documents and records, and add
+scripts/drc_windows.py, which reads sign-off's drc windows for the records
+and which no make target runs.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -102,7 +104,8 @@ Open:
   (`make clear-start-bad`). Under the release bars these items fail the
   top's run. Tried again with signoff 1.6d (run 40), also with the start
   copied to another path, and in the release run on a new machine (run 44):
-  the same stop.
+  the same stop. With the released database file as the start (run 45),
+  the command could not read it (a database schema newer than its own).
 - Run 44, the release run of 1.1 (as runs 39 and 43 before it), therefore ends with
   SIGNOFF FAIL at the top on those three items alone, and `make signoff`
   exits with an error.
@@ -132,7 +135,10 @@ Known weaknesses of the checks:
   test can catch it.
 - The SRAM has only a typical Liberty view, so every figure at an SRAM pin
   is an estimate. The drc deck samples windows (36 of the partition's 150,
-  308 of the top's 1,536).
+  308 of the top's 1,536). Run 45 ran it with more draws on run 44's
+  layouts, each passing: five draws read 79 of the partition's windows,
+  with all 59 added cells inside them, and three draws read 608 of the
+  top's. The other windows were read by no run.
 - The gate-level power and BIST runs use zero-delay cells at SS with one
   seed. The clock-gating check runs the idle test on the RTL only.
 
