@@ -158,7 +158,8 @@ patched one, the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
 fresh clone of commit b30d9e2, the commit of release run 44 (20 of 20
-steps, 35 minutes beside that run).
+steps, 35 minutes beside that run), and again in a fresh clone of commit
+70b6bc3 (20 of 20 steps, 35 minutes).
 
     make signoff
 
