@@ -317,6 +317,21 @@ than 3, the next cycle is cycle 4 of a new frame (see "Frame schedule"). The spe
 most one phase change during the clear; each further change can add up to 5
 cycles. The derivation is in Gacrux-EC plan, section Coefficient clear.
 
+At the pins the management engine sees the bound as follows. The decoder's
+pipeline adds at most 8 cycles (see "Reply time"), so a write of 1 to
+``COEF_CLEAR`` of one pair (target 0 to 7) reaches the pair at most 8 cycles
+after the decoder takes the write's last word. With at most one change of
+frame phase during the clear and with ``cfg_out_ready`` high, ``COEF_CLEAR``
+then reads 0 at most 42 + 8 = 50 cycles after the decoder takes the last
+word of the write: a read whose header the decoder takes 50 or more cycles
+after that word returns 0. The figure clear_pin_cycles is the first cycle,
+counted from the take of the write's last word, at which the header of a
+read of ``COEF_CLEAR`` is taken and the read returns 0, found to the
+decoder's step of two cycles: a read taken two cycles earlier returns 1. A
+write to every pair (target 8) reaches the pairs in turn, and its clears are
+bound from the cycle at which the write reaches each pair, as above, not at
+the pins.
+
 While the clear runs:
 
 - The filter reads go on in their slots and see each row as stored, so the

@@ -2,7 +2,8 @@
 
 .PHONY: clear-own-checks clear-slvt clear-slvt-bad clear-scan clear-scan-bad clear-reset-rtl clear-reset clear-reset-bad \
   clear-bist clear-bist-bad clear-power clear-power-bad clear-flat-timing clear-flat-timing-bad clear-floorplan \
-  clear-floorplan-bad clear-crossing clear-gating clear-gating-bad clear-policy clear-policy-bad clear-elaborate
+  clear-floorplan-bad clear-crossing clear-gating clear-gating-bad clear-policy clear-policy-bad clear-elaborate clear-pin \
+  clear-pin-bad
 
 CLEAR_CHECKS := $(CLEAR)/checks
 CLEAR_ROUTED := $(CLEAR_PAIR)/final.v $(CLEAR_TOP)/final.v
@@ -102,4 +103,10 @@ clear-elaborate: $(CLEAR)/src.done
 
 clear-own-checks: clear-slvt clear-slvt-bad clear-scan clear-scan-bad clear-reset clear-reset-bad clear-crossing \
   clear-flat-timing clear-flat-timing-bad clear-bist clear-bist-bad clear-policy clear-policy-bad clear-gating \
-  clear-gating-bad clear-power clear-power-bad clear-floorplan clear-floorplan-bad clear-elaborate
+  clear-gating-bad clear-power clear-power-bad clear-floorplan clear-floorplan-bad clear-elaborate clear-pin clear-pin-bad
+
+# Coefficient clear at the pins: the bench's bound from the write's last word, and its bad inputs
+clear-pin: $(CLEAR)/src.done
+	$(CLEAR_CHECK_ENV) tests/clear_pin/run.sh
+clear-pin-bad: $(CLEAR)/src.done
+	$(CLEAR_CHECK_ENV) tests/clear_pin/run_bad.sh

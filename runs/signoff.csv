@@ -19,6 +19,7 @@ ec_pair,synth_cells,28942
 ec_pair,timed_endpoints,34838
 ec_pair,wire_length_um,188558
 ec_pair-clear,bench_clear_cycles,36
+ec_pair-clear,bench_clear_pin_cycles,36
 ec_pair-clear,bench_cycles_per_sample,6
 ec_pair-clear,bench_echo_latency_cycles,13
 ec_pair-clear,bench_idle_from_ns,4409
@@ -59,6 +60,7 @@ gacrux_ec,synth_cells,6648
 gacrux_ec,timed_endpoints,18649
 gacrux_ec,wire_length_um,303545
 gacrux_ec-clear,bench_clear_cycles,36
+gacrux_ec-clear,bench_clear_pin_cycles,36
 gacrux_ec-clear,bench_cycles_per_sample,6
 gacrux_ec-clear,bench_echo_latency_cycles,13
 gacrux_ec-clear,bench_idle_from_ns,4409

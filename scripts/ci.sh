@@ -36,6 +36,8 @@ step clear_reset make clear-reset-rtl
 step clear_gating make clear-gating
 step clear_gating_bad make clear-gating-bad
 step clear_policy make clear-policy
+step clear_pin make clear-pin
+step clear_pin_bad make clear-pin-bad
 
 # Run the partition flow through detailed placement, with its equivalence proof
 step pair_flow make ci-flow

@@ -46,6 +46,8 @@ own_checks_clear() {
     step clear_floorplan make clear-floorplan
     step clear_floorplan_bad make clear-floorplan-bad
     step clear_elaborate make clear-elaborate
+    step clear_pin make clear-pin
+    step clear_pin_bad make clear-pin-bad
     summary
 }
 own_checks_clear > "$out/own_checks_clear.log" 2>&1 &

@@ -72,19 +72,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the stitch holds the bit for half a cycle in a lockup latch where a chain passes from one clock branch to another"
 
-# Released top as the start, unchanged but for the partition's views and GDS
+# Released top's routed netlist as the start. The coefficient clear changes no cell, wire or pin of the top, so its
+# final DEF is release 1.0's byte for byte; what is frozen here against a start of its own is the netlist, with its
+# ports, logic and clock tree. The placement, base layers, pins and outline are release 1.0's by the DEF checksum of
+# make clear-start, since a frozen check takes no start equal to the final layout.
 [frozen]
-start = "build/gacrux_ec/final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline"]
-reason = "release 1.1 keeps the released top and changes only the partition inside it"
+start = "build/gacrux_ec/final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "release 1.1 keeps the released top's netlist and changes only the partition inside it"
 
-# Goals of the ECO
+# Goals of the ECO at the top; cells_moved is a goal of the partition, since a netlist start has no places
 [[goal]]
-figure = "cells_moved"
+figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_added"
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]

@@ -37,9 +37,12 @@ in. Every own check of release 1.1 passed (20 of 20). Runs 39 (commit
 6f42a20, whose bench read every coefficient back only after the first of
 its five clears on an adapting port) and 43 (commit b795cd9, which was lost
 before it landed and whose files b30d9e2 holds again) gave the same.
-Commits after b30d9e2 change documents and records, and add
+Commits after b30d9e2 up to 5d41020 change documents and records, and add
 scripts/drc_windows.py, which reads sign-off's drc windows for the records
-and which no make target runs.
+and which no make target runs. The commit after 5d41020 changes the top's
+`frozen` table to take the released top's routed netlist as its start, and
+adds the clear's bound at the pins to the specification, the bench and the
+own checks; its release run is recorded in runs/release_1_1.rst.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -66,6 +69,7 @@ run 35. The limits are the locked ones of release 1.0, unchanged.
 | error crossing to all segments on | at most 12 cycles | 7 cycles | 7 cycles | `make clear-crossing`, `make clear-policy` | met in simulation |
 | throughput | 6 cycles a sample | 6 | 6 | bench `+test=workload` | met in simulation |
 | coefficient clear, `COEF_CLEAR` reads 0 | at most 42 cycles (goal `bench_max_clear_cycles`) | no clear | 36 cycles, across a phase change; 31 with the phase steady | bench `+test=clear`, `+test=clear_traffic` | met |
+| coefficient clear at the pins, from the write's last word | at most 50 cycles (42 + the decoder's 8) | no clear | 36 cycles (`bench_clear_pin_cycles`, 14 clears timed at the pins, 135 reads held to the bound; bench runs of the commit after 5d41020) | bench `+test=clear`, `+test=clear_traffic`; `make clear-pin`, `make clear-pin-bad` | met |
 | ECO: released cells moved | 0 (goal) | | partition 0; top unchanged | partition `frozen`; `make clear-start` at the top | met at the partition, see Open |
 | ECO: cells added | at most 65 (goal, the plan's estimate) | | partition 59 (4 flops, 2 lockup latches, 53 gates) | partition `frozen` | met |
 | equivalence of the ECO'd partition with the patched RTL | proved | | proved by sign-off `equiv` and `rtl` and by the equivalence tool | `make clear-equivalence` | met |
@@ -96,19 +100,19 @@ release bars (SIGNOFF PASS gacrux_ec, 30 passed, its record matched).
 
 Open:
 
-- The top's `frozen` check, and its goals `cells_added` and `cells_moved`,
-  whose figures that check measures (signoff/pending, tool items). The check
-  stops with "frozen.start is the final layout itself", because release 1.1
-  keeps the top's DEF byte for byte (sha256 945618730e109361). `make
-  clear-start` stands in, and fails on a DEF changed by one character
-  (`make clear-start-bad`). Under the release bars these items fail the
-  top's run. Tried again with signoff 1.6d (run 40), also with the start
-  copied to another path, and in the release run on a new machine (run 44):
-  the same stop. With the released database file as the start (run 45),
-  the command could not read it (a database schema newer than its own).
-- Run 44, the release run of 1.1 (as runs 39 and 43 before it), therefore ends with
-  SIGNOFF FAIL at the top on those three items alone, and `make signoff`
-  exits with an error.
+- The top's sign-off under the release bars with its new `frozen` table.
+  Runs 39 to 45 gave the top's `frozen` check its own released DEF as the
+  start, which the check refuses as a wrong configuration ("frozen.start is
+  the final layout itself"), since release 1.1 keeps that DEF byte for byte.
+  The table now takes the released top's routed netlist as the start, with
+  the kinds ports, netlist, logic and clock_tree, and the goals
+  `cells_added`, `cells_removed` and `cells_resized` at most 0; a run of
+  that check alone on this commit's build passed 4 of 4 items with all
+  three figures 0. The command judges the netlist kinds, and `make
+  clear-start` covers the placement, base layers, pins and outline by
+  release 1.0's DEF checksum, since a frozen check takes no start equal to
+  the final layout. signoff/pending is empty. The release run of this
+  configuration is the next record.
 
 Known weaknesses of the checks:
 
@@ -120,7 +124,12 @@ Known weaknesses of the checks:
   on an adapting port added about 1.5 s.
 - The bench finds the decoder's delay from the DUT itself, so a fault that
   shifted every request by the same number of cycles would not show in
-  clear_cycles.
+  clear_cycles. The bound at the pins (clear_pin_cycles, at most 50 cycles
+  from the take of the write's last word) takes no delay from the DUT, but
+  a shift of every request, reads included, cancels in it as well, and
+  would show only where it pushed a reply past the reply-time bounds that
+  the bench holds. A write to every
+  pair is held to no bound at the pins, since it reaches the pairs in turn.
 - The floorplan and scan check judges placed utilization only on the placed
   database. On the routed ECO'd partition it prints that item as skipped
   (56.8% of the core in cells, the released routed partition 56.8% too) and
@@ -154,7 +163,8 @@ release 1.0 levels and of both release 1.1 levels (the latter on the patched
 RTL and bench that `make clear-sources` writes), the elaboration of the
 partition at two, three and four banks and the error-crossing, reset,
 clock-gating and policy simulations, each on the released RTL and on the
-patched one, the partition's flow through detailed placement with its
+patched one, the clear's bound at the pins on the patched RTL with its two
+failing inputs (`make clear-pin`, `make clear-pin-bad`), the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
 fresh clone of commit b30d9e2, the commit of release run 44 (20 of 20
@@ -198,7 +208,7 @@ only when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | rtl/, sim/ | the RTL of both levels, and the SRAM's simulation model |
-| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist, policy at the frame rate, clock gating in idle and power ratio |
+| tb/, tests/ | the reference model and testbench, and the own checks: crossing, reset, scan, SLVT, flat timing, BIST netlist, policy at the frame rate, clock gating in idle, power ratio and the coefficient clear at the pins |
 | eco/ | release 1.1: the RTL and bench patches, the ECO stage, its make rules and own-check rules, and the ECO levels' design files |
 | constraints/ | SDC by level and mode |
 | flow/, tools/, Makefile | the physical flow, one script a stage |
