@@ -161,7 +161,10 @@ clears all eight pairs. Use it after power-up, or when one port retrains,
 in place of 160 coefficient writes a pair or a BIST run, which stops both
 ports. Bit 0 reads 1 while the clear runs. It reads 0 at most 42 cycles
 after the write reaches the pair, with at most one change of the port's
-frame phase in between, so you can poll it or wait. A coefficient access to
+frame phase in between. At the pins, for a write to one pair and with
+``cfg_out_ready`` high, that is at most 50 cycles after the decoder takes the
+write's last word, so you can poll it or wait 50 cycles. A write to target 8
+reaches the pairs in turn, so poll each pair after it. A coefficient access to
 the pair during the clear is refused with an error. Adaptation goes on from
 zero once the clear has ended (Gacrux-EC interface, section Coefficient
 clear).

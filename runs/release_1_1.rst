@@ -1,7 +1,11 @@
 Release 1.1
 ===========
 
-Run 39 is the release run of 1.1: one ``make signoff RELEASE=1`` from a
+Run 46 (section Run 46) is the release run that signed off release 1.1 at
+both levels, from a clean clone of commit eebeca8. Runs 39 to 45 before it
+ended with the top open on its ``frozen`` table.
+
+Run 39 is the first release run of 1.1: one ``make signoff RELEASE=1`` from a
 clean clone of commit 6f42a20, with ``build`` linked to an empty folder
 (``/var/cache/gacrux-ec/release``). It built release 1.0's levels, checked
 them against release 1.0's checksums, applied the ECO, proved the ECO'd
@@ -295,3 +299,113 @@ side by side, 54 and 57 minutes). Both passed, with no judged marker and
 
 So three draws read 608 of the top's 1,536 windows. The top adds no cell in
 release 1.1, and its drc reads the partitions as their own runs judged them.
+
+Run 46
+------
+
+Run 46 is the release run of commit eebeca8: one ``make signoff
+RELEASE=1`` from a clean clone, with ``build`` linked to an empty folder and
+signoff 1.6d. It took 108 minutes (17:55 to 19:43), with a CI run in a clean
+clone of the same commit beside it for 39 of them (22 of 22 steps passed).
+Commit eebeca8 changes, against run 44's commit b30d9e2:
+
+- the top's ``[frozen]`` table in signoff/gacrux_ec_clear.toml. Its start
+  is the released top's routed netlist as make rebuilds it
+  (build/gacrux_ec/final.v) in place of the released DEF, with the kinds
+  ports, netlist, logic and clock_tree, and the top's goals are
+  ``cells_added``, ``cells_removed`` and ``cells_resized`` at most 0 beside
+  ``bench_max_clear_cycles`` at most 42. Release 1.1 changes no cell, wire
+  or pin of the top, so the top's final DEF is the released one byte for
+  byte, and the check takes a start with the final layout's bytes as a
+  wrong configuration, as ``signoff help logic`` (section frozen) says: the
+  stop of runs 37 to 45 came from the configuration, not from the command.
+  The three rows of signoff/pending are gone, and the file is empty;
+- the clear's bound at the pins: doc/interface.rst, section Coefficient
+  clear, states that ``COEF_CLEAR`` reads 0 at most 42 + 8 = 50 cycles
+  after the decoder takes the write's last word, and the bench patch holds
+  every read of ``COEF_CLEAR`` after a write of 1 to one pair to it, counted
+  from take cycles at the pins with no delay taken from the DUT, and prints
+  ``FIGURE clear_pin_cycles`` for the clears it times at the pins. ``make
+  clear-pin`` runs the clear tests, and ``make clear-pin-bad`` runs them
+  with the bound lowered on the command line to two cycles below the
+  measured worst, and on a copy of the patched RTL whose clear lets three
+  write slots pass before its first row (18 cycles late);
+- ``clear-pin`` and ``clear-pin-bad`` in ``make signoff`` and ``make ci``,
+  and the figure ``bench_clear_pin_cycles`` in runs/signoff.csv for both
+  levels, written by ``signoff run ... --only design,bench --record`` on
+  that commit's build (with ``frozen`` at the top, whose figures the file
+  does not keep).
+
+Every step passed::
+
+  == build_release: make gds-pair abstract-ec_pair gds-top
+     pass (713 s)
+  == clear_start: make clear-start clear-start-bad
+     pass (11 s)
+  == clear_build: make clear-pair clear-top
+     pass (150 s)
+  == clear_equivalence: make clear-equivalence
+     pass (51 s)
+  == clear_equivalence_bad: make clear-equivalence-bad
+     pass (75 s)
+  == handoff: make handoff
+     pass (6 s)
+  == signoff_pair: signoff run signoff/ec_pair_clear.toml -j 7 --release
+     pass (2043 s)
+  == own_checks_clear: waiting for the own checks
+     pass
+     | 22 passed, 0 failed
+  == signoff_top: signoff run signoff/gacrux_ec_clear.toml -j 8 --release
+     pass (3428 s)
+
+  signoff_pair: SIGNOFF PASS ec_pair-clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff_top: SIGNOFF PASS gacrux_ec-clear: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's ``frozen`` check, goals and record: the verdict lines from its log,
+and the items below them from its report.json::
+
+  PASS  frozen       4 of 4 items passed, 83 s
+          ports: 0 changes; netlist: 0 changes; logic: 0 changes; clock_tree: 0 changes
+  PASS  goals        7 of 7 items passed, 0 s
+          cells_added 0 (at most 0); cells_removed 0 (at most 0); cells_resized 0 (at most 0);
+          bench_max_clear_cycles 36 (at most 42)
+  PASS  record       24 of 24 items passed, 0 s
+
+The command judges the top's ports, netlist, logic and clock tree against
+the released netlist. ``make clear-start`` covers its placement, base
+layers, pins and outline: it found the rebuilt release 1.0 DEF and GDS of
+both levels equal to release 1.0's checksums, and fails on a DEF changed by
+one character (``make clear-start-bad``).
+
+The clear at the pins (``make clear-pin`` and ``make clear-pin-bad`` in the
+own checks)::
+
+  [16339] clear_pin_cycles: 11 clears timed at the pins to two cycles, worst 36
+  [16339] clear_pin_cycles: 74 reads of COEF_CLEAR held to the bound of 50 cycles, 0 not held
+  [8563] clear_pin_cycles: 3 clears timed at the pins to two cycles, worst 36
+  [8563] clear_pin_cycles: 61 reads of COEF_CLEAR held to the bound of 50 cycles, 0 not held
+  clear_pin: PASS, worst clear_pin_cycles 36
+  clear_pin_bad: lowered_bound
+    BENCH FAIL cycle 1922: clear_pin_cycles: COEF_CLEAR of pair 0 read 1 34 cycles after the write's last word, bound 34
+  clear_pin_bad: late_start
+    BENCH FAIL cycle 2244: clear_pin_cycles: COEF_CLEAR of pair 0 read 1 50 cycles after the write's last word, bound 50
+  clear_pin_bad: pass, the check failed on both bad inputs, as it must
+
+On the late-start copy the clears timed at the pins took up to 54 cycles,
+and the bench failed in other checks too (clear_cycles against the
+specified course, and the model's reads of ``COEF_CLEAR``). The sign-off
+bench of both levels printed ``bench_clear_pin_cycles`` 36 beside
+``bench_clear_cycles`` 36. The clear_pin_cycles figure equals clear_cycles
+here because a read of ``COEF_CLEAR`` passes the same decoder pipeline as
+the write, so the decoder's delay cancels in it.
+
+The layouts are those of runs 36 to 44 byte for byte: partition DEF
+e7592fa4c041987e and GDS f2810fba7171fd36, top GDS db4261843664b17f, top
+DEF 945618730e109361 (release 1.0's), as the changes touch only the top's
+sign-off configuration, the bench patch, the own checks and documents.
+Partition: setup +23.4 ps, hold +8.4 ps, IR drop 0.268%, power 23.10 mW,
+59 cells added, none moved, 109 nets rerouted. Top: setup +21.4 ps, hold
++12.2 ps, IR drop 0.95%, power 187.4 mW. The bench's runs took 42 s in each
+level's run, which the sign-off command notes as over its advised 40 s. The
+mutant survivors were those of runs 36 to 44 (partition 10, 17, 21 and 92;
+top 29 and 99).

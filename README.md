@@ -21,28 +21,21 @@ eco/clear_edit.tcl, which adds 59 cells to the partition, moves none, and
 routes only the nets that it touched. The top is the released one, with
 the new partition inside.
 
-Release 1.1 is **signed off at the partition and open at the top** on one
-item that the sign-off command cannot judge. Run 44, one
-`make signoff RELEASE=1` from a clean clone of commit b30d9e2 on an empty
-build folder, rebuilt release 1.0 byte for byte, applied the ECO and gave,
-under the release bars, SIGNOFF PASS for the partition `ec_pair` (30 checks
-passed, with its `frozen` table and goals met) and, for the top
-`gacrux_ec`, 29 checks passed and `frozen` and `goals` failed
-(runs/release_1_1.rst). The top is release 1.0's byte for byte, and the
-`frozen` check refuses a start whose bytes equal the final layout, so it
-measures nothing and the two goals that read its figures have none. These
-three items stand in signoff/pending as tool items, and `make clear-start`,
-which compares the top's DEF and GDS with release 1.0's checksums, stands
-in. Every own check of release 1.1 passed (20 of 20). Runs 39 (commit
-6f42a20, whose bench read every coefficient back only after the first of
-its five clears on an adapting port) and 43 (commit b795cd9, which was lost
-before it landed and whose files b30d9e2 holds again) gave the same.
-Commits after b30d9e2 up to 5d41020 change documents and records, and add
-scripts/drc_windows.py, which reads sign-off's drc windows for the records
-and which no make target runs. The commit after 5d41020 changes the top's
-`frozen` table to take the released top's routed netlist as its start, and
-adds the clear's bound at the pins to the specification, the bench and the
-own checks; its release run is recorded in runs/release_1_1.rst.
+Release 1.1 is **signed off at both levels**: it is commit eebeca8. Run 46,
+one `make signoff RELEASE=1` from a clean clone of commit eebeca8 on an
+empty build folder, rebuilt release 1.0 byte for byte, applied the ECO and
+gave, under the sign-off command's release bars, SIGNOFF PASS for the
+partition `ec_pair` (30 checks passed, with its `frozen` table and goals
+met: 59 cells added, none moved) and SIGNOFF PASS for the top `gacrux_ec`
+(31 checks passed, with its `frozen` table on the released top's netlist
+and its goals met: no cell added, removed or resized), and every own check
+of release 1.1 passed (22 of 22), in 108 minutes (runs/release_1_1.rst,
+section Run 46). signoff/pending is empty. The layouts are those of runs 36
+to 44 byte for byte. Runs 39, 43 and 44, on earlier commits, had the same
+layouts and checks but gave the top's `frozen` check its own released DEF
+as the start, which the check refuses as a start equal to the final layout,
+so they ended open at the top. Commits after eebeca8 change documents and
+records only.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -50,12 +43,12 @@ buildable from that commit, and its sign-off configurations
 
 ## Targets and measured results
 
-Release 1.1's figures come from run 44, the release run from a clean clone
-of commit b30d9e2, whose layouts and figures are those of run 36 (the ECO
+Release 1.1's figures come from run 46, the release run from a clean clone
+of commit eebeca8, whose layouts and figures are those of run 36 (the ECO
 build, the own checks and the partition's sign-off) and run 37 (the top's
-sign-off). The own checks' figures are from run 36, and runs 39, 43 and 44
-passed them all again. Release 1.0's are those of
-run 35. The limits are the locked ones of release 1.0, unchanged.
+sign-off). The own checks' figures are from run 36, and runs 39, 43, 44
+and 46 passed them all again; clear_pin_cycles is run 46's. Release 1.0's
+are those of run 35. The limits are the locked ones of release 1.0, unchanged.
 
 | target | limit | release 1.0 (run 35) | release 1.1 | source | status |
 |---|---|---|---|---|---|
@@ -69,8 +62,9 @@ run 35. The limits are the locked ones of release 1.0, unchanged.
 | error crossing to all segments on | at most 12 cycles | 7 cycles | 7 cycles | `make clear-crossing`, `make clear-policy` | met in simulation |
 | throughput | 6 cycles a sample | 6 | 6 | bench `+test=workload` | met in simulation |
 | coefficient clear, `COEF_CLEAR` reads 0 | at most 42 cycles (goal `bench_max_clear_cycles`) | no clear | 36 cycles, across a phase change; 31 with the phase steady | bench `+test=clear`, `+test=clear_traffic` | met |
-| coefficient clear at the pins, from the write's last word | at most 50 cycles (42 + the decoder's 8) | no clear | 36 cycles (`bench_clear_pin_cycles`, 14 clears timed at the pins, 135 reads held to the bound; bench runs of the commit after 5d41020) | bench `+test=clear`, `+test=clear_traffic`; `make clear-pin`, `make clear-pin-bad` | met |
-| ECO: released cells moved | 0 (goal) | | partition 0; top unchanged | partition `frozen`; `make clear-start` at the top | met at the partition, see Open |
+| coefficient clear at the pins, from the write's last word | at most 50 cycles (42 + the decoder's 8) | no clear | 36 cycles (`bench_clear_pin_cycles`, 14 clears timed at the pins, 135 reads held to the bound) | bench `+test=clear`, `+test=clear_traffic`; `make clear-pin`, `make clear-pin-bad` | met |
+| ECO: released cells moved | 0 (goal) | | partition 0; top unchanged | partition `frozen`; `make clear-start` at the top | met |
+| ECO: top's cells added, removed, resized | 0 each (goals) | | 0, 0, 0; ports, netlist, logic and clock tree unchanged | top `frozen`, start the released netlist | met |
 | ECO: cells added | at most 65 (goal, the plan's estimate) | | partition 59 (4 flops, 2 lockup latches, 53 gates) | partition `frozen` | met |
 | equivalence of the ECO'd partition with the patched RTL | proved | | proved by sign-off `equiv` and `rtl` and by the equivalence tool | `make clear-equivalence` | met |
 | memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 | 16 of 16, a fault in each flagged alone | `make clear-bist` | met |
@@ -91,35 +85,40 @@ eco/tb.patch), the ECO stage on the released routed partition
 (eco/clear_edit.tcl, runs/clear_eco.rst), the equivalence of the result
 with the patched RTL, every own check on the patched RTL and the ECO'd
 netlists, the partition's whole sign-off (SIGNOFF PASS in run 36, and
-under the release bars in runs 39, 43 and 44), the
+under the release bars in runs 39, 43, 44 and 46), the
 hand-off views of release 1.1 (`make handoff`), and the integration notes
 (doc/integration.rst). Both release 1.0 configurations still pass on the
 rebuilt release 1.0 layouts: the partition's in run 38 (SIGNOFF PASS
 ec_pair, 29 passed, its record matched) and the top's in run 41, under the
 release bars (SIGNOFF PASS gacrux_ec, 30 passed, its record matched).
 
+Closed with run 46: the top's sign-off under the release bars. Its
+`frozen` table takes the released top's routed netlist (build/gacrux_ec/final.v,
+as make rebuilds it) as the start, so the command judges the top's ports,
+netlist, logic and clock tree and measures `cells_added`, `cells_removed`
+and `cells_resized`, all 0; `make clear-start` covers the top's placement,
+base layers, pins and outline by release 1.0's DEF checksum, since a frozen
+check takes no start equal to the final layout, and the top's DEF is
+release 1.0's byte for byte. Runs 37 to 45 had given the check the top's
+own DEF (and in run 45 its database file) as the start; that was a fault of
+the configuration, not of the command, and the three tool items it left in
+signoff/pending are gone. Also closed: the clear's bound at the pins, at
+most 50 cycles from the take of the write's last word (doc/interface.rst,
+section Coefficient clear), held by the bench and by `make clear-pin`,
+which fails on a lowered bound and on a clear started 18 cycles late
+(`make clear-pin-bad`).
+
 Open:
 
-- The top's sign-off under the release bars with its new `frozen` table.
-  Runs 39 to 45 gave the top's `frozen` check its own released DEF as the
-  start, which the check refuses as a wrong configuration ("frozen.start is
-  the final layout itself"), since release 1.1 keeps that DEF byte for byte.
-  The table now takes the released top's routed netlist as the start, with
-  the kinds ports, netlist, logic and clock_tree, and the goals
-  `cells_added`, `cells_removed` and `cells_resized` at most 0; a run of
-  that check alone on this commit's build passed 4 of 4 items with all
-  three figures 0. The command judges the netlist kinds, and `make
-  clear-start` covers the placement, base layers, pins and outline by
-  release 1.0's DEF checksum, since a frozen check takes no start equal to
-  the final layout. signoff/pending is empty. The release run of this
-  configuration is the next record.
+- No item of release 1.1 is open. No git tag marks it; this README names
+  the releases by commit (1.0 f9c4ba5, 1.1 eebeca8).
 
 Known weaknesses of the checks:
 
-- The bench's twelve runs took 43 s together in run 44's partition
-  sign-off and 44 s in the top's (38.6 s and 40.4 s in run 43, 43 s in run
-  42 with two sign-off runs beside it), about the 40 s that the sign-off command advises for
-  its gate-level and mutant repeats (a note where it is over, not a failed
+- The bench's twelve runs took 42 s together in each level's sign-off in
+  run 46 (43 s and 44 s in run 44, 38.6 s and 40.4 s in run 43), about the
+  40 s that the sign-off command advises for its gate-level and mutant
+  repeats (a note where it is over, not a failed
   check). Reading all 160 coefficients back after each of the five clears
   on an adapting port added about 1.5 s.
 - The bench finds the decoder's delay from the DUT itself, so a fault that
@@ -167,9 +166,8 @@ patched one, the clear's bound at the pins on the patched RTL with its two
 failing inputs (`make clear-pin`, `make clear-pin-bad`), the partition's flow through detailed placement with its
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
-fresh clone of commit b30d9e2, the commit of release run 44 (20 of 20
-steps, 35 minutes beside that run), and again in a fresh clone of commit
-70b6bc3 (20 of 20 steps, 35 minutes).
+fresh clone of commit eebeca8, the commit of release run 46 (22 of 22
+steps, 39 minutes beside that run).
 
     make signoff
 
@@ -189,7 +187,7 @@ configurations run with `signoff run signoff/ec_pair.toml` and
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check
-that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 44 used its
+that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 46 used its
 version 1.6d. Synthesis, place and
 route, simulation and equivalence run through the tools listed in
 [tools/README.rst](tools/README.rst), which also gives their versions. The
