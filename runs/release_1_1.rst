@@ -409,3 +409,46 @@ Partition: setup +23.4 ps, hold +8.4 ps, IR drop 0.268%, power 23.10 mW,
 level's run, which the sign-off command notes as over its advised 40 s. The
 mutant survivors were those of runs 36 to 44 (partition 10, 17, 21 and 92;
 top 29 and 99).
+
+Run 47
+------
+
+Run 47 drew more windows for the sign-off drc check on run 46's layouts,
+which are run 44's byte for byte. It ran in a checkout of commit 34154eb
+whose build folder held run 46's build, and read the draws of run 45 with
+its own.
+
+The partition, ``signoff run signoff/ec_pair_clear.toml --only drc --seed N
+-j 3`` for N = 15 to 18, side by side, 15 to 16 minutes each. Each passed,
+with no judged marker and 26,202 to 28,596 markers in the rules that stock
+blocks break too (28,381 in run 46)::
+
+  drc_windows: build/signoff/ec_pair-clear/drc: 36 windows, 36 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s11/drc: 36 windows, 16 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s12/drc: 36 windows, 14 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s13/drc: 36 windows, 7 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s14/drc: 36 windows, 6 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s15/drc: 36 windows, 2 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s16/drc: 36 windows, 6 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s17/drc: 36 windows, 3 not read by an earlier folder
+  drc_windows: build/try/drc_pair_s18/drc: 36 windows, 2 not read by an earlier folder
+  drc_windows: 92 distinct windows with a box, 0 window files without a via
+  drc_windows: 59 of the 59 added cells lie inside a window that was read
+
+So nine draws read 92 of the partition's 150 windows, and 58 were read by
+none. The draws overlap more with each seed (2 to 6 new windows in each of
+the last four), so more draws would add little.
+
+The top, ``signoff run signoff/gacrux_ec_clear.toml --only drc --seed N -j
+7`` for N = 13 and 14, side by side, 56 and 57 minutes. Both passed, with no
+judged marker and 485,934 and 469,075 markers in the stock rules::
+
+  drc_windows: build/signoff/gacrux_ec-clear/drc: 308 windows, 308 not read by an earlier folder
+  drc_windows: build/try/drc_top_s11/drc: 308 windows, 170 not read by an earlier folder
+  drc_windows: build/try/drc_top_s12/drc: 308 windows, 130 not read by an earlier folder
+  drc_windows: build/try/drc_top_s13/drc: 308 windows, 114 not read by an earlier folder
+  drc_windows: build/try/drc_top_s14/drc: 308 windows, 92 not read by an earlier folder
+  drc_windows: 814 distinct windows with a box, 0 window files without a via
+
+So five draws read 814 of the top's 1,536 windows, and 722 were read by
+none. The top adds no cell in release 1.1.

@@ -176,3 +176,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 45,gacrux_ec,release 1.1 drc with two more window draws (seeds 11 and 12; 608 of 1536 windows read in three draws),,,,,0,,,,,release_1_1.rst
 46,ec_pair,release run of 1.1 at commit eebeca8 with the release bars,23.4,0.0,8.4,,0,4560.7,,32240,9.1,release_1_1.rst
 46,gacrux_ec,release run of 1.1 at commit eebeca8 with the release bars (frozen on the released netlist),21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_1.rst
+47,ec_pair,release 1.1 drc with four more window draws (seeds 15 to 18; 92 of 150 windows read in nine draws),,,,,0,,,,,release_1_1.rst
+47,gacrux_ec,release 1.1 drc with two more window draws (seeds 13 and 14; 814 of 1536 windows read in five draws),,,,,0,,,,,release_1_1.rst

@@ -35,7 +35,7 @@ to 44 byte for byte. Runs 39, 43 and 44, on earlier commits, had the same
 layouts and checks but gave the top's `frozen` check its own released DEF
 as the start, which the check refuses as a start equal to the final layout,
 so they ended open at the top. Commits after eebeca8 change documents and
-records only.
+records only; run 47 drew more drc windows on the release layouts.
 
 Release 1.0 is commit f9c4ba5 (run 35, runs/release_1_0.rst). It stays
 buildable from that commit, and its sign-off configurations
@@ -143,10 +143,10 @@ Known weaknesses of the checks:
   test can catch it.
 - The SRAM has only a typical Liberty view, so every figure at an SRAM pin
   is an estimate. The drc deck samples windows (36 of the partition's 150,
-  308 of the top's 1,536). Run 45 ran it with more draws on run 44's
-  layouts, each passing: five draws read 79 of the partition's windows,
-  with all 59 added cells inside them, and three draws read 608 of the
-  top's. The other windows were read by no run.
+  308 of the top's 1,536). Runs 45 and 47 ran it with more draws on the
+  release layouts, each passing: nine draws read 92 of the partition's
+  windows, with all 59 added cells inside them, and five draws read 814 of
+  the top's. The other windows (58 and 722) were read by no run.
 - The gate-level power and BIST runs use zero-delay cells at SS with one
   seed. The clock-gating check runs the idle test on the RTL only.
 
