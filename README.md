@@ -167,7 +167,8 @@ failing inputs (`make clear-pin`, `make clear-pin-bad`), the partition's flow th
 checks and its equivalence proof, the floorplan and scan check, and the
 sign-off command's early constraint checks of both levels. It passed in a
 fresh clone of commit eebeca8, the commit of release run 46 (22 of 22
-steps, 39 minutes beside that run).
+steps, 39 minutes beside that run), and again in a fresh clone of commit
+ad83b40 (22 of 22 steps, 27 minutes).
 
     make signoff
 
