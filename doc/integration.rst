@@ -172,9 +172,11 @@ clear).
 Test access
 -----------
 
-The TAP follows IEEE 1149.1 with one deviation. ``trst_n`` is synchronous
+The TAP follows IEEE 1149.1 with two deviations. ``trst_n`` is synchronous
 and acts only on ``tck`` edges, so a TAP reset needs ``trst_n`` low for at
-least three ``tck`` edges, or TMS high for five. With ``tck`` stopped the TAP
+least three ``tck`` edges, or TMS high for five. The instruction register
+and the BIST request load on the rising edge of ``tck`` that leaves
+Update-IR or Update-DR. With ``tck`` stopped the TAP
 cannot be reset. This is safe because BIST can only start on a rising edge
 of its request after ``rst_n``. The block has no boundary register, so
 the chip's boundary scan must bypass it.

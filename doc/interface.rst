@@ -137,7 +137,9 @@ In each bank, the five rows are read at cycles 0 to 4 of the frame (row 0
 first) and the write slot is at cycle 5. A row read at cycle 3 or 4 cannot
 be updated by cycle 5 of the same frame, so every write, from the LMS or from a
 configuration access, goes to the write slot of the frame after the one that
-read the row. The filter reads of that next frame still see the old row.
+read the row. The filter reads of that next frame still see the old row. A
+pending write, from the LMS or a configuration access, goes to the next
+write slot that the counter reaches.
 
 Echo latency
 ~~~~~~~~~~~~
@@ -197,8 +199,8 @@ no coefficient change but still counts its row and measures its energy. If
 two errors arrive in one window, the later is used.
 
 The update directions of a frame are loaded at cycle 5 of the frame before
-it, and a frame adapts only if ``ADAPT_EN`` was set both then and at its own
-cycle 3. A write of ``ADAPT_EN`` therefore takes effect within two frames,
+it, and a frame processes its row (adapts, counts it and measures its
+energy) only if ``ADAPT_EN`` was set both then and at its own cycle 3. A write of ``ADAPT_EN`` therefore takes effect within two frames,
 and a frame during which it changes may adapt or not.
 
 For each coefficient c_k,j of a processed segment::
@@ -261,14 +263,17 @@ Policy
 
 The top's policy unit adapts the segment modes of each pair whose bit in
 ``POLICY_EN`` is set. It acts once per window of that pair, after
-``csr_window``, in this order:
+``csr_window``. The delay from ``csr_window`` to the action is free, since
+the policy serves the pairs in turn and gives way to the decoder. In each
+window it does the following, in this order:
 
 1. If the guard is set, the policy writes full precision into every mode
    register, records the number of steps in force when the guard set (the
    step that caused the event), and clears the guard.
 2. Otherwise, if ``ERR_POWER`` is below ``ERR_FLOOR``, it takes one step:
    among the segments that are not gated, it picks the one with the lowest
-   ``ENERGY[k] / COST[mode]`` (ties go to the lower segment number) and
+   ``ENERGY[k] / COST[mode]``, compared as exact ratios (ties go to the
+   lower segment number), and
    lowers its mode by one level, full to 12 bits to 8 bits to gated.
 3. Otherwise it holds.
 
@@ -391,6 +396,8 @@ partitions get ``rst_n`` two cycles later through the reset pipeline.
 ``trst_n`` acts on ``tck`` edges, unlike the asynchronous TRST of IEEE
 1149.1, because all flip-flops in the block have a synchronous reset. Hold
 ``trst_n`` low for at least three ``tck`` edges, or hold TMS high for five.
+TDO goes low on the falling edge before that third rising edge. A shorter
+pulse resets the TAP if a rising edge of ``tck`` samples it low.
 
 After ``rst_n`` the coefficients are not defined until you write them, run
 BIST, which leaves every row at zero, or, from release 1.1, clear the pair
@@ -449,7 +456,8 @@ registers, in ps.
      - in
      - 2
      - clk, 440
-     - one bit a port, high once a frame with an error
+     - one bit a port, high for one cycle with each error, normally once a
+       frame
    * - ``ec_sample``
      - out
      - 112
@@ -586,10 +594,12 @@ Reply time
 ~~~~~~~~~~
 
 A register access at a partition is answered within 4 cycles and a
-coefficient access within 24 cycles of its request at the partition. The
-decoder adds a pipeline of at most 8 cycles, so the reply to a single-word
-coefficient read starts at most 32 cycles after the decoder took its header,
-provided ``cfg_out_ready`` is high. A coefficient access makes a separate
+coefficient access within 24 cycles of its request at the partition, plus up
+to 5 cycles for each change of the port's frame phase while it is in flight.
+The decoder adds a pipeline of at most 8 cycles, so the reply to a
+single-word coefficient read starts at most 32 cycles after the decoder took
+its header, when no earlier packet was in progress then, plus the same 5
+cycles a change, provided ``cfg_out_ready`` is high. A coefficient access makes a separate
 SRAM read, issued even for a gated segment, on a quiet port or with
 adaptation frozen, so it does not wait for the filter.
 
@@ -663,8 +673,9 @@ Where requests meet
        gated segments included
    * - coefficient clear against BIST
      - BIST wins: the clear ends in the first cycle of BIST and writes no
-       further row, and BIST leaves every row at zero. A write of 1 to
-       ``COEF_CLEAR`` while BIST runs starts nothing
+       further row, and BIST leaves every row at zero. A zero write decided
+       in a cycle 3 with ``bist_sel`` low at the input register is still
+       made. A write of 1 to ``COEF_CLEAR`` while BIST runs starts nothing
    * - coefficient clear against ``rst_n``
      - the clear ends and ``COEF_CLEAR`` reads 0. Rows already cleared stay
        zero and the others keep their values
@@ -822,7 +833,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, except for
-``trst_n`` (see "Resets"). There is no boundary register.
+``trst_n`` (see "Resets") and one edge. The instruction register and the
+BIST request load on the rising edge of ``tck`` that leaves Update-IR or
+Update-DR. There is no boundary register.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +874,10 @@ Partition ports
    * - ``clk``, ``rst_n``
      - in
      - 1 each
-     - clock, and reset from the reset pipeline, active low
+     - clock, and reset from the reset pipeline, active low. ``rst_n`` is
+       registered once in the partition, so send no request before the
+       second cycle in which it is high. A row write decided before the
+       reset acts is still made
    * - ``tx_symbol``, ``tx_valid``
      - in
      - 16, 1
@@ -895,7 +911,10 @@ Partition ports
    * - ``bist_sel``
      - in
      - 1
-     - BIST owns the SRAMs
+     - BIST owns the SRAMs. While it is high at the input register,
+       ``ec_valid`` is low, the LMS processes no frame and a coefficient
+       access replies with an error. The sample of a frame that read rows
+       while it was high is not defined
    * - ``bist_op``, ``bist_we``, ``bist_addr``, ``bist_data``
      - in
      - 1, 1, 6, 1
