@@ -268,10 +268,10 @@ ir-maps:
 	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VSS.png && ) true
 
 # Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
-# They are release 1.1's: the released top with the partition of the coefficient clear ECO.
+# They are release 1.2's, laid out under build/fix.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP := $(BUILD)/clear/gacrux_ec
-HANDOFF_PAIR := $(BUILD)/clear/ec_pair
+HANDOFF_TOP := $(BUILD)/fix/gacrux_ec
+HANDOFF_PAIR := $(BUILD)/fix/ec_pair
 handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/abstract.done $(HANDOFF_PAIR)/abstract.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gacrux_ec.gds
@@ -294,6 +294,8 @@ signoff:
 # Own checks that keep their rules beside their scripts
 include $(wildcard tests/*/rules.mk)
 
-
-# Release 1.1, the coefficient clear
-include eco/eco.mk
+# Release 1.2, the corrections of release 1.1, laid out by this flow under build/fix
+# The release 1.1 ECO (eco/eco.mk) is not part of the build; it runs at the commit of release 1.1.
+ifndef FIX_LAYOUT
+include fix/fix.mk
+endif

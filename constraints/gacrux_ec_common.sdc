@@ -103,10 +103,12 @@ set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset.u_sync_clk.f
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {u_reset.u_sync_tck.first*/D}] 833.333
 set_false_path -hold -from [get_ports trst_n] -to [get_pins {u_reset.u_sync_tck.first*/D}]
 
-# BIST request into clk
-# The TAP's request reaches clk only through its two-flop synchronizer, so the path is bounded to one clk period and not checked for hold.
+# BIST request and instruction load into clk
+# The TAP's request and its instruction-load flag reach clk only through their two-flop synchronizers, so each path is bounded to one clk period and not checked for hold.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_pins {u_bist.u_sync_request.first*/D}] 833.333
 set_false_path -hold -from [get_clocks tck] -to [get_pins {u_bist.u_sync_request.first*/D}]
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_pins {u_bist.u_sync_instruction.first*/D}] 833.333
+set_false_path -hold -from [get_clocks tck] -to [get_pins {u_bist.u_sync_instruction.first*/D}]
 
 # BIST status into tck
 # Each status bit reaches tck through its own two-flop synchronizer, and one clk period bounds the skew between the bits.

@@ -176,10 +176,14 @@ The TAP follows IEEE 1149.1 with two deviations. ``trst_n`` is synchronous
 and acts only on ``tck`` edges, so a TAP reset needs ``trst_n`` low for at
 least three ``tck`` edges, or TMS high for five. The instruction register
 and the BIST request load on the rising edge of ``tck`` that leaves
-Update-IR or Update-DR. With ``tck`` stopped the TAP
-cannot be reset. This is safe because BIST can only start on a rising edge
-of its request after ``rst_n``. The block has no boundary register, so
-the chip's boundary scan must bypass it.
+Update-IR or Update-DR.
+
+With ``tck`` stopped the TAP cannot be reset, and its flip-flops keep their
+power-up values. This is safe because after ``rst_n`` BIST starts only on a
+rising edge of its request that follows an instruction load (Update-IR), and
+neither TAP reset loads an instruction before it updates a data register.
+After ``rst_n``, load ``BIST_RUN`` again before you request BIST. The block
+has no boundary register, so the chip's boundary scan must bypass it.
 
 The 34 scan chains are brought to ``scan_in`` and ``scan_out``, and bit 33
 is shifted by ``tck``. ``test_mode`` opens every clock gate and must be high

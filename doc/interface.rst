@@ -126,7 +126,8 @@ its last symbol.
 A frame is used when ``tx_valid`` is high at the east pins in its cycle 0 and
 the phase did not change. The partition sets a new phase when ``tx_valid``
 arrives in another cycle of the counter. The frame that starts there is not
-used, because the older rows were read against the old phase. No sample is
+used, because the older rows were read against the old phase. After
+``rst_n`` the first symbol sets the phase, and its frame is not used. No sample is
 given for a frame that is not used (``ec_valid`` stays low), and the LMS
 makes no update in it. The symbol still enters the history.
 
@@ -199,7 +200,7 @@ no coefficient change but still counts its row and measures its energy. If
 two errors arrive in one window, the later is used.
 
 The update directions of a frame are loaded at cycle 5 of the frame before
-it, and a frame processes its row (adapts, counts it and measures its
+it, for every tap at the ``ERR_DELAY`` in force then, and a frame processes its row (adapts, counts it and measures its
 energy) only if ``ADAPT_EN`` was set both then and at its own cycle 3. A write of ``ADAPT_EN`` therefore takes effect within two frames,
 and a frame during which it changes may adapt or not.
 
@@ -381,15 +382,18 @@ partitions get ``rst_n`` two cycles later through the reset pipeline.
      - effect
    * - ``rst_n``
      - Every ``clk`` register returns to its reset value: histories invalid,
-       frame phase and row counter cleared, modes full, guard clear, policy
-       records cleared, BIST stopped with its flags clear. The SRAMs keep
+       row counter cleared, modes full, guard clear, policy records cleared,
+       BIST stopped with its flags clear. The first symbol sets the frame
+       phase again, and BIST accepts no request until the TAP has loaded an
+       instruction. The SRAMs keep
        their contents. ``cfg_in_ready``, ``cfg_out_valid`` and ``ec_valid``
        are low. The decoder drops input words up to the next last word and
        then replies with one error. The ``tck`` domain runs on, and reads of
        BIST status through the TAP return reset values.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST
-       request clears. This never starts BIST. A BIST run already started
+       request clears. This never starts BIST, whatever values the TAP
+       powered up with. A BIST run already started
        goes on to its end. Traffic, configuration and the policy are not
        affected.
 
@@ -825,7 +829,8 @@ mismatch. A run takes 640 operations plus the bus pipeline, under 700
 cycles. Flags clear when a run starts.
 
 BIST starts only on a rising edge of the request from the TAP, after the
-request has crossed into ``clk``. During ``rst_n`` the ``clk`` side loads its
+request has crossed into ``clk``, and only once the TAP has loaded an
+instruction (Update-IR) since ``rst_n``. During ``rst_n`` the ``clk`` side loads its
 copy of the request, so a request that was already high when ``rst_n`` ends
 starts nothing.
 

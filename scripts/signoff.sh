@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and sign off release 1.1
+# Build and sign off release 1.2
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,61 +14,61 @@ if [ -n "${RELEASE:-}" ]; then
     run_flag=--release
 fi
 
-# Build release 1.0's levels as the start, check them against the release, then the ECO, its proofs and the hand-off
-step build_release make gds-pair abstract-ec_pair gds-top
-step clear_start make clear-start clear-start-bad
-step clear_build make clear-pair clear-top
-step clear_equivalence make clear-equivalence
-step clear_equivalence_bad make clear-equivalence-bad
+# Lay out release 1.2 from its patched RTL, then the hand-off
+step fix_build make fix-layout
 step handoff make handoff
 
-# Run release 1.1's own checks on the patched RTL and bench and the ECO'd netlists, beside the partition's sign-off
-# They only read the built layouts, which are complete by now, and write under build/clear/checks.
-own_checks_clear() {
+# Run release 1.2's own checks on the patched RTL and bench and the routed netlists, beside the partition's sign-off
+# They only read the built layouts, which are complete by now, and write under build/fix/checks.
+own_checks_fix() {
     source scripts/steps.sh
-    step clear_slvt make clear-slvt
-    step clear_slvt_bad make clear-slvt-bad
-    step clear_scan make clear-scan
-    step clear_scan_bad make clear-scan-bad
-    step clear_reset make clear-reset
-    step clear_reset_bad make clear-reset-bad
-    step clear_crossing make clear-crossing
-    step clear_flat make clear-flat-timing
-    step clear_flat_bad make clear-flat-timing-bad
-    step clear_bist make clear-bist
-    step clear_bist_bad make clear-bist-bad
-    step clear_policy make clear-policy
-    step clear_policy_bad make clear-policy-bad
-    step clear_gating make clear-gating
-    step clear_gating_bad make clear-gating-bad
-    step clear_power make clear-power
-    step clear_power_bad make clear-power-bad
-    step clear_floorplan make clear-floorplan
-    step clear_floorplan_bad make clear-floorplan-bad
-    step clear_elaborate make clear-elaborate
-    step clear_pin make clear-pin
-    step clear_pin_bad make clear-pin-bad
+    step fix_slvt make fix-slvt
+    step fix_slvt_bad make fix-slvt-bad
+    step fix_scan make fix-scan
+    step fix_scan_bad make fix-scan-bad
+    step fix_reset make fix-reset
+    step fix_reset_bad make fix-reset-bad
+    step fix_crossing make fix-crossing
+    step fix_flat make fix-flat-timing
+    step fix_flat_bad make fix-flat-timing-bad
+    step fix_bist make fix-bist
+    step fix_bist_bad make fix-bist-bad
+    step fix_policy make fix-policy
+    step fix_policy_bad make fix-policy-bad
+    step fix_gating make fix-gating
+    step fix_gating_bad make fix-gating-bad
+    step fix_power make fix-power
+    step fix_power_bad make fix-power-bad
+    step fix_floorplan make fix-floorplan
+    step fix_floorplan_bad make fix-floorplan-bad
+    step fix_elaborate make fix-elaborate
+    step fix_clear_pin make fix-clear-pin
+    step fix_clear_pin_bad make fix-clear-pin-bad
+    step fix_tests make fix-tests
+    step fix_tests_bad make fix-tests-bad
+    step fix_banks make fix-banks
+    step fix_banks_bad make fix-banks-bad
     summary
 }
-own_checks_clear > "$out/own_checks_clear.log" 2>&1 &
-clear_pid=$!
+own_checks_fix > "$out/own_checks_fix.log" 2>&1 &
+fix_pid=$!
 
 # Sign off the partition first, since the top's levels check reads its run
-step signoff_pair signoff run signoff/ec_pair_clear.toml -j 7 "$run_flag"
+step signoff_pair signoff run signoff/ec_pair_fix.toml -j 7 "$run_flag"
 
 # Wait for the own checks before the top, which needs the memory
-echo "== own_checks_clear: waiting for the own checks (log $out/own_checks_clear.log)"
-if wait "$clear_pid"; then
+echo "== own_checks_fix: waiting for the own checks (log $out/own_checks_fix.log)"
+if wait "$fix_pid"; then
     passed=$((passed + 1))
     echo "   pass"
 else
     failed=$((failed + 1))
-    failures+=("own_checks_clear")
+    failures+=("own_checks_fix")
     echo "   FAIL"
 fi
-grep -E '^== |^   (pass|FAIL)|^failed:|passed, ' "$out/own_checks_clear.log" | sed 's/^/   | /'
+grep -E '^== |^   (pass|FAIL)|^failed:|passed, ' "$out/own_checks_fix.log" | sed 's/^/   | /'
 
-step signoff_top signoff run signoff/gacrux_ec_clear.toml -j 8 "$run_flag"
+step signoff_top signoff run signoff/gacrux_ec_fix.toml -j 8 "$run_flag"
 
 # Show each level's verdict, since an open verdict still passes its step
 echo

@@ -1,0 +1,105 @@
+{
+  "top": "gacrux_ec",
+  "files": [
+    "build/fix/src/rtl/ec_sync.sv",
+    "build/fix/src/rtl/ec_clock_gate.sv",
+    "build/fix/src/rtl/ec_sram.sv",
+    "build/fix/src/rtl/ec_pair_lane.sv",
+    "build/fix/src/rtl/ec_pair_magnitude.sv",
+    "build/fix/src/rtl/ec_pair_energy.sv",
+    "build/fix/src/rtl/ec_pair_monitor.sv",
+    "build/fix/src/rtl/ec_pair_update.sv",
+    "build/fix/src/rtl/ec_pair_bank.sv",
+    "build/fix/src/rtl/ec_pair_coef.sv",
+    "build/fix/src/rtl/ec_pair_history.sv",
+    "build/fix/src/rtl/ec_pair_regs.sv",
+    "build/fix/src/rtl/ec_pair_tail.sv",
+    "build/fix/src/rtl/ec_pair_clear.sv",
+    "build/fix/src/rtl/ec_pair.sv",
+    "build/fix/src/rtl/gacrux_ec_reset.sv",
+    "build/fix/src/rtl/gacrux_ec_east.sv",
+    "build/fix/src/rtl/gacrux_ec_west.sv",
+    "build/fix/src/rtl/gacrux_ec_decoder.sv",
+    "build/fix/src/rtl/gacrux_ec_registers.sv",
+    "build/fix/src/rtl/gacrux_ec_csr.sv",
+    "build/fix/src/rtl/gacrux_ec_policy.sv",
+    "build/fix/src/rtl/gacrux_ec_bist.sv",
+    "build/fix/src/rtl/gacrux_ec_tap.sv",
+    "build/fix/src/rtl/gacrux_ec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "gacrux_ec_tb",
+    "files": [
+      "build/fix/src/tb/ec_model_pkg.sv",
+      "build/fix/src/tb/gacrux_ec_pins.sv",
+      "build/fix/src/tb/gacrux_ec_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=lms",
+      "+test=policy",
+      "+test=guard",
+      "+test=config",
+      "+test=reset",
+      "+test=tap",
+      "+test=bist",
+      "+test=clear",
+      "+test=clear_traffic",
+      "+test=phase_write",
+      "+test=reset_first",
+      "+test=delay_change",
+      "+test=tap_unreset"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/fix/src/tb/ec_model_pkg.sv",
+  "macros": [
+    "ec_pair",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/gacrux_ec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_echo_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
