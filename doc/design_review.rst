@@ -6,8 +6,11 @@ its row gives the failing case. Rows R1 to R12 come from the review of the
 plan and rows S1 to S3 from a second review. Row B1 was found when the plan
 was derived again at ``BANKS`` = 2, and row C1 when the SRAM's timing was
 compared with the kit's corners during closure. Rows E1 to E5 come from the
-review of the plan's section on release 1.1, the coefficient clear. All fixes are now in the plan
-and the specification. The last column gives the result of the test or run
+review of the plan's section on release 1.1, the coefficient clear. Rows F1
+to F4 are faults that release 1.1 showed at its pins with legal input, and
+rows F5 to F7 faults found by working cases through its RTL while they were
+corrected. All fixes are now in the plan and the specification, and rows F5
+to F7 have none yet. The last column gives the result of the test or run
 that covers the row, or "not yet run" until that run has been made.
 
 .. list-table::
@@ -296,3 +299,81 @@ that covers the row, or "not yet run" until that run has been made.
      - ``make clear-floorplan`` passes with chains of 1,179, 1,178, 1,178
        and 1,178 flops, and ``make clear-scan`` shifts every chain with no
        bit wrong (run 36, runs/clear_eco.rst)
+   * - F1
+     - serious
+     - Steady traffic with adaptation on, then a symbol 2 to 5 cycles early.
+       The write buffer followed a parity bit that toggled when the counter
+       passed from cycle 5 to 0, and the change of phase added or removed
+       such a pass, so the next frame's reads overwrote the pending row:
+       row u of every bank came back holding row u + 1. A coefficient write
+       across such a change was answered without an error and lost.
+     - The parity steps at each write slot, where the job takes it, and each
+       read carries the parity of its decide cycle to its landing
+       (Gacrux-EC plan, section Release 1.2: corrections).
+     - bench ``+test=phase_write``; partition bench at two, three and four
+       banks (``make fix-banks``)
+     - not yet run
+   * - F2
+     - moderate
+     - A write of ``ERR_DELAY`` from 0 to 3 in traffic. Each sign entered the
+       sign history at the delay in force then, so tap t stepped with the old
+       delay's sign for about t more symbols, up to 224 symbols for the
+       deepest echo tap at four banks.
+     - The sign history is 15 entries deeper and fed from a fixed tap, and
+       each bank selects its signs at the delay in force when the directions
+       load.
+     - bench ``+test=delay_change``; partition bench at two, three and four
+       banks
+     - not yet run
+   * - F3
+     - moderate
+     - The first symbol after ``rst_n`` at the partition's pins 3 cycles
+       after it rose. The counter left reset at cycle 0, so that symbol made
+       a used frame whose rows 0 and 1 were due during the reset, and the
+       sample added rows 2 to 4 to the fold left from before the reset.
+     - The first symbol after ``rst_n`` sets the phase, and its frame is not
+       used.
+     - bench ``+test=reset_first``; partition bench at two, three and four
+       banks
+     - not yet run
+   * - F4
+     - serious
+     - A TAP that no reset has reached, stopped in Exit1-DR with
+       ``BIST_RUN`` selected and a 1 in the data register, then the TMS
+       reset of the integration notes after ``rst_n``: the second edge left
+       Update-DR and BIST ran in mission mode, zeroing every coefficient.
+       The ``trst_n`` reset from Update-DR did the same on its first edge.
+     - BIST arms only on the first instruction load after ``rst_n``, and
+       starts only on a rising edge of the request while armed. Neither TAP
+       reset loads an instruction before it updates a data register.
+     - bench ``+test=tap_unreset``, both resets, then a real request that
+       must still run
+     - not yet run
+   * - F5
+     - minor
+     - A processed frame followed 1 to 5 cycles later by a symbol in another
+       cycle. The energy commit is the frame's processed flag, which the new
+       symbol clears before the sums of the later rows are ready, so
+       ``ENERGY`` of those rows is not updated for that frame.
+     - None yet. The policy reads the older value until the row is next
+       processed.
+     - none
+     - not run
+   * - F6
+     - moderate
+     - A symbol one cycle after a processed frame, with ``ADAPT_EN`` cleared
+       in the same two cycles. The processed flag drops before row 4 lands,
+       so the LMS clock gate can close and skip row 4's buffer write while
+       its job stands, and the job writes the buffer's stale contents.
+     - None yet.
+     - none
+     - not run
+   * - F7
+     - moderate
+     - A frame cut by a change of phase after the LMS read its row, with the
+       segment then gated. The issued flag of the cut frame survives to the
+       next write slot, and the next used frame can write back an update of
+       the row as the cut frame read it.
+     - None yet.
+     - none
+     - not run

@@ -65,19 +65,15 @@
       "+test=workload",
       "+test=idle",
       "+test=latency",
-      "+test=lms",
+      "+test=lms,delay_change +watchdog_cycles=200000",
       "+test=policy",
       "+test=guard",
-      "+test=config",
-      "+test=reset",
-      "+test=tap",
+      "+test=config,phase_write +watchdog_cycles=200000",
+      "+test=reset,reset_first +watchdog_cycles=200000",
+      "+test=tap,tap_unreset +watchdog_cycles=200000",
       "+test=bist",
       "+test=clear",
-      "+test=clear_traffic",
-      "+test=phase_write",
-      "+test=reset_first",
-      "+test=delay_change",
-      "+test=tap_unreset"
+      "+test=clear_traffic"
     ],
     "timescale": "1ns/1ps"
   },

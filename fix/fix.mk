@@ -2,7 +2,7 @@
 
 include tools/clear.mk
 
-.PHONY: fix-sources fix-layout fix-pair fix-top fix-flow fix-early-pair fix-early-top
+.PHONY: fix-sources fix-layout fix-pair fix-top fix-pictures fix-flow fix-early-pair fix-early-top
 FIX := $(BUILD)/fix
 FIX_PATCHES := eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch
 
@@ -26,6 +26,10 @@ fix-pair: $(FIX)/src.done
 fix-top: fix-pair
 	$(call fix_make,gds-top abstract-gacrux_ec)
 fix-layout: fix-pair fix-top
+
+# Layout pictures of release 1.2 for the documents
+fix-pictures: $(FIX)/src.done
+	$(call fix_make,pictures)
 
 # Take the sub-make's results from it, so that the level rules of this make never match them
 FIX_OUTPUTS := final.odb final.def final.v final.spef final.gds abstract.done
