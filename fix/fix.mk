@@ -38,7 +38,7 @@ $(addprefix $(FIX)/gacrux_ec/,$(FIX_OUTPUTS)): fix-top ;
 
 # Partition flow through detailed placement with its checks and equivalence proof, and the early sign-off checks
 fix-flow: $(FIX)/src.done
-	$(call fix_make,ci-flow)
+	EQUIV_BUILD=$(FIX)/ec_pair $(call fix_make,ci-flow)
 fix-early-pair: $(FIX)/src.done
 	$(call fix_make,place_detail-ec_pair)
 	timeout 1800 signoff run signoff/ec_pair_fix.toml -j 4 --early $(FIX)/ec_pair/place_detail.def --out $(FIX)/ec_pair/early
