@@ -1,4 +1,4 @@
-# Tool commands of the release 1.1 ECO stages, kept apart so that the released stages' inputs do not change
+# Tool commands for stages and checks in a build folder of their own
 
 # Synthesis into another folder: $(call synthesize_in,LEVEL,FOLDER,FILES)
 synthesize_in = rm -rf $(2)/stages && mkdir -p $(2) && \
