@@ -39,6 +39,27 @@ ec_pair-clear,setup_slack_ns,0.023435
 ec_pair-clear,synth_cells,28151
 ec_pair-clear,timed_endpoints,34872
 ec_pair-clear,wire_length_um,189179
+ec_pair-fix,bench_clear_cycles,36
+ec_pair-fix,bench_clear_pin_cycles,36
+ec_pair-fix,bench_cycles_per_sample,6
+ec_pair-fix,bench_echo_latency_cycles,13
+ec_pair-fix,bench_idle_from_ns,4409
+ec_pair-fix,bench_idle_to_ns,11730
+ec_pair-fix,bench_lms_residual_db,-9.9
+ec_pair-fix,bench_workload_from_ns,1838
+ec_pair-fix,bench_workload_to_ns,26928
+ec_pair-fix,cell_area_um2,4596.75
+ec_pair-fix,core_area_um2,10064.3
+ec_pair-fix,die_area_um2,14090.4
+ec_pair-fix,excepted_endpoints,0
+ec_pair-fix,exceptions,4
+ec_pair-fix,hold_slack_ns,0.013262
+ec_pair-fix,period_ns,0.833333
+ec_pair-fix,power_mw,22.9824
+ec_pair-fix,setup_slack_ns,0.013137
+ec_pair-fix,synth_cells,28701
+ec_pair-fix,timed_endpoints,35755
+ec_pair-fix,wire_length_um,189019
 gacrux_ec,bench_cycles_per_sample,6
 gacrux_ec,bench_echo_latency_cycles,13
 gacrux_ec,bench_idle_from_ns,4409
@@ -81,3 +102,25 @@ gacrux_ec-clear,setup_slack_ns,0.021385
 gacrux_ec-clear,synth_cells,6648
 gacrux_ec-clear,timed_endpoints,18649
 gacrux_ec-clear,wire_length_um,303545
+gacrux_ec-fix,bench_clear_cycles,36
+gacrux_ec-fix,bench_clear_pin_cycles,36
+gacrux_ec-fix,bench_cycles_per_sample,6
+gacrux_ec-fix,bench_echo_latency_cycles,13
+gacrux_ec-fix,bench_idle_from_ns,4409
+gacrux_ec-fix,bench_idle_to_ns,11730
+gacrux_ec-fix,bench_lms_residual_db,-9.9
+gacrux_ec-fix,bench_workload_from_ns,1838
+gacrux_ec-fix,bench_workload_to_ns,26928
+gacrux_ec-fix,cell_area_um2,1669.42
+gacrux_ec-fix,core_area_um2,147055
+gacrux_ec-fix,die_area_um2,147055
+gacrux_ec-fix,excepted_endpoints,132
+gacrux_ec-fix,exceptions,14
+gacrux_ec-fix,hold_slack_ns,0.0086
+gacrux_ec-fix,max_delays_ns,0.833333
+gacrux_ec-fix,period_ns,0.833333
+gacrux_ec-fix,power_mw,186.433
+gacrux_ec-fix,setup_slack_ns,0.020185
+gacrux_ec-fix,synth_cells,6616
+gacrux_ec-fix,timed_endpoints,18684
+gacrux_ec-fix,wire_length_um,304493
