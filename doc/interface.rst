@@ -123,13 +123,13 @@ symbol x(m) is at the east pins in its cycle 0, so that cycle 0 to 5 of the
 frame are cycle 0 to 5 of the latency table. A quiet port keeps the phase of
 its last symbol.
 
-A frame is used when ``tx_valid`` is high at the east pins in its cycle 0 and
-the phase did not change. The partition sets a new phase when ``tx_valid``
-arrives in another cycle of the counter. The frame that starts there is not
-used, because the older rows were read against the old phase. After
-``rst_n`` the first symbol sets the phase, and its frame is not used. No sample is
-given for a frame that is not used (``ec_valid`` stays low), and the LMS
-makes no update in it. The symbol still enters the history.
+A frame is used when ``tx_valid`` is high at the east pins in its cycle 0
+and the phase did not change. The partition sets a new phase when
+``tx_valid`` arrives in another cycle of the counter. The frame that starts
+there is not used, because the older rows were read against the old phase.
+After ``rst_n`` the first symbol sets the phase, and its frame is not used.
+No sample is given for a frame that is not used (``ec_valid`` stays low),
+and the LMS makes no update in it. The symbol still enters the history.
 
 At cycle 0 of a frame without ``tx_valid`` every tap of the history and of
 the sign history becomes invalid. After ``rst_n`` every tap is invalid.
@@ -200,9 +200,11 @@ no coefficient change but still counts its row and measures its energy. If
 two errors arrive in one window, the later is used.
 
 The update directions of a frame are loaded at cycle 5 of the frame before
-it, for every tap at the ``ERR_DELAY`` in force then, and a frame processes its row (adapts, counts it and measures its
-energy) only if ``ADAPT_EN`` was set both then and at its own cycle 3. A write of ``ADAPT_EN`` therefore takes effect within two frames,
-and a frame during which it changes may adapt or not.
+it, for every tap at the ``ERR_DELAY`` in force then, and a frame processes
+its row (adapts, counts it and measures its energy) only if ``ADAPT_EN`` was
+set both then and at its own cycle 3. A write of ``ADAPT_EN`` therefore
+takes effect within two frames, and a frame during which it changes may
+adapt or not.
 
 For each coefficient c_k,j of a processed segment::
 
@@ -603,9 +605,9 @@ to 5 cycles for each change of the port's frame phase while it is in flight.
 The decoder adds a pipeline of at most 8 cycles, so the reply to a
 single-word coefficient read starts at most 32 cycles after the decoder took
 its header, when no earlier packet was in progress then, plus the same 5
-cycles a change, provided ``cfg_out_ready`` is high. A coefficient access makes a separate
-SRAM read, issued even for a gated segment, on a quiet port or with
-adaptation frozen, so it does not wait for the filter.
+cycles a change, provided ``cfg_out_ready`` is high. A coefficient access
+makes a separate SRAM read, issued even for a gated segment, on a quiet port
+or with adaptation frozen, so it does not wait for the filter.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -830,9 +832,9 @@ cycles. Flags clear when a run starts.
 
 BIST starts only on a rising edge of the request from the TAP, after the
 request has crossed into ``clk``, and only once the TAP has loaded an
-instruction (Update-IR) since ``rst_n``. During ``rst_n`` the ``clk`` side loads its
-copy of the request, so a request that was already high when ``rst_n`` ends
-starts nothing.
+instruction (Update-IR) since ``rst_n``. During ``rst_n`` the ``clk`` side
+loads its copy of the request, so a request that was already high when
+``rst_n`` ends starts nothing.
 
 Test access port
 ----------------

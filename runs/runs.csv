@@ -178,3 +178,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 46,gacrux_ec,release run of 1.1 at commit eebeca8 with the release bars (frozen on the released netlist),21.4,0.0,12.2,,0,1678.8,,10982,6.2,release_1_1.rst
 47,ec_pair,release 1.1 drc with four more window draws (seeds 15 to 18; 92 of 150 windows read in nine draws),,,,,0,,,,,release_1_1.rst
 47,gacrux_ec,release 1.1 drc with two more window draws (seeds 13 and 14; 814 of 1536 windows read in five draws),,,,,0,,,,,release_1_1.rst
+48,ec_pair,new run of release 1.1's RTL with no corrections (make fix-layout) at final extracted timing,15.6,0.0,9.2,,0,,,,,release_1_2.rst
+48,gacrux_ec,new run of release 1.1's RTL with no corrections (make fix-layout) at final extracted timing,-121.5,-217.4,13.3,,0,,,,,release_1_2.rst
+49,ec_pair,release 1.2 layout (make fix-layout) with sign-off slack alone,13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
+49,gacrux_ec,release 1.2 layout (make fix-layout) with sign-off slack alone,20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
+50,ec_pair,make signoff of release 1.2 at commit bf19bdb (failed lock and design only),13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
+50,gacrux_ec,make signoff of release 1.2 at commit bf19bdb (failed design and levels only),20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst

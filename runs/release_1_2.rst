@@ -1,0 +1,100 @@
+Release 1.2
+===========
+
+Release 1.2 corrects four faults of release 1.1 (review rows F1 to F4) and
+lays both levels out again from the corrected RTL by the flow's own stages,
+under ``build/fix``. Runs 48 to 50 are described here; RUN_SECTION
+
+Run 48: the new run's first layout, on release 1.1's RTL
+---------------------------------------------------------
+
+Before any correction, ``make fix-layout`` ran with empty correction
+patches, so that the flow laid out release 1.1's RTL (the clear synthesized
+from its patch, not added by the ECO). It checked the new make rules and
+gave a baseline. The partition closed (setup +15.6 ps at SS and hold +9.2
+ps at FF in the flow's extracted timing, against +15.5 and +9.0 ps for
+release 1.0's), but the top missed setup by 121.5 ps at SS::
+
+  u_west.g_pair[7].ec[11]  (x 505.6)  ->  u_west.g_pair[7].out[11]  (x 94.7)
+    remap5175/Y (NOR2x1_ASAP7_75t_R)   487.72 ps
+    slack (VIOLATED)                   -121.46 ps
+
+The path is the west spine's output register of pair 7, 410 um from its
+spine register, which release 1.0's top met by 23 ps. Here the top's
+placement started 34 ps worse (place_detail WNS 6.9 against 40.9 ps), the
+tree's latency range was 45 ps wider (272 to 555 ps against 226 to 489),
+and the routed ECO stage's repair left a NOR2x1 driving 83 um, which its
+reroute made worse (-40.4 ps before the ECO stage, -121.5 after). No
+setting was changed for it, since the corrected RTL was to change both
+levels again; run 49 shows the top closing on it.
+
+Run 49: the corrected RTL
+-------------------------
+
+``make fix-layout`` on the corrected RTL. The partition grew by 550 cells in
+synthesis (28,153 to 28,703, 127 more registers) and placed at 55.7% of its
+core (30,151 cells). In the flow's extracted timing the partition had setup
++3.4 ps at SS and hold +13.7 ps at FF, the worst path the energy
+accumulator (``energy_unit.square[43]`` to ``total[19]``), not a corrected
+path. The top closed at +19.8 ps setup and +12.2 ps hold, its worst west
+path at 26 ps. The sign-off command's slack and electrical checks alone
+(``--only``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - ``ec_pair``
+     - +13.1 ps
+     - +13.3 ps
+   * - ``gacrux_ec``
+     - +20.2 ps
+     - +8.6 ps
+
+Run 50: make signoff in the working tree
+----------------------------------------
+
+One ``make signoff`` (recording) on the layouts of run 49, at commit
+bf19bdb. Own checks: 26 of 26 passed, among them flat timing (setup +3.4
+ps at SS, hold +12.2 ps at FF in every mode), BIST on the netlists (16 of
+16 SRAMs), the scan shift (34 chains, 0 bits wrong), idle power 13.45% of
+full load, SLVT 9.30%, the new tests on the corrected RTL and their failures
+on release 1.1's RTL, and the partition benches at two, three and four
+banks. The partition's sign-off ended SIGNOFF FAIL with 26 checks passed
+and two failed:
+
+- ``lock``: the locked limits of a 240-tap variant had been added to the
+  locked set, and the project had no copy (added byte for byte in commit
+  fc084d9; no configuration uses them);
+- ``design``: "16 runs (at most 12)". The four new tests had been added as
+  runs of their own. The bench now takes a list of tests, and each new test
+  runs after the existing test it belongs with (commit 714a6c8),
+  which gives twelve runs; sign-off design and bench then passed.
+
+Its mutant check passed (27 of 30, 19 of 20) with survivors 11, 21, 30 and
+92. Survivor 30 sets bit 1 of the negative full-scale constant of one
+lane's update (``16'h8000`` becomes ``16'h8002``), which no test reached,
+since no coefficient saturated. ``+test=delay_change`` now starts every
+coefficient one step inside full scale, alternately negative and positive,
+and fails on that mutant (61 failed checks) while it still passes on the
+corrected RTL and fails on release 1.1's for its ERR_DELAY fault.
+
+The top's sign-off then ended SIGNOFF FAIL with 27 checks passed and two
+failed: ``design`` (the same 16 runs) and ``levels``, which fails because
+the partition's report says FAIL. Every physical check passed::
+
+  PASS  slack        setup +20.2 ps at SS, hold +8.6 ps at FF
+  PASS  ir           VDD 0.94 %, VSS 0.90 % (at most 1.4), at u_pair7
+  PASS  power        186.43 mW on the workload, mode func, corner SS
+  PASS  drc          308 of 1,536 windows, 0 judged markers
+  PASS  lvs, grid, routing, electrical, crossings, gatesim, equiv, rtl
+  PASS  mutants      survivors 30 and 98
+
+Top survivor 30 holds bit 2 of the row select at 0 in the speculative-read
+decision of one bank, and survivor 98 drops ``~bist_sel_reg`` from the LMS
+read decision, which the bank repeats at the same clock edge (release 1.1's
+survivor 99). By reasoning, not by a proof, neither changes an output: 30
+changes only whether row 4's read is marked speculative, which decides
+whether it is dropped on a quiet port, where no sample is given.
