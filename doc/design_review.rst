@@ -312,7 +312,12 @@ that covers the row, or "not yet run" until that run has been made.
        (Gacrux-EC plan, section Release 1.2: corrections).
      - bench ``+test=phase_write``; partition bench at two, three and four
        banks (``make fix-banks``)
-     - not yet run
+     - ``+test=phase_write`` passes on the corrected RTL and fails on
+       release 1.1's (20 of 72 writes lost, rows overwritten at 4 of 11
+       gaps); the partition bench passes at two, three and four banks and
+       fails on release 1.1's at each (run 52, ``make fix-tests``,
+       ``fix-tests-bad``,
+       ``fix-banks``, ``fix-banks-bad``)
    * - F2
      - moderate
      - A write of ``ERR_DELAY`` from 0 to 3 in traffic. Each sign entered the
@@ -324,7 +329,9 @@ that covers the row, or "not yet run" until that run has been made.
        load.
      - bench ``+test=delay_change``; partition bench at two, three and four
        banks
-     - not yet run
+     - ``+test=delay_change`` passes on the corrected RTL and fails on
+       release 1.1's; the partition bench fails on release 1.1's at every
+       bank count, at four banks with echo tap 223 wrong (run 52)
    * - F3
      - moderate
      - The first symbol after ``rst_n`` at the partition's pins 3 cycles
@@ -335,7 +342,9 @@ that covers the row, or "not yet run" until that run has been made.
        used.
      - bench ``+test=reset_first``; partition bench at two, three and four
        banks
-     - not yet run
+     - ``+test=reset_first`` passes on the corrected RTL and fails on
+       release 1.1's (a sample of -35 where 0 is due); the partition bench
+       fails on release 1.1's at R + 3 at every bank count (run 52)
    * - F4
      - serious
      - A TAP that no reset has reached, stopped in Exit1-DR with
@@ -348,7 +357,9 @@ that covers the row, or "not yet run" until that run has been made.
        reset loads an instruction before it updates a data register.
      - bench ``+test=tap_unreset``, both resets, then a real request that
        must still run
-     - not yet run
+     - ``+test=tap_unreset`` passes on the corrected RTL, with a later
+       request that runs BIST to its end, and fails on release 1.1's in
+       both resets (run 52)
    * - F5
      - minor
      - A processed frame followed 1 to 5 cycles later by a symbol in another

@@ -3,7 +3,8 @@ Release 1.2
 
 Release 1.2 corrects four faults of release 1.1 (review rows F1 to F4) and
 lays both levels out again from the corrected RTL by the flow's own stages,
-under ``build/fix``. Runs 48 to 50 are described here; RUN_SECTION
+under ``build/fix``. Runs 48 to 52 are described here. Run 52 (section Run 52) is the release
+run that signed off release 1.2.
 
 Run 48: the new run's first layout, on release 1.1's RTL
 ---------------------------------------------------------
@@ -98,3 +99,99 @@ read decision, which the bank repeats at the same clock edge (release 1.1's
 survivor 99). By reasoning, not by a proof, neither changes an output: 30
 changes only whether row 4's read is marked speculative, which decides
 whether it is dropped on a quiet port, where no sample is given.
+
+Run 51: release run of commit ab63e6d, stopped in the top's sign-off
+--------------------------------------------------------------------
+
+One ``make signoff RELEASE=1`` from a clean clone of commit ab63e6d, with
+``build`` linked to an empty folder. ``make fix-layout`` took 192 s, and its
+DEF and GDS of both levels were those of run 49 byte for byte. The
+partition's sign-off under the release bars gave SIGNOFF PASS ec_pair-fix,
+29 passed, its 23 recorded figures matched, and the own checks passed 26 of
+26. Its mutant check passed with survivors 11, 21, 30 and 92, so partition
+mutant 30 had survived the first saturation test of commit 93ff36f. The
+draw names "bit 1 of 2" of the two-bit multiplexer to which synthesis
+reduces ``sum[16] ? 16'h8000 : 16'h7fff`` in bank 1 lane 7, not bit 1 of
+the 16-bit value that commit 93ff36f had tested. The start pattern of
+93ff36f gave that lane a negative start in every pair, so it only ever
+saturated downward, and a change of the positive full-scale value went
+unseen. Commit 72f9da2 gives each pair its own start signs, alternating
+over taps, segments and pairs; the test then fails on a change of either
+full-scale value in every lane (``16'h7fff`` made ``16'hffff``, and
+``16'h8000`` made ``16'h8002``). The run was stopped in the top's sign-off,
+to be repeated on that commit.
+
+Run 52: release run of commit 72f9da2
+-------------------------------------
+
+Run 52 is the release run of release 1.2: one ``make signoff RELEASE=1``
+from a clean clone of commit 72f9da2, with ``build`` linked to an empty
+folder and signoff 1.6d. It took 47 minutes (16:58 to 17:45), with a CI run
+in a clean clone of the same commit beside it (25 of 25 steps passed, 28
+minutes). The layouts were those of runs 49 to 51 byte for byte (final DEF
+of the partition 9d7d7d082579a1a7, of the top 57f793b5dee4d387; GDS
+cb4626527f48b7a1 and d16524ccab134b60, the first 16 hex digits of each
+SHA-256). Every step passed::
+
+  == fix_build: make fix-layout
+     pass (170 s)
+  == handoff: make handoff
+     pass (4 s)
+  == signoff_pair: signoff run signoff/ec_pair_fix.toml -j 7 --release
+     pass (866 s)
+  == own_checks_fix: waiting for the own checks
+     pass
+     | 26 passed, 0 failed
+  == signoff_top: signoff run signoff/gacrux_ec_fix.toml -j 8 --release
+     pass (1582 s)
+
+  signoff_pair: SIGNOFF PASS ec_pair-fix: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff_top: SIGNOFF PASS gacrux_ec-fix: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Release 1.2 against release 1.1, sign-off of each level
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 46)
+     - release 1.2 (run 52)
+   * - partition setup at SS, hold at FF
+     - +23.4 ps, +8.4 ps
+     - +13.1 ps, +13.3 ps
+   * - top setup at SS, hold at FF
+     - +21.4 ps, +12.2 ps
+     - +20.2 ps, +8.6 ps
+   * - flat setup at SS, hold at FF (own check)
+     - +15.0 ps, +9.0 ps
+     - +3.4 ps, +12.2 ps
+   * - partition IR drop, VDD and VSS
+     - 0.257%, 0.268%
+     - 0.257%, 0.267%
+   * - top IR drop, VDD and VSS
+     - 0.94%, 0.91%
+     - 0.94%, 0.90%
+   * - power at SS, partition and block
+     - 23.10 mW, 187.4 mW
+     - 22.98 mW, 186.4 mW
+   * - partition cells in synthesis, cell area
+     - 28,151, 4,560.7 um2
+     - 28,701, 4,596.8 um2
+   * - top cells in synthesis, cell area
+     - 6,648, 1,678.8 um2
+     - 6,616, 1,669.4 um2
+   * - idle power, share of full load (own check)
+     - 13.40%
+     - 13.45%
+   * - SLVT share (own check)
+     - 8.97%
+     - 9.30%
+
+The mutant survivors were 11, 21 and 92 at the partition and 30 and 98 at
+the top. Partition 11 and 92 and top 30, each applied by hand to every
+instance of its expression in a copy of the RTL, fail the clock-gating check
+(``tests/gating/run.sh`` on that copy). Partition 21 passes it and has no
+test. Top 98 is release 1.1's survivor 99. The drc deck read 36 of the
+partition's 150 windows and 308 of the top's 1,536 in its default draw.
+The bench's runs raised no note of their time, which the command gives over
+40 s.
+
+

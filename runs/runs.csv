@@ -184,3 +184,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 49,gacrux_ec,release 1.2 layout (make fix-layout) with sign-off slack alone,20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
 50,ec_pair,make signoff of release 1.2 at commit bf19bdb (failed lock and design only),13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
 50,gacrux_ec,make signoff of release 1.2 at commit bf19bdb (failed design and levels only),20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
+51,ec_pair,release run of 1.2 at commit ab63e6d with the release bars (SIGNOFF PASS; top stopped to repeat with a better test),13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
+52,ec_pair,release run of 1.2 at commit 72f9da2 with the release bars,13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
+52,gacrux_ec,release run of 1.2 at commit 72f9da2 with the release bars,20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
