@@ -316,8 +316,7 @@ that covers the row, or "not yet run" until that run has been made.
        release 1.1's (20 of 72 writes lost, rows overwritten at 4 of 11
        gaps); the partition bench passes at two, three and four banks and
        fails on release 1.1's at each (run 52, ``make fix-tests``,
-       ``fix-tests-bad``,
-       ``fix-banks``, ``fix-banks-bad``)
+       ``fix-tests-bad``, ``fix-banks``, ``fix-banks-bad``)
    * - F2
      - moderate
      - A write of ``ERR_DELAY`` from 0 to 3 in traffic. Each sign entered the
