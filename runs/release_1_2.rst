@@ -195,3 +195,30 @@ The bench's runs raised no note of their time, which the command gives over
 40 s.
 
 
+
+Run 53: more drc windows on the release 1.2 layouts
+---------------------------------------------------
+
+``signoff run signoff/ec_pair_fix.toml --only drc --seed N -j 3`` for N = 2
+to 7, and ``signoff run signoff/gacrux_ec_fix.toml --only drc --seed N -j
+7`` for N = 2 and 3, each in a folder of its own on the layouts of run 52
+(the same DEF and GDS, rebuilt in the working tree). Each passed, with no
+judged marker (the markers of the rules that stock blocks break too are not
+judged, about 28,000 in a partition draw and 477,000 in a top draw).
+Counted with ``scripts/drc_windows.py`` over these draws and run 52's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows read
+   * - ``ec_pair``
+     - 7 (run 52 and seeds 2 to 7)
+     - 92 of 150
+   * - ``gacrux_ec``
+     - 3 (run 52 and seeds 2 and 3)
+     - 597 of 1,536
+
+The other windows (58 of the partition's and 939 of the top's) were read by
+no run.

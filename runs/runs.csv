@@ -187,3 +187,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 51,ec_pair,release run of 1.2 at commit ab63e6d with the release bars (SIGNOFF PASS; top stopped to repeat with a better test),13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
 52,ec_pair,release run of 1.2 at commit 72f9da2 with the release bars,13.1,0.0,13.3,,0,4596.8,,32009,9.5,release_1_2.rst
 52,gacrux_ec,release run of 1.2 at commit 72f9da2 with the release bars,20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
+53,ec_pair,release 1.2 drc with six more window draws (seeds 2 to 7; 92 of 150 windows read in seven draws),,,,,0,,,,,release_1_2.rst
+53,gacrux_ec,release 1.2 drc with two more window draws (seeds 2 and 3; 597 of 1536 windows read in three draws),,,,,0,,,,,release_1_2.rst

@@ -32,7 +32,8 @@ passed, its 23 recorded figures matched) and SIGNOFF PASS for the top
 `gacrux_ec` (30 checks passed, 24 figures matched), and every own check of
 release 1.2 passed (26 of 26), in 47 minutes (runs/release_1_2.rst,
 section Run 52). signoff/pending is empty. Commits after 72f9da2 change
-documents and records only.
+documents and records only; run 53 drew more drc windows on the release
+layouts.
 
 Release 1.1 is commit eebeca8 (run 46, runs/release_1_1.rst): the
 coefficient clear `COEF_CLEAR` as a functional ECO on release 1.0's layout.
@@ -148,9 +149,10 @@ Known weaknesses of the checks:
   reasoning no output changes and no test can catch it.
 - The SRAM has only a typical Liberty view, so every figure at an SRAM pin
   is an estimate. The drc deck samples windows (36 of the partition's 150,
-  308 of the top's 1,536); release 1.2's layouts were read only in the
-  default draw. Runs 45 and 47 read more windows of release 1.1's layouts,
-  which release 1.2 does not keep.
+  308 of the top's 1,536) in each run. Run 53 drew more on release 1.2's
+  layouts, each draw passing: seven draws read 92 of the partition's
+  windows and three read 597 of the top's. The other windows (58 and 939)
+  were read by no run.
 - The gate-level power and BIST runs use zero-delay cells at SS with one
   seed. The clock-gating check runs the idle test on the RTL only.
 
