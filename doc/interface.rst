@@ -204,7 +204,8 @@ it, for every tap at the ``ERR_DELAY`` in force then, and a frame processes
 its row (adapts, counts it and measures its energy) only if ``ADAPT_EN`` was
 set both then and at its own cycle 3. A write of ``ADAPT_EN`` therefore
 takes effect within two frames, and a frame during which it changes may
-adapt or not.
+adapt or not, and may count its row without adapting it or measuring its
+energy.
 
 For each coefficient c_k,j of a processed segment::
 
@@ -919,8 +920,8 @@ Partition ports
      - in
      - 1
      - BIST owns the SRAMs. While it is high at the input register,
-       ``ec_valid`` is low, the LMS processes no frame and a coefficient
-       access replies with an error. The sample of a frame that read rows
+       ``ec_valid`` is low in the next cycle, the LMS processes no frame
+       and a coefficient access replies with an error. The sample of a frame that read rows
        while it was high is not defined
    * - ``bist_op``, ``bist_we``, ``bist_addr``, ``bist_data``
      - in
