@@ -1,18 +1,37 @@
 #!/bin/bash
-# Bench tests of the release 1.2 corrections, on release 1.1's RTL
+# Bench tests of a release's corrections, on the RTL of the release before it
 set -u
 cd "$(dirname "$0")/../.."
 
-# Build release 1.1's RTL, the released RTL with its own patch only, and expect each test to fail on it
-work=${CHECK_WORK:-build/fix/checks}/fixes_bad
+# Pick the earlier release: BAD_RELEASE=1.1 for release 1.2's tests (the default), 1.2 for release 1.3's
+release=${BAD_RELEASE:-1.1}
+case $release in
+  1.1)
+    patches="eco/rtl.patch"
+    tests=${BAD_TESTS:-phase_write reset_first delay_change tap_unreset}
+    ;;
+  1.2)
+    patches="eco/rtl.patch fix/rtl.patch"
+    tests=${BAD_TESTS:?BAD_TESTS must name the tests to run on release 1.2}
+    ;;
+  *)
+    echo "fixes_bad: BAD_RELEASE must be 1.1 or 1.2, not $release"
+    exit 1
+    ;;
+esac
+
+# Build that release's RTL from the released RTL and its patches, and expect each test to fail on it
+work=${CHECK_WORK:-build/mend/checks}/fixes_bad_$release
 rm -rf "$work"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"
-patch -d "$work" -p1 --batch --forward --no-backup-if-mismatch < eco/rtl.patch > "$work/patch.log" || exit 1
+for patch in $patches; do
+  patch -d "$work" -p1 --batch --forward --no-backup-if-mismatch < "$patch" >> "$work/patch.log" || exit 1
+done
 failures=0
 
-for test in phase_write reset_first delay_change tap_unreset; do
-  echo "fixes_bad: $test on release 1.1's RTL"
+for test in $tests; do
+  echo "fixes_bad: $test on release $release's RTL"
   if FIXES_WORK="$work/$test" tests/fixes/run.sh "$work/rtl" "$test" > "$work/$test.log" 2>&1; then
     echo "  the test passed, but must fail"
     failures=$((failures + 1))
@@ -26,7 +45,7 @@ for test in phase_write reset_first delay_change tap_unreset; do
 done
 
 if [ $failures -ne 0 ]; then
-  echo "fixes_bad: FAIL, $failures tests did not fail on release 1.1 as they must"
+  echo "fixes_bad: FAIL, $failures tests did not fail on release $release as they must"
   exit 1
 fi
-echo "fixes_bad: PASS, every test failed on release 1.1's RTL"
+echo "fixes_bad: PASS, every test failed on release $release's RTL"
