@@ -268,10 +268,10 @@ ir-maps:
 	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VSS.png && ) true
 
 # Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
-# They are release 1.2's, laid out under build/fix.
+# They are release 1.3's, laid out under build/mend.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP := $(BUILD)/fix/gacrux_ec
-HANDOFF_PAIR := $(BUILD)/fix/ec_pair
+HANDOFF_TOP := $(BUILD)/mend/gacrux_ec
+HANDOFF_PAIR := $(BUILD)/mend/ec_pair
 handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/abstract.done $(HANDOFF_PAIR)/abstract.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gacrux_ec.gds
@@ -294,8 +294,8 @@ signoff:
 # Own checks that keep their rules beside their scripts
 include $(wildcard tests/*/rules.mk)
 
-# Release 1.2, the corrections of release 1.1, laid out by this flow under build/fix
+# Release 1.3, release 1.2's corrections and their mends, laid out by this flow under build/mend
 # The release 1.1 ECO (eco/eco.mk) is not part of the build; it runs at the commit of release 1.1.
-ifndef FIX_LAYOUT
-include fix/fix.mk
+ifndef MEND_LAYOUT
+include mend/mend.mk
 endif

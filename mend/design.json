@@ -1,31 +1,31 @@
 {
   "top": "gacrux_ec",
   "files": [
-    "build/fix/src/rtl/ec_sync.sv",
-    "build/fix/src/rtl/ec_clock_gate.sv",
-    "build/fix/src/rtl/ec_sram.sv",
-    "build/fix/src/rtl/ec_pair_lane.sv",
-    "build/fix/src/rtl/ec_pair_magnitude.sv",
-    "build/fix/src/rtl/ec_pair_energy.sv",
-    "build/fix/src/rtl/ec_pair_monitor.sv",
-    "build/fix/src/rtl/ec_pair_update.sv",
-    "build/fix/src/rtl/ec_pair_bank.sv",
-    "build/fix/src/rtl/ec_pair_coef.sv",
-    "build/fix/src/rtl/ec_pair_history.sv",
-    "build/fix/src/rtl/ec_pair_regs.sv",
-    "build/fix/src/rtl/ec_pair_tail.sv",
-    "build/fix/src/rtl/ec_pair_clear.sv",
-    "build/fix/src/rtl/ec_pair.sv",
-    "build/fix/src/rtl/gacrux_ec_reset.sv",
-    "build/fix/src/rtl/gacrux_ec_east.sv",
-    "build/fix/src/rtl/gacrux_ec_west.sv",
-    "build/fix/src/rtl/gacrux_ec_decoder.sv",
-    "build/fix/src/rtl/gacrux_ec_registers.sv",
-    "build/fix/src/rtl/gacrux_ec_csr.sv",
-    "build/fix/src/rtl/gacrux_ec_policy.sv",
-    "build/fix/src/rtl/gacrux_ec_bist.sv",
-    "build/fix/src/rtl/gacrux_ec_tap.sv",
-    "build/fix/src/rtl/gacrux_ec.sv"
+    "build/mend/src/rtl/ec_sync.sv",
+    "build/mend/src/rtl/ec_clock_gate.sv",
+    "build/mend/src/rtl/ec_sram.sv",
+    "build/mend/src/rtl/ec_pair_lane.sv",
+    "build/mend/src/rtl/ec_pair_magnitude.sv",
+    "build/mend/src/rtl/ec_pair_energy.sv",
+    "build/mend/src/rtl/ec_pair_monitor.sv",
+    "build/mend/src/rtl/ec_pair_update.sv",
+    "build/mend/src/rtl/ec_pair_bank.sv",
+    "build/mend/src/rtl/ec_pair_coef.sv",
+    "build/mend/src/rtl/ec_pair_history.sv",
+    "build/mend/src/rtl/ec_pair_regs.sv",
+    "build/mend/src/rtl/ec_pair_tail.sv",
+    "build/mend/src/rtl/ec_pair_clear.sv",
+    "build/mend/src/rtl/ec_pair.sv",
+    "build/mend/src/rtl/gacrux_ec_reset.sv",
+    "build/mend/src/rtl/gacrux_ec_east.sv",
+    "build/mend/src/rtl/gacrux_ec_west.sv",
+    "build/mend/src/rtl/gacrux_ec_decoder.sv",
+    "build/mend/src/rtl/gacrux_ec_registers.sv",
+    "build/mend/src/rtl/gacrux_ec_csr.sv",
+    "build/mend/src/rtl/gacrux_ec_policy.sv",
+    "build/mend/src/rtl/gacrux_ec_bist.sv",
+    "build/mend/src/rtl/gacrux_ec_tap.sv",
+    "build/mend/src/rtl/gacrux_ec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +55,9 @@
   "bench": {
     "top": "gacrux_ec_tb",
     "files": [
-      "build/fix/src/tb/ec_model_pkg.sv",
-      "build/fix/src/tb/gacrux_ec_pins.sv",
-      "build/fix/src/tb/gacrux_ec_tb.sv"
+      "build/mend/src/tb/ec_model_pkg.sv",
+      "build/mend/src/tb/gacrux_ec_pins.sv",
+      "build/mend/src/tb/gacrux_ec_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,10 +65,10 @@
       "+test=workload",
       "+test=idle",
       "+test=latency",
-      "+test=lms,delay_change +watchdog_cycles=200000",
+      "+test=lms,delay_change,adapt_cut,gate_cut +watchdog_cycles=200000",
       "+test=policy",
       "+test=guard",
-      "+test=config,phase_write +watchdog_cycles=200000",
+      "+test=config,phase_write,energy_cut +watchdog_cycles=200000",
       "+test=reset,reset_first +watchdog_cycles=200000",
       "+test=tap,tap_unreset +watchdog_cycles=200000",
       "+test=bist",
@@ -78,7 +78,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/fix/src/tb/ec_model_pkg.sv",
+  "model": "build/mend/src/tb/ec_model_pkg.sv",
   "macros": [
     "ec_pair",
     "fakeram7_64x256"

@@ -11,10 +11,10 @@ source scripts/steps.sh
 step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_pair"
 step top_function signoff run signoff/gacrux_ec.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_top"
 
-# Run the same function checks on release 1.2, the patched RTL and bench
-step fix_sources make fix-sources
-step fix_pair_function signoff run signoff/ec_pair_fix.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_fix_pair"
-step fix_top_function signoff run signoff/gacrux_ec_fix.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_fix_top"
+# Run the same function checks on release 1.3, the patched RTL and bench
+step mend_sources make mend-sources
+step mend_pair_function signoff run signoff/ec_pair_mend.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_mend_pair"
+step mend_top_function signoff run signoff/gacrux_ec_mend.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_mend_top"
 
 # Elaborate every legal bank count
 step elaborate make elaborate
@@ -29,25 +29,29 @@ step reset make check-reset-rtl
 step gating make gating
 step gating_bad make gating-bad
 
-# Run the same RTL checks on the patched RTL and bench of release 1.2
-step fix_elaborate make fix-elaborate
-step fix_crossing make fix-crossing
-step fix_reset make fix-reset-rtl
-step fix_gating make fix-gating
-step fix_gating_bad make fix-gating-bad
-step fix_policy make fix-policy
-step fix_clear_pin make fix-clear-pin
-step fix_clear_pin_bad make fix-clear-pin-bad
-step fix_tests make fix-tests
-step fix_tests_bad make fix-tests-bad
-step fix_banks make fix-banks
-step fix_banks_bad make fix-banks-bad
+# Run the same RTL checks on the patched RTL and bench of release 1.3
+step mend_elaborate make mend-elaborate
+step mend_crossing make mend-crossing
+step mend_reset make mend-reset-rtl
+step mend_gating make mend-gating
+step mend_gating_bad make mend-gating-bad
+step mend_policy make mend-policy
+step mend_clear_pin make mend-clear-pin
+step mend_clear_pin_bad make mend-clear-pin-bad
+step mend_fixes make mend-fixes
+step mend_fixes_bad make mend-fixes-bad
+step mend_banks make mend-banks
+step mend_banks_bad make mend-banks-bad
+step mend_tests make mend-tests
+step mend_tests_bad make mend-tests-bad
+step mend_partition make mend-partition
+step mend_partition_bad make mend-partition-bad
 
-# Run release 1.2's partition flow through detailed placement, with its equivalence proof and floorplan check
-step pair_flow make fix-flow
+# Run release 1.3's partition flow through detailed placement, with its equivalence proof and floorplan check
+step pair_flow make mend-flow
 
 # Check constraints and taps before routing
-step pair_early make fix-early-pair
-step top_early make fix-early-top
+step pair_early make mend-early-pair
+step top_early make mend-early-top
 
 summary

@@ -1,12 +1,12 @@
-# ec_pair partition sign-off, release 1.2: the corrections of release 1.1, laid out by a new run
+# ec_pair partition sign-off, release 1.3: the mends of release 1.2, laid out by a new run
 include = ["signoff/ec_pair.limits.toml", "signoff/ec_pair_power.toml"]
-name = "ec_pair-fix"
-design = "fix/ec_pair.json"
+name = "ec_pair-mend"
+design = "mend/ec_pair.json"
 
 [files]
-synth = "build/fix/ec_pair/synth.v"
-def = "build/fix/ec_pair/final.def"
-gds = "build/fix/ec_pair/final.gds"
+synth = "build/mend/ec_pair/synth.v"
+def = "build/mend/ec_pair/final.def"
+gds = "build/mend/ec_pair/final.gds"
 
 # Modes
 [[mode]]

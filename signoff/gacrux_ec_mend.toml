@@ -1,12 +1,12 @@
-# gacrux_ec top-level sign-off, release 1.2: the corrections of release 1.1, laid out by a new run
+# gacrux_ec top-level sign-off, release 1.3: the mends of release 1.2, laid out by a new run
 include = ["signoff/gacrux_ec.limits.toml", "signoff/gacrux_ec_power.toml"]
-name = "gacrux_ec-fix"
-design = "fix/design.json"
+name = "gacrux_ec-mend"
+design = "mend/design.json"
 
 [files]
-synth = "build/fix/gacrux_ec/synth.v"
-def = "build/fix/gacrux_ec/final.def"
-gds = "build/fix/gacrux_ec/final.gds"
+synth = "build/mend/gacrux_ec/synth.v"
+def = "build/mend/gacrux_ec/final.def"
+gds = "build/mend/gacrux_ec/final.gds"
 
 # Modes
 [[mode]]
@@ -31,10 +31,10 @@ model = ["sim/fakeram7_fault_pkg.sv", "sim/fakeram7_64x256.sv"]   # the kit ship
 # M6 supply pins under the M7 stitch straps.
 [[macro]]
 name = "ec_pair"
-lef = "build/fix/ec_pair/ec_pair.lef"
-gds = "build/fix/ec_pair/final.gds"
-lib = { SS = "build/fix/ec_pair/ec_pair_SS.lib", TT = "build/fix/ec_pair/ec_pair_TT.lib", FF = "build/fix/ec_pair/ec_pair_FF.lib" }
-report = "build/signoff/ec_pair-fix/report.json"   # the partition's release 1.2 sign-off run
+lef = "build/mend/ec_pair/ec_pair.lef"
+gds = "build/mend/ec_pair/final.gds"
+lib = { SS = "build/mend/ec_pair/ec_pair_SS.lib", TT = "build/mend/ec_pair/ec_pair_TT.lib", FF = "build/mend/ec_pair/ec_pair_FF.lib" }
+report = "build/signoff/ec_pair-mend/report.json"   # the partition's release 1.3 sign-off run
 
 # Resets
 [[crossing]]

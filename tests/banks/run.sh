@@ -4,8 +4,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Run both benches on an RTL folder: run.sh [RTL_FOLDER], by default the patched RTL
-rtl=${1:-${RTL_DIR:-build/fix/src/rtl}}
-work=${BANKS_CHECK_WORK:-${CHECK_WORK:-build/fix/checks}/banks}
+rtl=${1:-${RTL_DIR:-build/mend/src/rtl}}
+work=${BANKS_CHECK_WORK:-${CHECK_WORK:-build/mend/checks}/banks}
 mkdir -p "$work"
 failures=0
 

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Build release 1.1's RTL, the released RTL with its own patch only, and expect each bench to fail at each bank count
-work=${CHECK_WORK:-build/fix/checks}/banks_bad
+work=${CHECK_WORK:-build/mend/checks}/banks_bad
 rm -rf "$work"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"

@@ -8,9 +8,9 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-}
 shift $(( $# > 0 ? 1 : 0 ))
 tests=${*:-phase_write reset_first delay_change tap_unreset}
-design=${DESIGN_JSON:-fix/design.json}
-bench=${BENCH_DIR:-build/fix/src/tb}
-work=${FIXES_WORK:-${CHECK_WORK:-build/fix/checks}/fixes}
+design=${DESIGN_JSON:-mend/design.json}
+bench=${BENCH_DIR:-build/mend/src/tb}
+work=${FIXES_WORK:-${CHECK_WORK:-build/mend/checks}/fixes}
 mkdir -p "$work"
 start=$SECONDS
 failures=0
