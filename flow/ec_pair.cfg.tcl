@@ -61,3 +61,5 @@ set test_trees {scan_en test_mode}
 # Routing
 # The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.
 set eco_margin 8
+# Buffer that the ECO puts halfway along a wire whose far load is over its slew limit
+set slew_repeater BUFx4_ASAP7_75t_R

@@ -35,11 +35,15 @@ set_propagated_clock [all_clocks]
 
 # Report extracted slack, with the test controls free for hold as at the clock tree
 # Write the parasitics and read them back, because the timer reads the extractor's own annotation differently from
-# its SPEF (55.5 against 20.5 ps of setup at SS on one partition), and sign-off times the SPEF.
+# its SPEF (55.5 against 20.5 ps of setup at SS on one partition), and sign-off times the SPEF. Then read the
+# constraints again, since the port budgets take their reference register at the mean clock arrival when they are
+# read, and without wire delay that mean lay 17 ps early at the top, which hid 24 ps of input setup misses.
 proc report_extracted {label} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/eco_$label.spef
   read_spef $::build/eco_$label.spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   set test_controls [get_ports -quiet {scan_en test_mode}]
   set worst {}
   foreach name $::repair_corners {
@@ -132,6 +136,73 @@ proc next_drive {master} {
   return $best
 }
 
+# Unroute the nets of every cell changed since before, route them again and time the result
+proc route_changes {before label} {
+  global block build min_routing_layer max_routing_layer eco_cells rerouted
+  set after [cell_places]
+  set touched {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      incr eco_cells
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  incr rerouted [dict size $touched]
+  puts "  $eco_cells cells added, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/eco_congestion_$label.rpt
+
+  step "detailed route of the changed nets"
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build/eco_drc_$label.rpt -verbose 1
+
+  step "extracted timing, $label"
+  report_extracted $label
+  return [electrical_misses $label]
+}
+
+# Put a buffer halfway between the driver and each load pin that is over its slew limit
+proc repeat_slow_loads {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x0 y0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x1 y1
+    set place [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+    set repeater [insert_buffer -buffer_cell $::slew_repeater -load_pins $pin -location $place \
+                    -buffer_name slew_repeater -net_name slew_repeater_net]
+    puts "  [$repeater getName] at $place before $name"
+    incr count
+  }
+  return $count
+}
+
 set eco_cells 0
 set rerouted 0
 if {$worst < $eco_margin || $misses > 0} {
@@ -164,39 +235,22 @@ if {$worst < $eco_margin || $misses > 0} {
   }
   detailed_placement
   check_placement -verbose
+  set misses [route_changes $before "repaired"]
 
-  # Unroute the nets of every changed cell
-  set after [cell_places]
-  set touched {}
-  dict for {name place} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-      incr eco_cells
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
+  # Repeat the wires that are still over their slew limit
+  # A larger driver cannot cure a slew that the wire's resistance sets. In run 55 a 146 um net read 0.41 ns at its
+  # far load with every driver up to BUFx12, against the limit of 0.32 ns.
+  if {$misses > 0} {
+    step "repeaters on the nets over their slew limit"
+    set before [cell_places]
+    global_route -start_incremental
+    unset_case_analysis $test_controls
+    puts "  [repeat_slow_loads] repeaters"
+    set_case_analysis 0 $test_controls
+    detailed_placement
+    check_placement -verbose
+    route_changes $before "repeated"
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set rerouted [dict size $touched]
-  puts "  $eco_cells cells added, resized or moved, $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-  step "detailed route of the changed nets"
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build/eco_drc.rpt -verbose 1
-
-  step "extracted timing after the repair"
-  report_extracted "repaired"
-  electrical_misses "repaired"
 } else {
   puts "  no repair needed: every slack is at least $eco_margin ps, with no slew or load miss"
 }

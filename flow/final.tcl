@@ -45,9 +45,12 @@ set_propagated_clock [all_clocks]
 
 step "extracted timing"
 # Time the written SPEF, as sign-off does, since the timer gives the in-session annotation no wire delay
+# Read the constraints again on the extracted wires, so that the port budgets count from the mean arrival there.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set summary [open $build/final.summary w]
 puts $summary "stage final"
 foreach name $timing_corners {
