@@ -42,7 +42,7 @@ link_design $level
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build, with the stages that guide the equivalence check
-synthesize -stages $build/stages -removed $build/synth_removed.txt
+synthesize -effort $synth_effort -stages $build/stages -removed $build/synth_removed.txt
 report_results
 report_cell_usage > $build/synth_cells.rpt
 report_checks -path_count 20 > $build/synth_paths.rpt
