@@ -11,6 +11,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 set synth_vts {RVT LVT}
 set synth_extra_libs [list $sram_lib]
 set synth_blackboxes {}
+# Search the mapping longer, since the outline is fixed and the default effort drew 1.5% more area for release 1.3
+set synth_effort high
 
 # Floorplan
 set utilization 0.54

@@ -14,6 +14,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 set synth_vts {RVT LVT}
 set synth_extra_libs {}
 set synth_blackboxes [list $partition]
+set synth_effort medium
 
 # Floorplan
 set channel 12.0

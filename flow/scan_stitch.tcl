@@ -149,6 +149,19 @@ dict for {root chains} $scan_chains {
       set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
 
+    # Keep them off the end of each clock branch's run too, by swapping with the flop before
+    # A lockup latch after a first stage takes its output outside the scan multiplexer, which the crossing check refuses.
+    for {set index [expr {[llength $members] - 2}]} {$sync_first_stage ne "" && $index > 0} {incr index -1} {
+      set inst [lindex $members $index]
+      set clock_net [[$inst findITerm CLK] getNet]
+      set other [lindex $members [expr {$index - 1}]]
+      if {[string match $sync_first_stage [$inst getName]]
+          && [[[lindex $members [expr {$index + 1}]] findITerm CLK] getNet] ne $clock_net
+          && [[$other findITerm CLK] getNet] eq $clock_net && ![string match $sync_first_stage [$other getName]]} {
+        set members [lreplace $members [expr {$index - 1}] $index $inst $other]
+      }
+    }
+
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_inst ""
     foreach inst $members {
