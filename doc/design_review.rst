@@ -9,9 +9,9 @@ compared with the kit's corners during closure. Rows E1 to E5 come from the
 review of the plan's section on release 1.1, the coefficient clear. Rows F1
 to F4 are faults that release 1.1 showed at its pins with legal input, and
 rows F5 to F7 faults found by working cases through its RTL while they were
-corrected. All fixes are now in the plan and the specification, and rows F5
-to F7 have none yet. The last column gives the result of the test or run
-that covers the row, or "not yet run" until that run has been made.
+corrected, which release 1.2 still showed at the partition's pins. All fixes
+are now in the plan and the specification. The last column gives the result
+of the test or run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -362,28 +362,47 @@ that covers the row, or "not yet run" until that run has been made.
    * - F5
      - minor
      - A processed frame followed 1 to 5 cycles later by a symbol in another
-       cycle. The energy commit is the frame's processed flag, which the new
-       symbol clears before the sums of the later rows are ready, so
-       ``ENERGY`` of those rows is not updated for that frame.
-     - None yet. The policy reads the older value until the row is next
-       processed.
-     - none
-     - not run
+       cycle. The energy commit was the frame's processed flag, which the new
+       symbol cleared before the sums of the later rows were ready, so
+       ``ENERGY`` of those rows was not updated for that frame.
+     - The processed flag is loaded only at cycle 3 and holds to the next
+       write slot. Each LMS read carries its decide-cycle parity into the
+       energy unit, and a sum is stored only once a write slot has stepped
+       the parity since its read (Gacrux-EC plan, section Release 1.3).
+     - bench ``+test=energy_cut``; partition bench at two, three and four
+       banks (``make mend-partition``)
+     - ``+test=energy_cut`` passes on the mended RTL for every row at a gap
+       of 1 cycle and for row 4 at gaps 1 to 5, and fails on release 1.2's
+       (``ENERGY`` reads 0 where the coefficients written give 0xa6); the
+       partition bench passes at two, three and four banks and fails on
+       release 1.2's at each (run 61, ``make mend-tests``,
+       ``mend-tests-bad``, ``mend-partition``, ``mend-partition-bad``)
    * - F6
      - moderate
      - A symbol one cycle after a processed frame, with ``ADAPT_EN`` cleared
-       in the same two cycles. The processed flag drops before row 4 lands,
-       so the LMS clock gate can close and skip row 4's buffer write while
-       its job stands, and the job writes the buffer's stale contents.
-     - None yet.
-     - none
-     - not run
+       in the same two cycles. The processed flag dropped before row 4
+       landed, so the LMS clock gate closed and skipped row 4's buffer write
+       while its job stood, and the job wrote the buffer's older row into
+       row 4.
+     - The processed flag holds to the next write slot, so the gate stays
+       open until every row of the processed frame has landed.
+     - bench ``+test=adapt_cut``; partition bench at two, three and four
+       banks
+     - ``+test=adapt_cut`` passes on the mended RTL with the ``PAIR_CTRL``
+       write at P and at P + 1, and fails on release 1.2's (row 4 of bank 0
+       holds row 2's contents); the partition bench fails on release 1.2's
+       at every bank count (run 61)
    * - F7
      - moderate
      - A frame cut by a change of phase after the LMS read its row, with the
-       segment then gated. The issued flag of the cut frame survives to the
-       next write slot, and the next used frame can write back an update of
-       the row as the cut frame read it.
-     - None yet.
-     - none
-     - not run
+       segment then gated. The issued flag of the cut frame survived to the
+       next write slot, and the next used frame wrote back the update of
+       the row as the cut frame had read it.
+     - The symbol that moves the phase clears each bank's issued flag, and
+       a read decided in its cycle is no LMS read.
+     - bench ``+test=gate_cut``; partition bench at two, three and four
+       banks
+     - ``+test=gate_cut`` passes on the mended RTL, with the sample of the
+       first used frame after the cut checked, and fails on release 1.2's
+       (the gated coefficients take one more step); the partition bench
+       fails on release 1.2's at every bank count (run 61)

@@ -10,11 +10,10 @@ uses M8 and M9 for its supply only. Inside are eight copies of the
 partition ``ec_pair``, each with a core of 141.210 x 96.120 um and two SRAMs,
 since two banks a partition came nearest to the target size. The floorplan,
 the clocking and the grid are derived in Gacrux-EC plan. Every figure on
-this page comes from run 33, the whole sign-off of both levels on commit
-0fc3ae5, unless another run is named. Run 34, the release run of 1.0 on
-commit ba32021, gave the same layout and the same figures. Release 1.1 keeps
-the top and its figures, and changes the partition as the sections
-Coefficient clear and Hand-off views say (runs 36 and 37).
+this page comes from release 1.3's layout of both levels: the partition's
+from run 61, its sign-off and own checks at commit b457b87, and the top's
+from run 64, its sign-off on the same layout, unless another run is
+named.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -61,27 +60,29 @@ insertion delay below.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers (sign-off)
-     - 463.7
-     - 343.2
-     - 275.7
+     - 485.6
+     - 359.4
+     - 288.5
    * - ``clk``, earliest to latest register in the Liberty view, sharp edge
-     - 415.8 to 489.8
-     - 310.6 to 365.8
-     - 248.3 to 296.5
+     - 420.9 to 521.4
+     - 309.7 to 397.3
+     - 246.6 to 326.2
    * - ``tck``, mean arrival at the registers (sign-off)
-     - 180.2
-     - 131.6
-     - 104.8
+     - 256.1
+     - 188.5
+     - 151.5
 
 Inside the block, ``clk`` runs down a trunk of three buffers to the spine
 centre and then through one balanced tree to the partitions' clock pins and
-the top's registers. The flow adds delay buffers ahead of the top's
-registers when these lead the partitions' registers by more than 10 ps at SS.
-Run 33 measured a lead of 9.0 ps, so its layout holds none. The registers that
-serve the ports lie within 17.0 ps of the mean at SS, and the worst clock
-slew at a register is 36.9 ps at TT. ``scan_en`` and ``test_mode`` are
-buffered by separate trees, which keep the slew within the limit at all
-loads.
+the top's registers. The flow adds delay buffers ahead of the top's registers
+when these lead the partitions' registers by more than 10 ps at SS. Release
+1.3's tree led by 16.7 ps, so one BUFx12 stands ahead of 39 leaf nets and
+clock gates of the top, which left the top's registers 5.2 ps behind the
+partitions'. The registers that serve the ports lie within 41.7 ps of the mean
+at SS, but for one output register of pair 6 at 48.8 ps (see the README's open
+items), and the worst clock slew at a register is 31.7 ps at TT. ``scan_en``
+and ``test_mode`` are buffered by separate trees, which keep the slew within
+the limit at all loads.
 
 ``rst_n`` and ``trst_n`` are active low and can change at any time, because
 each is synchronized inside the block. While the ``clk`` domain is in reset,
@@ -105,9 +106,9 @@ bump columns.
 The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
-budget. The block's sign-off gives 187.3 mW at SS under the peak workload,
-and a static drop of 0.94% on VDD and 0.91% on VSS at the top, with 0.268% in
-each partition. The two levels add to 1.21% at the peak.
+budget. The block's sign-off gives 186.2 mW at SS under the peak workload, and
+a static drop of 0.94% on VDD and 0.90% on VSS at the top, with 0.268% in each
+partition. The two levels add to 1.21% at the peak.
 
 The abstract (LEF) gives the supply pins as short stubs at the block's edge
 on M1, M2, M6 and M8, and obstructs every layer from M1 to M9 over the whole
@@ -207,15 +208,15 @@ zero, before you rely on the cancelled samples.
 Hand-off views
 --------------
 
-Release 1.1 changes the partition by a functional ECO and keeps the top as
-released. For the integrator the register map gains ``COEF_CLEAR``, and the
-GDS of the block, the partition's netlist and SPEF and the Liberty views of
-both levels change. The pins, the LEF views of both levels, the top's
-netlist, DEF and SPEF and the SDC files are those of release 1.0. The
-partition's scan chains hold 1,179, 1,178, 1,178 and 1,178 flops, one or two
-more than in release 1.0, so regenerate the scan patterns from the
-partition's new netlist.
-
+Release 1.3 keeps the pins, the outline and the register map of release 1.1,
+which added ``COEF_CLEAR``. Its RTL changes the partition and, from release
+1.2, the top's BIST start, and both levels were laid out again from it, so
+every view below is new: the GDS, the LEF and Liberty views of both levels,
+both netlists and both SPEF files. The SDC files gained, in release 1.2, a
+bound on the synchronizer that brings the TAP's instruction load into ``clk``.
+The partition's scan chains hold 1,211, 1,211, 1,212 and 1,212 flops, so
+regenerate the scan patterns from the new netlists. After ``rst_n``, load
+``BIST_RUN`` again before you request BIST (see "Test access").
 
 ``make handoff`` builds the views below into ``handoff`` in the build folder,
 with a list of their sha256 checksums in ``SHA256SUMS``. It needs the top's
@@ -267,7 +268,9 @@ The SDC files take the reference of the port budgets from the sign-off
 command's procedure ``at_mean_arrival``, which names the register whose clock
 arrival is nearest the mean. In another tool you must replace that call,
 either with that register as the reference pin or with the mean arrival of
-the table in "Clock and reset" as the clock latency of the budgets. Each mode
+the table in "Clock and reset" as the clock latency of the budgets. The
+procedure picks its register from the delays known when the SDC is read, so
+read the SDC after the parasitics. Each mode
 holds the test pins by case analysis, and you must time the block in all
 three:
 

@@ -984,10 +984,38 @@ derivations are in Gacrux-EC plan.
 RTL freeze
 ----------
 
-The RTL that this page describes was frozen at commit f13b9a0. After the
-freeze, an RTL change needs a reason from a sign-off report, a review or a
-failing test, and is listed here with that reason. No change has been made
-to ``rtl/`` since the freeze. Release 1.1 adds the coefficient clear, a new
-function, as the patch ``eco/rtl.patch`` on a copy of the frozen RTL: the
-new unit ``ec_pair_clear`` and its connections in ``ec_pair``,
-``ec_pair_regs`` and ``ec_pair_bank``. The top's RTL is unchanged.
+The RTL was frozen at commit f13b9a0. After the freeze, an RTL change needs
+a reason from a sign-off report, a review or a failing test, and is listed
+here with that reason. ``rtl/`` holds the frozen RTL unchanged. Each later
+release adds a patch, applied in order to a copy of it, and this page
+describes the RTL with every patch applied.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - release
+     - patch
+     - units
+     - reason
+   * - 1.1
+     - ``eco/rtl.patch``
+     - ``ec_pair_clear`` (new), ``ec_pair``, ``ec_pair_regs``,
+       ``ec_pair_bank``
+     - a new function, the coefficient clear (``COEF_CLEAR``)
+   * - 1.2
+     - ``fix/rtl.patch``
+     - ``ec_pair``, ``ec_pair_bank``, ``ec_pair_coef``,
+       ``ec_pair_history``, ``gacrux_ec``, ``gacrux_ec_bist``,
+       ``gacrux_ec_tap``
+     - four faults that failing tests showed at the pins (review rows F1 to
+       F4): the write buffer across a change of phase, the signs after a
+       change of ``ERR_DELAY``, the first frame after ``rst_n``, and BIST
+       started by a TAP that no reset had reached
+   * - 1.3
+     - ``mend/rtl.patch``
+     - ``ec_pair``, ``ec_pair_bank``, ``ec_pair_energy``
+     - three faults of frame state across a change of phase that failing
+       tests showed at the partition's pins (review rows F5 to F7):
+       ``ENERGY`` not stored for a processed frame, a row write with another
+       row's contents, and a cut frame's update written into a gated
+       segment

@@ -189,3 +189,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 52,gacrux_ec,release run of 1.2 at commit 72f9da2 with the release bars,20.2,0.0,8.6,,0,1669.4,,10754,4.3,release_1_2.rst
 53,ec_pair,release 1.2 drc with six more window draws (seeds 2 to 7; 92 of 150 windows read in seven draws),,,,,0,,,,,release_1_2.rst
 53,gacrux_ec,release 1.2 drc with two more window draws (seeds 2 and 3; 597 of 1536 windows read in three draws),,,,,0,,,,,release_1_2.rst
+54,ec_pair,release 1.3 first layout of the mended RTL; sign-off slack and electrical only,11.9,,11.0,,,,,,,release_1_3.rst
+54,gacrux_ec,release 1.3 first layout; sign-off slack failed at an input port (flow +0.2 ps),-23.6,,,,,,,,,release_1_3.rst
+55,gacrux_ec,constraints read again on the extracted wires; sign-off slack passed and electrical failed on one slew,9.1,,12.7,,,,,,,release_1_3.rst
+56,gacrux_ec,three rounds of driver upsizing in the ECO (flow figures; stopped),-94.8,-153.5,12.2,,,,,,,release_1_3.rst
+57,gacrux_ec,one upsizing step after the ECO's repair; sign-off electrical failed on the same pin,7.6,,12.7,,,,,,,release_1_3.rst
+58,gacrux_ec,repeaters after the ECO's repair; sign-off slack and electrical passed,9.1,,12.7,,0,,,,,release_1_3.rst
+59,ec_pair,make signoff at commit e0770ac (SIGNOFF PASS); CI failed the placed utilization (56.3%),11.9,0.0,11.0,,0,4688.0,56.3,32852,7.4,release_1_3.rst
+59,gacrux_ec,make signoff at commit e0770ac; crossings failed (a lockup latch after the reset synchronizer's first stage); stopped,9.1,0.0,12.7,,,,,,,release_1_3.rst
+60,ec_pair,partition synthesized at high effort (flow figures),11.5,0.0,9.9,,0,,55.6,27860,,release_1_3.rst
+60,gacrux_ec,scan stitch keeps first stages off every run's end (flow figures),19.5,0.0,13.9,,0,,,,,release_1_3.rst
+61,ec_pair,make signoff at commit b457b87 (SIGNOFF PASS; own checks 30 of 30; CI 29 of 29),18.5,0.0,8.3,,0,4585.1,55.6,31441,9.8,release_1_3.rst
+61,gacrux_ec,make signoff at commit b457b87; clocks failed (one port register 48.8 ps from the mean); stopped,,,,,,,,,,release_1_3.rst
+62,gacrux_ec,port registers and their gates left out of the clock balancing; detailed route stopped at 581 violations,,,,,581,,,,,release_1_3.rst
+63,gacrux_ec,only the port registers' gates left out; flow setup after the ECO's repeaters,-42.5,-84.8,14.4,,0,,,,,release_1_3.rst
+64,gacrux_ec,top sign-off on release 1.3's layout (SIGNOFF OPEN: port skew of one register; 28 passed),18.8,0.0,13.4,,0,1672.6,,10853,5.7,release_1_3.rst

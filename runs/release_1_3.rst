@@ -1,0 +1,264 @@
+Release 1.3
+===========
+
+Release 1.3 mends three faults of release 1.2 (review rows F5 to F7), each
+from frame state that the symbol moving the frame phase changed or kept,
+and lays both levels out again from the mended RTL under ``build/mend``.
+Only the partition's RTL changed. Runs 54 to 64 are described here.
+
+Run 54: the first layout of the mended RTL
+------------------------------------------
+
+``make mend-layout`` on the mended RTL laid out both levels in about four
+minutes. In the flow's extracted timing the partition had setup +4.3 ps at
+SS and hold +11.6 ps at FF, and the top +0.2 ps and +9.5 ps. The sign-off
+command's slack and electrical checks alone (``--only``) passed the
+partition (setup +11.9 ps, hold +11.0 ps) and failed the top's setup at SS
+in the func and bist modes::
+
+  fail setup/func/SS: -0.023556 ns (at least 0), err_sample[46] to
+       u_west.g_port[1].err[6]$_DFF_P_/D; 12 of 5315 endpoints miss
+
+The top's RTL had not changed, but its tree reached the partitions 20 ps
+later than in release 1.2 (partition registers 473.2 ps against 453.4 ps at
+SS), so the clock-tree stage added a delay buffer on 32 leaf nets of the
+top's registers, and the input-port paths of the west spine carried more
+hold buffers. The flow had timed these paths at +0.2 ps and sign-off at
+-23.6 ps. Timed in OpenSTA with the flow's own SPEF the path read -16.7 ps,
+so most of the gap was the flow's, not the extraction's: the port budgets
+take their reference register at the mean clock arrival when the
+constraints are read, and the eco and final stages read them before the
+parasitics, with no wire delay on the clock nets. Their reference register
+sat about 17 ps early, which made the input paths look better at SS and
+their hold worse at FF, where sign-off later found at least 46 ps of hold
+slack on every ``err_sample`` path.
+
+Run 55: constraints read again on the extracted wires
+-----------------------------------------------------
+
+The eco and final stages now read the constraints again after the SPEF, as
+sign-off does. The top's ECO then saw the misses and repaired them to +10.2
+ps setup and +13.4 ps hold in the flow, and sign-off's slack check agreed
+(+9.1 ps and +12.7 ps). Its electrical check failed on one pin::
+
+  fail slew/bist/SS: 1 pins over; worst remap5024/A 0.4008 ns (at most 0.32)
+
+The net, 146 um long, is driven by ``rebuffer3007``, which the ECO had
+upsized by one step before its timing repair. The flow counted four slew
+misses after the repair and had no step to clear them.
+
+Runs 56 to 58: the slew misses after the repair
+-----------------------------------------------
+
+Run 56 upsized every overloaded driver in up to three rounds before and
+after the repair. The same five drivers grew to BUFx24 without clearing
+their misses, and the flow's setup fell to -94.8 ps at SS, so the run was
+judged at the flow's own figures and not signed off. Run 57 upsized once
+before the repair, as before, and once after it. The flow's four misses
+stayed, and sign-off again failed ``remap5024/A`` at 0.3845 ns.
+
+Timed in the router's own timer with the constraints read after the SPEF,
+``remap5024/A`` read 412 ps with BUFx3, 366 ps with BUFx6f and 346 ps with
+BUFx12, so the wire's resistance, not the driver, set the slew. From run 58
+the ECO puts a BUFx4 halfway between the driver and each load pin still
+over its limit, in a second incremental routing step. In run 58 it placed
+three, the flow's misses fell from four to none, and its slack stayed at
++10.2 ps setup and +13.4 ps hold. Sign-off's slack and electrical checks
+then passed the top::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        54 of 54 items passed
+  figures: period_ns=0.83333 setup_slack_ns=0.009077 hold_slack_ns=0.012724
+
+The partition's layout was the same in runs 54 to 58 (setup +11.9 ps at SS,
+hold +11.0 ps at FF in sign-off's slack check).
+
+Run 59: make signoff in the working tree at commit e0770ac
+----------------------------------------------------------
+
+The partition's sign-off gave SIGNOFF PASS ec_pair-mend with 28 checks
+passed, and all 30 own checks of release 1.3 passed, among them the new
+tests and partition benches with their failures on release 1.2's RTL. Its
+mutant check passed with survivors 0, 11, 21 and 92 (26 of 30, 19 of 20).
+Survivor 0 is new::
+
+  survivor 0 (all): ec_pair_energy.sv:60: banks[0].bank_unit.energy_unit.square_tag inverted
+
+In the mutated model the register's hold path is inverted, so that it
+toggles in each cycle in which it is not loaded, and its reader takes it
+inverted. The energy pipeline loads ``square_tag`` with ``first_half`` and
+reads it with ``second_square`` exactly two cycles later, with the clock
+branch held open by ``energy_busy`` in between, so the two inversions
+cancel and no output changes. This is reasoning, not a proof; the command's
+proof did not decide within its time. A copy of the RTL with the tag
+inverted where it is loaded fails ``+test=energy_cut`` in its first case.
+
+The top's sign-off failed one check::
+
+  fail reset/rst_n: rst_n to u_reset.u_sync_clk.first: stage 1 of 2 must feed
+       one flip-flop of its own clock and nothing else, and feeds
+       scan_lockup_32_47, u_reset.u_sync_clk.q
+
+The scan stitch had put the reset synchronizer's first stage last in a run
+of its clock branch, so a lockup latch followed it. The stitch kept first
+stages only off a chain's end. The run was stopped there. CI in a clean
+clone of the same commit failed one step of 29, the floorplan check of the
+partition flow::
+
+  56.3% of the core in cells at place_detail
+  FAIL placed utilization 56.3% is not 54% +- 2
+
+Synthesis had drawn 29,365 cells (7,032 um2) from the mended RTL, against
+28,703 (6,957 um2) for release 1.2's, with six more registers. The
+synthesis tool's own notes put the draw at some 2% either way for a small
+change of the text.
+
+Run 60: synthesis at high effort and the stitch corrected
+---------------------------------------------------------
+
+Three syntheses of the mended partition were compared before layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - area, um2
+     - clock margin by the estimate
+   * - default effort
+     - 29,365
+     - 7,032.1
+     - 6 ps
+   * - goal area
+     - 29,031
+     - 7,006.5
+     - 1 ps
+   * - four tries
+     - 28,997
+     - 7,004.0
+     - 1 ps
+   * - high effort
+     - 27,860
+     - 6,928.6
+     - 3 ps
+
+The partition is now synthesized at high effort, and the stitch keeps a
+first stage off the end of every clock branch's run. ``make mend-layout``
+then placed the partition at 55.6% and closed it at +11.5 ps setup and +9.9
+ps hold in the flow, and the top at +19.5 ps and +13.9 ps with no slew
+miss. The reset synchronizers' first stages feed only their second stage
+and a scan input.
+
+Run 61: make signoff in the working tree at commit b457b87
+----------------------------------------------------------
+
+The partition's sign-off gave SIGNOFF PASS ec_pair-mend, 28 checks passed,
+with setup +18.5 ps at SS, hold +8.3 ps at FF, IR drop 0.257% on VDD and
+0.268% on VSS and 22.91 mW, and its figures were recorded in
+runs/signoff.csv. Its mutant check passed with the survivors of run 59.
+All 30 own checks passed (flat timing +11.5 ps setup at SS and +11.1 ps
+hold at FF, idle power 13.95% of full load, SLVT 9.58%, chains of 1,211,
+1,211, 1,212 and 1,212 flops). CI passed 29 of 29 steps in a clean clone of
+the same commit. The top's crossing check now passed, and its clock check
+failed on one port register::
+
+  fail port_skew/func/SS/clk: 0.048794 ns (at most 0.041667),
+       u_west.g_pair[6].out[0]$_SDFF_PP0_/CLK at 0.5344, mean 0.4856;
+       1 of 397 port registers over
+
+The tree reached the partitions 16.7 ps after the top's registers, so the
+clock-tree stage put a delay buffer ahead of every ungated register and
+every clock gate of the top, which moved the top's registers 22 ps later
+(gap -5.2 ps). The register sits behind the output gate of pair 6, three
+buffers below it, and the delay took it past the 5% of the period that
+sign-off allows a port register. The top's run was stopped there.
+
+Run 62: port registers left out of the balancing
+------------------------------------------------
+
+The clock-tree stage left out of its delay buffers the registers on the data
+ports (``tx_*``, ``afe_*``, ``err_*``, ``ec_*``, ``cfg_*``) and the clock
+gates that clock them. The stage then put a buffer on 37 leaf nets and
+closed the gap to -1.4 ps, but the top's detailed routing did not converge::
+
+  [WARNING DRT-9910] 581 violations are left after 8 rounds; this call does
+  not close the route.
+
+The router reported its worst places at the spine centre (x 322 to 328 um,
+y 112 to 120 um), each with more nets than tracks. The cause was not
+analysed further, and the run was stopped at routing.
+
+Run 63: only the port registers' clock gates left out
+-----------------------------------------------------
+
+The stage then left out only the clock gates whose registers include a port
+register, so that the leaves of the ungated registers were buffered as in
+run 61. The top routed with no violation, but its ECO found seven nets over
+their slew limit after the repair, and the repeaters that it put on them
+(one before ``u_pair6/bist_addr[2]``) moved 260 cells in legalization and
+left setup at -42.5 ps at SS in the flow, with three slew misses. The run
+was stopped at the flow's figures, and both changes to the clock-tree stage
+were reverted, so that release 1.3 keeps the flow of run 61.
+
+Run 64: the top's sign-off on release 1.3's layout
+--------------------------------------------------
+
+``make mend-layout`` with the flow of run 61 rebuilt both levels; the
+partition's final DEF and GDS had the checksums that run 61's sign-off
+recorded (60e6ece99906523a and d6fcc3ed42388f8e, the first 16 hex digits of
+each SHA-256). The top's final DEF is 0b9294e810f8907c and its GDS
+c204295cf9026646. The row of signoff/pending lists the
+port-skew item as open. The top's sign-off then gave::
+
+  OPEN  clocks       18 of 24 items passed
+        fail port_skew/func/SS/clk: 0.048794 ns (at most 0.041667),
+             u_west.g_pair[6].out[0]$_SDFF_PP0_/CLK at 0.5344, mean 0.4856
+  PASS  slack        setup +18.8 ps at SS, hold +13.4 ps at FF
+  PASS  ir           VDD 0.94 %, VSS 0.90 % (at most 1.4), at u_pair7
+  PASS  drc, lvs, routing, electrical, crossings, equiv, rtl, levels, goals
+  PASS  mutants      survivors 30 and 105
+  SIGNOFF OPEN gacrux_ec-mend (not signed off): 28 passed; open: clocks
+
+Power was 186.2 mW at SS on the workload. Survivor 30 is release 1.2's top
+survivor 30, and 105 is its survivor 98 (``~bist_sel_reg`` in the LMS read
+decision, which the bank repeats at the same edge). ``make mend-own-checks``
+passed again on the rebuilt layout, with the figures of run 61. No release
+run was made.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 52)
+     - release 1.3 (runs 61 and 64)
+   * - partition setup at SS, hold at FF
+     - +13.1 ps, +13.3 ps
+     - +18.5 ps, +8.3 ps
+   * - top setup at SS, hold at FF
+     - +20.2 ps, +8.6 ps
+     - +18.8 ps, +13.4 ps
+   * - flat setup at SS, hold at FF (own check)
+     - +3.4 ps, +12.2 ps
+     - +11.5 ps, +11.1 ps
+   * - partition IR drop, VDD and VSS
+     - 0.257%, 0.267%
+     - 0.257%, 0.268%
+   * - top IR drop, VDD and VSS
+     - 0.94%, 0.90%
+     - 0.94%, 0.90%
+   * - power at SS, partition and block
+     - 22.98 mW, 186.4 mW
+     - 22.91 mW, 186.2 mW
+   * - partition cells in synthesis, cell area
+     - 28,701, 4,596.8 um2
+     - 27,858, 4,585.1 um2
+   * - top port registers over the clock skew limit
+     - none
+     - 1 of 397 (48.8 ps against 41.7 ps)
+   * - idle power, share of full load (own check)
+     - 13.45%
+     - 13.95%
+   * - SLVT share (own check)
+     - 9.30%
+     - 9.58%
+
