@@ -197,7 +197,9 @@ partition benches with their runs on release 1.2's RTL (`make mend-tests`,
 partition flow through detailed placement with its checks, its equivalence
 proof and the floorplan and scan check (`make mend-flow`), and the sign-off
 command's early constraint checks of both release 1.3 levels. It passed
-29 of 29 steps in a clean clone of commit b457b87 (run 61).
+29 of 29 steps in a clean clone of commit b457b87 (run 61), and again in a
+clean clone of commit 18a886c, whose later commits change the README
+alone.
 
     make signoff
 
