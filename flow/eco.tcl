@@ -168,7 +168,7 @@ proc route_changes {before label} {
     -output_drc $build/eco_drc_$label.rpt -verbose 1
 
   step "extracted timing, $label"
-  report_extracted $label
+  set ::worst [report_extracted $label]
   return [electrical_misses $label]
 }
 
@@ -205,6 +205,181 @@ proc repeat_slow_loads {} {
 
 set eco_cells 0
 set rerouted 0
+
+# Late clock arrival of each port register at a corner
+# The port budgets count from the mean clock arrival, and sign-off's clock check holds each register on a port path
+# within 5% of the period of the port registers' mean, at every corner. Clock gates are left out, since they launch no
+# port path.
+proc port_clock_arrivals {scene} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $::port_clock_ports] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set arrivals {}
+  dict for {name cell} $cells {
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text - early late]} {
+      error "no rising clk arrival at [get_full_name $pin] at $scene"
+    }
+    dict set arrivals [get_full_name $pin] $late
+  }
+  return $arrivals
+}
+
+# Report the spread of the port registers' clocks at each corner and return the pins that come later than the limit
+proc late_port_clocks {label} {
+  set late {}
+  foreach scene $::repair_corners {
+    set arrivals [port_clock_arrivals $scene]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count 0
+    dict for {pin arrival} $arrivals {
+      if {$arrival - $mean > $::port_clock_limit} {
+        incr count
+        if {$pin ni $late} {
+          lappend late $pin
+        }
+        puts [format "  %s %s at %.1f ps, %.1f after the mean" $scene $pin $arrival [expr {$arrival - $mean}]]
+      }
+    }
+    puts [format "  %s %s: %d port registers, mean %.1f ps, from %+.1f to %+.1f ps, %d later than %.1f ps" $label $scene \
+      [llength $values] $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$values] - $mean}] $count $::port_clock_limit]
+  }
+  return $late
+}
+
+# Driver of a net, as an instance terminal
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move the leaf buffer of each late port register up the wire from its parent
+# The tree builder drives some leaves of a gated branch across a long wire: in run 64 one BUFx12 drove 169 um to the
+# leaf buffer of a single output register, whose clock then came 48.8 ps after the mean. With the buffer part of the
+# way up, each of the two drives a part of the wire, so the clock comes earlier and no stage is added. The point is
+# taken at the fraction port_clock_pull of the way, on whichever of the two L-shaped paths keeps it outside the
+# partitions.
+proc pull_late_port_clocks {pins} {
+  set block [ord::get_db_block]
+  set halo [expr {int($::partition_halo * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved {}
+  foreach pin $pins {
+    set leaf [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "  $pin: its leaf [$leaf getName] has no buffer to move"
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[dict exists $moved [$buffer getName]]} {
+      continue
+    }
+    set parent [net_driver [[$buffer findITerm A] getNet]]
+    if {$parent eq ""} {
+      puts "  $pin: the buffer [$buffer getName] has no driver to move towards"
+      continue
+    }
+    lassign [$parent getAvgXY] - x0 y0
+    set xs {}
+    set ys {}
+    foreach iterm [$leaf getITerms] {
+      if {$iterm ne $driver} {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set half [expr {$length * $::port_clock_pull}]
+    set dx [expr {$x1 > $x0 ? 1 : -1}]
+    set dy [expr {$y1 > $y0 ? 1 : -1}]
+    # Across first, or up first
+    set candidates {}
+    if {$half <= abs($x1 - $x0)} {
+      lappend candidates [list [expr {$x0 + $dx * $half}] $y0]
+    } else {
+      lappend candidates [list $x1 [expr {$y0 + $dy * ($half - abs($x1 - $x0))}]]
+    }
+    if {$half <= abs($y1 - $y0)} {
+      lappend candidates [list $x0 [expr {$y0 + $dy * $half}]]
+    } else {
+      lappend candidates [list [expr {$x0 + $dx * ($half - abs($y1 - $y0))}] $y1]
+    }
+    set place ""
+    foreach point $candidates {
+      lassign $point x y
+      set inside 0
+      foreach box $macros {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        set place $point
+        break
+      }
+    }
+    set units [$block getDbUnitsPerMicron]
+    if {$place eq ""} {
+      puts [format "  %s: both points on the %.1f um wire to %s lie in a partition" $pin \
+              [expr {$length / $units}] [$buffer getName]]
+      continue
+    }
+    lassign $place x y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    dict set moved [$buffer getName] 1
+    puts [format "  %s moved to %.1f %.1f um, %.1f um along the %.1f um from %s" [$buffer getName] \
+            [expr {$x / $units}] [expr {$y / $units}] [expr {$half / $units}] [expr {$length / $units}] \
+            [[$parent getInst] getName]]
+  }
+  return [dict size $moved]
+}
+
+if {[info exists port_clock_limit]} {
+  step "port register clocks"
+  set late [late_port_clocks "routed"]
+  if {[llength $late]} {
+    set before [cell_places]
+    global_route -start_incremental
+    puts "  [pull_late_port_clocks $late] leaf buffers moved"
+    detailed_placement
+    check_placement -verbose
+    set misses [route_changes $before "clocks"]
+    late_port_clocks "clocks"
+  }
+}
 if {$worst < $eco_margin || $misses > 0} {
   step "repair on extracted wires"
   set before [cell_places]

@@ -73,5 +73,15 @@ set test_trees {scan_en test_mode}
 set route_slack_limit -120
 # The ECO repairs the routed layout until every slack at SS and FF is at least this many ps.
 set eco_margin 8
+# Ports whose registers' clocks the ECO keeps near their mean, and how late one may come, in ps, before the ECO moves its
+# leaf buffer. Sign-off's clock check allows 5% of the period (41.7 ps); the next latest register in run 64 was 32.2 ps
+# after the mean.
+set port_clock_ports {afe_sample[*] afe_valid[*] ec_sample[*] ec_valid[*] err_sample[*] err_valid[*] tx_symbol[*] tx_valid[*] cfg_*}
+set port_clock_limit 34.0
+# Fraction of the wire from the parent buffer at which the ECO places a late register's leaf buffer. On run 64's routed
+# top, the register 169 um from its parent came 34.6 ps after the mean with its leaf buffer at 0.5, and 31.1 to 33.3 ps
+# at 0.12 to 0.42 (best at 0.28). A likely cause, not analysed further: the parent also drives a leaf 39 um along and
+# has a slow edge at its own input, so it serves best with the shorter part of the wire.
+set port_clock_pull 0.3
 # Buffer that the ECO puts halfway along a wire whose far load is over its slew limit
 set slew_repeater BUFx4_ASAP7_75t_R

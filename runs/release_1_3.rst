@@ -4,7 +4,7 @@ Release 1.3
 Release 1.3 mends three faults of release 1.2 (review rows F5 to F7), each
 from frame state that the symbol moving the frame phase changed or kept,
 and lays both levels out again from the mended RTL under ``build/mend``.
-Only the partition's RTL changed. Runs 54 to 64 are described here.
+Only the partition's RTL changed. Runs 54 to 66 are described here.
 
 Run 54: the first layout of the mended RTL
 ------------------------------------------
@@ -225,18 +225,83 @@ decision, which the bank repeats at the same edge). ``make mend-own-checks``
 passed again on the rebuilt layout, with the figures of run 61. No release
 run was made.
 
+Run 65: the port register's leaf buffer moved by the top's ECO
+---------------------------------------------------------------
+
+On run 64's routed top, the register ``u_west.g_pair[6].out[0]`` was the
+only load of its leaf buffer ``clkbuf_leaf_4__02675_``, which sat beside it
+at the end of a 169 um wire from its parent ``clkbuf_2_1__f__02675_`` (x 42
+to 157 um along the south edge and up the channel between pairs 2 and 3).
+The parent also drives the leaf of ``out[8]`` and ``out[10]`` 39 um along.
+The register's clock arrived at 554.6 ps at SS in the flow's timing of the
+extracted wires, and the mean of the 397 port registers (the count that
+sign-off gives) at 507.6 ps, 47.0 ps apart; sign-off had read 48.8 ps. Its
+data paths had slack to spare: +240 ps into it and +101 ps from it to
+``ec_sample[84]``.
+
+The eco stage gained a step that times the port registers' clocks at SS and
+FF, and moves the leaf buffer of each register more than 34 ps after their
+mean part of the way up the wire from its parent, outside the partitions,
+with the two nets routed again. On copies of run 64's routed database, the
+register then came after the mean by::
+
+  fraction of the way     0.12  0.20  0.28  0.35  0.42  0.50  0.58  0.65
+  ps after the mean, SS   33.3  31.8  31.1  32.3  33.3  34.6  36.1  37.9
+
+The setting is 0.3. ``make mend-layout`` then rebuilt both levels: the
+partition's DEF and GDS and the top's detailed route had the checksums of
+run 64 (the top's route_detail.def fa5700f0036f2fe0), and the ECO moved the
+buffer to (93.8, 10.0) um, 50.8 um along, and the register to 31.8 ps after
+the mean at SS and 31.2 ps at FF. The rest of the ECO was as in run 64
+(setup +19.5 ps at SS, hold +13.9 ps at FF in the flow). The top's final
+DEF is 80255cd38442e8be and its GDS b5f60ee4b40b8381. Sign-off's slack,
+electrical and clocks checks alone then passed, with the pending row of the
+clock item reported as matching nothing::
+
+  port_skew/func/SS/clk pass 0.034095 ns (at most 0.041667),
+       u_west.g_pair[6].out[0]$_SDFF_PP0_/CLK at 0.5197, mean 0.4856
+  port_skew/func/TT/clk pass 0.035851 ns, at 0.3952, mean 0.3594
+  port_skew/func/FF/clk pass 0.036043 ns, at 0.3245, mean 0.2885
+  slew/func/TT pass 40.766 ps (at most 60), u_west.g_pair[6].out[0]$_SDFF_PP0_/CLK
+  setup/func/SS pass 0.017622 ns, hold/func/FF pass 0.013383 ns
+
+The row was removed from signoff/pending.
+
+Run 66: make signoff in the working tree
+----------------------------------------
+
+``make signoff`` with this flow rebuilt nothing and signed off both levels,
+recording their figures in runs/signoff.csv::
+
+  SIGNOFF PASS ec_pair-mend: 28 passed
+  own checks: 30 passed, 0 failed
+  PASS  clocks       24 of 24 items passed
+  PASS  slack        setup +17.6 ps at SS, hold +13.4 ps at FF
+  PASS  ir           VDD 0.937 %, VSS 0.898 % (at most 1.4), at u_pair7
+  PASS  mutants      29 of 30 caught (all), 19 of 20 (control); survivors 30 and 105
+  PASS  drc          the deck on 308 of 1,536 windows
+  SIGNOFF PASS gacrux_ec-mend: 29 passed
+
+The partition's figures equal run 61's, and so do the own checks' (flat
+timing +11.5 ps setup at SS and +11.1 ps hold at FF, idle power 13.95%,
+SLVT 9.58%). The top's power is 186.2 mW at SS. Only the top's setup slack
+moved among the recorded figures (+18.8 to +17.6 ps, on
+``cfg_in_data[2]``). After the settings' comments were reworded, ``make
+mend-layout`` rebuilt the top from synthesis with the same final DEF and
+GDS checksums.
+
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
 
    * - figure
      - release 1.2 (run 52)
-     - release 1.3 (runs 61 and 64)
+     - release 1.3 (runs 61 and 66)
    * - partition setup at SS, hold at FF
      - +13.1 ps, +13.3 ps
      - +18.5 ps, +8.3 ps
    * - top setup at SS, hold at FF
      - +20.2 ps, +8.6 ps
-     - +18.8 ps, +13.4 ps
+     - +17.6 ps, +13.4 ps
    * - flat setup at SS, hold at FF (own check)
      - +3.4 ps, +12.2 ps
      - +11.5 ps, +11.1 ps
@@ -254,7 +319,7 @@ run was made.
      - 27,858, 4,585.1 um2
    * - top port registers over the clock skew limit
      - none
-     - 1 of 397 (48.8 ps against 41.7 ps)
+     - none (worst 34.1 ps at SS, 36.0 ps at FF, against 41.7 ps)
    * - idle power, share of full load (own check)
      - 13.45%
      - 13.95%

@@ -163,7 +163,7 @@ gacrux_ec-mend,hold_slack_ns,0.013383
 gacrux_ec-mend,max_delays_ns,0.833333
 gacrux_ec-mend,period_ns,0.833333
 gacrux_ec-mend,power_mw,186.201
-gacrux_ec-mend,setup_slack_ns,0.018757
+gacrux_ec-mend,setup_slack_ns,0.017622
 gacrux_ec-mend,synth_cells,6616
 gacrux_ec-mend,timed_endpoints,18684
 gacrux_ec-mend,wire_length_um,309785
