@@ -10,10 +10,9 @@ uses M8 and M9 for its supply only. Inside are eight copies of the
 partition ``ec_pair``, each with a core of 141.210 x 96.120 um and two SRAMs,
 since two banks a partition came nearest to the target size. The floorplan,
 the clocking and the grid are derived in Gacrux-EC plan. Every figure on
-this page comes from release 1.3's layout of both levels: the partition's
-from run 61, its sign-off and own checks at commit b457b87, and the top's
-from run 64, its sign-off on the same layout, unless another run is
-named.
+this page comes from release 1.3's layout of both levels and run 66, their
+sign-off and own checks with the flow of commit 4e6eeb9 (the partition's
+layout and figures equal run 61's), unless another run is named.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -64,9 +63,9 @@ insertion delay below.
      - 359.4
      - 288.5
    * - ``clk``, earliest to latest register in the Liberty view, sharp edge
-     - 420.9 to 521.4
-     - 309.7 to 397.3
-     - 246.6 to 326.2
+     - 420.9 to 506.9
+     - 309.7 to 384.5
+     - 246.6 to 314.8
    * - ``tck``, mean arrival at the registers (sign-off)
      - 256.1
      - 188.5
@@ -78,9 +77,10 @@ the top's registers. The flow adds delay buffers ahead of the top's registers
 when these lead the partitions' registers by more than 10 ps at SS. Release
 1.3's tree led by 16.7 ps, so one BUFx12 stands ahead of 39 leaf nets and
 clock gates of the top, which left the top's registers 5.2 ps behind the
-partitions'. The registers that serve the ports lie within 41.7 ps of the mean
-at SS, but for one output register of pair 6 at 48.8 ps (see the README's open
-items), and the worst clock slew at a register is 31.7 ps at TT. ``scan_en``
+partitions'. The registers that serve the ports lie within 34.1 ps of their
+mean at SS and 36.0 ps at FF, against 41.7 ps. The latest is the output
+register of ``ec_sample[84]``, whose leaf buffer the ECO moved up its wire,
+and it also has the worst clock slew at a register, 40.8 ps at TT. ``scan_en``
 and ``test_mode`` are buffered by separate trees, which keep the slew within
 the limit at all loads.
 

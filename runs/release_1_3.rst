@@ -4,7 +4,7 @@ Release 1.3
 Release 1.3 mends three faults of release 1.2 (review rows F5 to F7), each
 from frame state that the symbol moving the frame phase changed or kept,
 and lays both levels out again from the mended RTL under ``build/mend``.
-Only the partition's RTL changed. Runs 54 to 66 are described here.
+Only the partition's RTL changed. Runs 54 to 67 are described here.
 
 Run 54: the first layout of the mended RTL
 ------------------------------------------
@@ -290,12 +290,31 @@ moved among the recorded figures (+18.8 to +17.6 ps, on
 mend-layout`` rebuilt the top from synthesis with the same final DEF and
 GDS checksums.
 
+Run 67: the release run of commit 4e6eeb9
+-----------------------------------------
+
+``make signoff RELEASE=1`` in a clean clone of commit 4e6eeb9, with an empty
+build folder, laid out both levels in 395 s with the checksums of run 66
+(partition DEF 60e6ece99906523a and GDS d6fcc3ed42388f8e, top DEF
+80255cd38442e8be and GDS b5f60ee4b40b8381), built the hand-off, ran the 30
+own checks (all passed) and signed off both levels under the release bars::
+
+  PASS  record       23 of 23 items passed         (ec_pair-mend)
+  SIGNOFF PASS ec_pair-mend: 29 passed
+  PASS  clocks       24 of 24 items passed
+  PASS  mutants      survivors 30 and 105
+  PASS  drc          the deck on 308 of 1,536 windows
+  PASS  record       24 of 24 items passed         (gacrux_ec-mend)
+  SIGNOFF PASS gacrux_ec-mend: 30 passed
+
+Commit 4e6eeb9 is therefore release 1.3.
+
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
 
    * - figure
      - release 1.2 (run 52)
-     - release 1.3 (runs 61 and 66)
+     - release 1.3 (runs 61, 66 and 67)
    * - partition setup at SS, hold at FF
      - +13.1 ps, +13.3 ps
      - +18.5 ps, +8.3 ps

@@ -207,3 +207,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 65,gacrux_ec,"eco: leaf buffer of u_west.g_pair[6].out[0] moved up its 169 um wire on run 64's routed top, at 0.12 to 0.65 of the way (flow port skew 31.1 to 37.9 ps, 47.0 before); at 0.3 make mend-layout and signoff --only slack,electrical,clocks: port skew 34.1 ps at SS",19.5,0.0,13.9,,0,,,,,release_1_3.rst
 66,ec_pair,make signoff in the working tree with this row's commit (SIGNOFF PASS; own checks 30 of 30); layout unchanged from run 61,18.5,0.0,8.3,,0,4585.1,55.6,31441,9.8,release_1_3.rst
 66,gacrux_ec,make signoff in the working tree with this row's commit (SIGNOFF PASS; 29 passed; port skew 34.1 ps at SS),17.6,0.0,13.4,,0,1672.6,,10853,5.7,release_1_3.rst
+67,ec_pair,make signoff RELEASE=1 in a clean clone of commit 4e6eeb9 (SIGNOFF PASS; 29 passed; own checks 30 of 30),18.5,0.0,8.3,,0,4585.1,55.6,31441,9.8,release_1_3.rst
+67,gacrux_ec,make signoff RELEASE=1 in a clean clone of commit 4e6eeb9 (SIGNOFF PASS; 30 passed),17.6,0.0,13.4,,0,1672.6,,10853,5.7,release_1_3.rst

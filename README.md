@@ -17,27 +17,28 @@ moving the frame phase changed or kept: `ENERGY` not stored for a processed
 frame when the next symbol came early, a row write that carried another
 row's contents after `ADAPT_EN` was cleared beside such a symbol, and a cut
 frame's LMS update written into a segment gated after its read
-(doc/design_review.rst, rows F5 to F7). The mends are the patches
+(Gacrux-EC design review, rows F5 to F7). The mends are the patches
 mend/rtl.patch and mend/tb.patch, applied after release 1.1's
 (eco/rtl.patch, eco/tb.patch) and release 1.2's (fix/rtl.patch,
 fix/tb.patch) to a copy of the released RTL and bench, and both levels are
-laid out again by the flow's own stages under `build/mend` (doc/plan.rst,
-section Release 1.3). Only the partition's RTL changed. Each fault has a
+laid out again by the flow's own stages under `build/mend` (Gacrux-EC
+plan, section Release 1.3). Only the partition's RTL changed. Each fault has a
 bench test and a partition bench at two, three and four banks that fail on
 release 1.2's RTL and pass on release 1.3's.
 
-Release 1.3 is **not signed off**: the partition is, and the top has one
-open clock item. Run 61, one `make signoff` in the working tree at commit
-b457b87, gave SIGNOFF PASS for the partition `ec_pair` (28 checks passed),
-and every own check of release 1.3 passed (30 of 30). Run 64, the top's
-sign-off on the same layout, gave SIGNOFF OPEN for `gacrux_ec` with 28
-checks passed and the clock check open: one port register of 397 has its
-clock 48.8 ps from the mean arrival, against 41.7 ps (signoff/pending and
-the open items below). Every other check of the top passed, among them
-slack (+18.8 ps setup, +13.4 ps hold), IR drop, drc, LVS, crossings,
-equivalence and mutants. No release run was made. Release 1.2 (commit
-72f9da2) remains the last release signed off at both levels, and its
-layouts are those that `make` built at that commit.
+Release 1.3 is **signed off** at both levels. Run 66, one `make signoff` in
+the working tree with the flow of commit 4e6eeb9, gave SIGNOFF PASS for the
+partition `ec_pair` (28 checks passed) and for the top `gacrux_ec` (29
+checks passed), and every own check of release 1.3 passed (30 of 30). Run
+67, `make signoff RELEASE=1` in a clean clone of commit 4e6eeb9 with an
+empty build folder, laid both levels out again with the same DEF and GDS
+checksums and gave SIGNOFF PASS at both levels under the release bars (29
+and 30 checks passed, the recorded figures matched), with all 30 own checks
+passing, so commit 4e6eeb9 is release 1.3. The top's one open clock item of
+run 64 (a port register 48.8 ps from the mean clock arrival, against 41.7
+ps) was closed by a step of the top's ECO that moves the register's leaf
+buffer up its wire (run 65; Gacrux-EC plan, section Release 1.3); it now
+reads 34.1 ps at SS and 36.0 ps at FF.
 
 Release 1.2 is commit 72f9da2 (run 52, runs/release_1_2.rst). Its make
 rules, design files and sign-off configurations (fix/fix.mk, fix/checks.mk,
@@ -55,12 +56,12 @@ checks on the released RTL and bench.
 
 ## Targets and measured results
 
-Release 1.3's figures come from run 61 (the partition and the own checks, in the working tree at commit b457b87) and run 64 (the top, on the same layout). Release 1.2's come from run 52.
+Release 1.3's figures come from run 66 (both levels and the own checks, `make signoff` in the working tree with the flow of commit 4e6eeb9; the partition's layout and figures are those of run 61). Release 1.2's come from run 52.
 The limits are the locked ones of release 1.0, unchanged.
 
 | target | limit | release 1.2 (run 52) | release 1.3 | source | status |
 |---|---|---|---|---|---|
-| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +13.1 ps, top +20.2 ps, flat +3.4 ps | partition +18.5 ps, top +18.8 ps, flat +11.5 ps | sign-off of each level; `make mend-flat-timing` | met |
+| setup at SS, 1.2 GHz, every mode | slack >= 0 | partition +13.1 ps, top +20.2 ps, flat +3.4 ps | partition +18.5 ps, top +17.6 ps, flat +11.5 ps | sign-off of each level; `make mend-flat-timing` | met |
 | hold at SS, TT and FF, every mode | slack >= 0 | partition +13.3 ps, top +8.6 ps, flat +12.2 ps at FF | partition +8.3 ps, top +13.4 ps, flat +11.1 ps at FF | sign-off of each level; `make mend-flat-timing` | met |
 | static IR drop per rail at 1.25 x peak | 3% (1.0% partition, 1.4% top, at peak) | partition VDD 0.257%, VSS 0.267%; top VDD 0.94%, VSS 0.90% | partition VDD 0.257%, VSS 0.268%; top VDD 0.94%, VSS 0.90% | sign-off `ir` of each level | met |
 | power at SS, peak workload | recorded | 186.4 mW block, 22.98 mW a partition | 186.2 mW block, 22.91 mW a partition | sign-off `power` | recorded |
@@ -76,7 +77,7 @@ The limits are the locked ones of release 1.0, unchanged.
 | a segment gated after a cut frame's read keeps its value | every coefficient | fails (one more LMS step written) | passes | bench `+test=gate_cut`; `make mend-partition` | met in simulation |
 | failing on release 1.2 | each test above | | every test and the partition bench fail on release 1.2's RTL | `make mend-tests-bad`, `make mend-partition-bad` | met |
 | release 1.2's corrections (row writes across a phase change, `ERR_DELAY` change, first frame after `rst_n`, BIST after a TAP reset) | every test | passes | passes, and each test still fails on release 1.1's RTL | `make mend-fixes`, `mend-fixes-bad`, `mend-banks`, `mend-banks-bad` | met in simulation |
-| port registers' clock within 5% of the period of the mean arrival | 41.7 ps | met | top: 48.8 ps at SS, 1 of 397 port registers over | sign-off `clocks` | missed, open in signoff/pending |
+| port registers' clock within 5% of the period of the mean arrival | 41.7 ps | met | top: 34.1 ps at SS, 35.9 ps at TT, 36.0 ps at FF (397 port registers); partition 8.2 ps at SS | sign-off `clocks` | met |
 | memory BIST over all SRAMs, netlist | every SRAM tested, a fault found | 16 of 16 | 16 of 16, a fault in each flagged alone | `make mend-bist` | met |
 | scan shift through every chain | every bit out as shifted in | 34 chains, partition chains 1,210 each | 34 chains, 0 bits wrong; partition chains 1,211, 1,211, 1,212 and 1,212 | `make mend-scan`, `make mend-floorplan` | met |
 | no control output unknown after reset | none | 0 cycles | 0 cycles, RTL and netlists | `make mend-reset` | met |
@@ -86,36 +87,27 @@ The limits are the locked ones of release 1.0, unchanged.
 
 Closed in release 1.3: the three faults of release 1.2 (review rows F5 to
 F7), each with its mend in mend/rtl.patch, its design in the plan
-(doc/plan.rst, section Release 1.3), its bench test in mend/tb.patch and a
+(Gacrux-EC plan, section Release 1.3), its bench test in mend/tb.patch and a
 partition bench at two, three and four banks (tests/mends/); a new layout of
-both levels from the mended RTL; every own check of release 1.2 run again on
-it, with the new tests and their failing runs on release 1.2's RTL; the
-hand-off views (`make handoff`); two flow corrections that the new layout
-needed (the constraints read again on the extracted wires in the eco and
-final stages, and repeaters on wires still over their slew limit after the
-ECO); and the documents' corrections: the interface's list of RTL changes
-after the freeze, the integration notes' figures and hand-off views, a frame
-during which `ADAPT_EN` changes, and the cycle in which `bist_sel` drops
-`ec_valid`.
+both levels from the mended RTL, signed off at both levels; every own check
+of release 1.2 run again on it, with the new tests and their failing runs
+on release 1.2's RTL; the hand-off views (`make handoff`); three flow
+corrections that the new layout needed (the constraints read again on the
+extracted wires in the eco and final stages, repeaters on wires still over
+their slew limit after the ECO, and the leaf buffer of a late port register
+moved up its wire by the ECO); and the documents' corrections: the
+interface's list of RTL changes after the freeze, the integration notes'
+figures and hand-off views, a frame during which `ADAPT_EN` changes, and
+the cycle in which `bist_sel` drops `ec_valid`.
 
 Open:
 
-- The top of release 1.3 misses one clock item (signoff/pending): the
-  output register `u_west.g_pair[6].out[0]` has its clock 48.8 ps from the
-  mean arrival at SS, against the 41.7 ps (5% of the period) that sign-off
-  allows a port register. The clock-tree stage delays the top's registers
-  and clock gates by one buffer to match the partitions', and this
-  register lies three buffers below the delayed output gate of pair 6.
-  Two changes to that stage were tried and reverted (runs 62 and 63,
-  runs/release_1_3.rst): leaving the port registers and their gates out
-  stopped the top's detailed routing at 581 violations, and leaving out
-  only their gates left setup at -42.5 ps after the ECO. A third attempt,
-  such as moving that one register to an earlier leaf by an ECO on the
-  routed top, has not been made.
-- No release run (`make signoff RELEASE=1` from a clean clone) was made
-  for release 1.3, since the top is not signed off.
 - No git tag marks a release; this README names them by commit (1.0
-  f9c4ba5, 1.1 eebeca8, 1.2 72f9da2).
+  f9c4ba5, 1.1 eebeca8, 1.2 72f9da2, 1.3 4e6eeb9).
+- The ECO's leaf-buffer step was tuned on one layout: the fraction of the
+  wire (0.3) was chosen from eight placements of that one buffer on run 64's
+  routed top (runs/release_1_3.rst, run 65), and a later layout may need
+  another. The step prints every port register that it still finds late.
 
 Known weaknesses of the checks:
 
@@ -162,7 +154,7 @@ Known weaknesses of the checks:
   only clock gating or speculative reads, and the clock-gating check
   (`make mend-gating`) fails on each of them. 21 drops `history_live` from
   the quiet-port SRAM skip, which by reasoning changes only reads of frames
-  that give no sample, and has no test. At the top, run 64 lists survivors 30 and
+  that give no sample, and has no test. At the top, runs 64 and 66 list survivors 30 and
   105: 30 holds a bit of the row select at 0 in one bank's
   speculative-read decision, and the clock-gating check fails on that
   change made in every bank; 105 holds `~bist_sel_reg` at 1 in the LMS read
@@ -215,7 +207,7 @@ check passing, is a sign-off.
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check
-that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 64 used
+that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 67 used
 its version 1.6d. Synthesis, place and route, simulation and equivalence
 run through the tools listed in [tools/README.rst](tools/README.rst), which
 also gives their versions. The ASAP7 kit and OpenROAD's flow are used where
