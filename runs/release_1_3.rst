@@ -309,6 +309,64 @@ own checks (all passed) and signed off both levels under the release bars::
 
 Commit 4e6eeb9 is therefore release 1.3.
 
+Run 68: CI at commit 63a0534
+----------------------------
+
+``.ci/run`` in a clean clone of commit 63a0534, which holds release 1.3's
+flow (commit 4e6eeb9) and its records, with an empty home: 29 of 29 steps
+passed, in about 30 minutes.
+
+Run 69: release 1.3 laid out again on a replaced machine
+--------------------------------------------------------
+
+The machine was replaced, so the build folder started empty. ``make
+mend-layout`` in the working tree at commit 63a0534 laid out both levels in
+12 minutes, while the CI below ran beside it, with the checksums of runs 66 and 67
+(partition DEF 60e6ece99906523a and GDS d6fcc3ed42388f8e, top DEF
+80255cd38442e8be and GDS b5f60ee4b40b8381). ``.ci/run`` in a clean clone of
+the same commit with an empty home passed 29 of 29 steps in 35 minutes.
+
+Run 70: more drc windows on release 1.3's layouts
+-------------------------------------------------
+
+``signoff run signoff/ec_pair_mend.toml --only drc -j 3`` with the
+sign-off's own draw and with ``--seed N`` for N = 2 to 7, and ``signoff run
+signoff/gacrux_ec_mend.toml --only drc -j 7`` with the sign-off's own draw
+and with ``--seed N`` for N = 2 and 3, each in a folder of its own on run
+69's layouts (the layouts of run 67). Each passed, with no judged marker.
+The markers of the rules that stock blocks break too are not judged:
+25,592 to 27,888 in a partition draw and 475,038 to 477,132 in a top draw. A
+partition draw took 16 to 20 minutes and a top draw 52 to 62 minutes.
+Counted with ``scripts/drc_windows.py``, once over each level's draws (the sign-off's own
+draw first; folder names shortened)::
+
+  drc_windows: pair_1/drc: 36 windows, 36 not read by an earlier folder
+  drc_windows: pair_2/drc: 36 windows, 20 not read by an earlier folder
+  drc_windows: pair_3/drc: 36 windows, 9 not read by an earlier folder
+  drc_windows: pair_4/drc: 36 windows, 10 not read by an earlier folder
+  drc_windows: pair_5/drc: 36 windows, 7 not read by an earlier folder
+  drc_windows: pair_6/drc: 36 windows, 6 not read by an earlier folder
+  drc_windows: pair_7/drc: 36 windows, 4 not read by an earlier folder
+  drc_windows: 92 distinct windows with a box, 0 window files without a via
+  drc_windows: top_1/drc: 308 windows, 308 not read by an earlier folder
+  drc_windows: top_2/drc: 308 windows, 155 not read by an earlier folder
+  drc_windows: top_3/drc: 308 windows, 131 not read by an earlier folder
+  drc_windows: 594 distinct windows with a box, 0 window files without a via
+
+So seven draws read 92 of the partition's 150 windows, as on releases 1.1
+and 1.2, and three draws read 594 of the top's 1,536. The other windows
+were read by no draw.
+
+Run 71: the partition's clock arrivals
+--------------------------------------
+
+``signoff run signoff/ec_pair_mend.toml --only clocks -j 8`` on run 69's
+partition (the layout of run 67) passed 15 of 15 items in 532 s. The mean
+clock arrival at the registers is 224.1 ps at SS, 161.6 ps at TT and 126.7
+ps at FF, and the port registers lie within 8.2 ps of it at SS::
+
+  0.008179 ns (at most 0.041667), monitor.window_end$_SDFF_PP0_/CLK at 0.216, mean 0.2241; 0 of 157 port registers over
+
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
 

@@ -209,3 +209,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 66,gacrux_ec,make signoff in the working tree with this row's commit (SIGNOFF PASS; 29 passed; port skew 34.1 ps at SS),17.6,0.0,13.4,,0,1672.6,,10853,5.7,release_1_3.rst
 67,ec_pair,make signoff RELEASE=1 in a clean clone of commit 4e6eeb9 (SIGNOFF PASS; 29 passed; own checks 30 of 30),18.5,0.0,8.3,,0,4585.1,55.6,31441,9.8,release_1_3.rst
 67,gacrux_ec,make signoff RELEASE=1 in a clean clone of commit 4e6eeb9 (SIGNOFF PASS; 30 passed),17.6,0.0,13.4,,0,1672.6,,10853,5.7,release_1_3.rst
+68,both,.ci/run in a clean clone of commit 63a0534 (29 of 29 steps passed),,,,,,,,,,release_1_3.rst
+69,both,make mend-layout on a replaced machine (checksums of run 67) and .ci/run in a clean clone of commit 63a0534 (29 of 29 steps passed),,,,,,,,,,release_1_3.rst
+70,ec_pair,release 1.3 drc with six more window draws (seeds 2 to 7; 92 of 150 windows read in seven draws),,,,,0,,,,,release_1_3.rst
+70,gacrux_ec,release 1.3 drc with two more window draws (seeds 2 and 3; 594 of 1536 windows read in three draws),,,,,0,,,,,release_1_3.rst
+71,ec_pair,signoff --only clocks on the layout of run 67 (15 of 15 items; mean clock arrival 224.1 ps at SS),,,,,,,,,,release_1_3.rst

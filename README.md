@@ -162,9 +162,10 @@ Known weaknesses of the checks:
   no output changes and no test can catch it.
 - The SRAM has only a typical Liberty view, so every figure at an SRAM pin
   is an estimate. The drc deck samples windows (36 of the partition's 150,
-  308 of the top's 1,536) in each run; runs 47 and 53 drew more on the
-  layouts of releases 1.1 and 1.2, but no extra draw was made on release
-  1.3's.
+  308 of the top's 1,536) in each run; runs 47, 53 and 70 drew more on the
+  layouts of releases 1.1, 1.2 and 1.3. On release 1.3's, seven partition
+  draws read 92 windows and three top draws read 594, with no judged
+  marker (run 70); the other windows were read by no draw.
 - The gate-level power and BIST runs use zero-delay cells at SS with one
   seed. The clock-gating check runs the idle test on the RTL only.
 
@@ -189,9 +190,10 @@ partition benches with their runs on release 1.2's RTL (`make mend-tests`,
 partition flow through detailed placement with its checks, its equivalence
 proof and the floorplan and scan check (`make mend-flow`), and the sign-off
 command's early constraint checks of both release 1.3 levels. It passed
-29 of 29 steps in a clean clone of commit b457b87 (run 61), and again in a
-clean clone of commit 18a886c, whose later commits change the README
-alone.
+29 of 29 steps in a clean clone of commit 63a0534, which holds release
+1.3's flow (commit 4e6eeb9) and its records, once before the machine was
+replaced (run 68) and once after (run 69, 35 minutes); later commits change
+documents and run records only.
 
     make signoff
 
@@ -207,7 +209,7 @@ check passing, is a sign-off.
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check
-that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 67 used
+that it makes; only its SIGNOFF PASS is a sign-off. Runs 40 to 71 used
 its version 1.6d. Synthesis, place and route, simulation and equivalence
 run through the tools listed in [tools/README.rst](tools/README.rst), which
 also gives their versions. The ASAP7 kit and OpenROAD's flow are used where
