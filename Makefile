@@ -38,7 +38,7 @@ define refresh_route
 $(call refresh,$(1),cts,$(BUILD)/$(1)/place_detail.stamp $(call stage_inputs,$(1)) flow/cts.tcl $(wildcard tools/cts_options.tcl))
 $(call refresh,$(1),route_global,$(BUILD)/$(1)/cts.stamp $(call stage_inputs,$(1)) flow/route_global.tcl)
 $(call refresh,$(1),route_detail,$(BUILD)/$(1)/route_global.stamp $(call stage_inputs,$(1)) flow/route_detail.tcl)
-$(call refresh,$(1),eco,$(BUILD)/$(1)/route_detail.stamp $(call stage_inputs,$(1)) flow/eco.tcl)
+$(call refresh,$(1),eco,$(BUILD)/$(1)/route_detail.stamp $(call stage_inputs,$(1)) flow/eco.tcl $(wildcard tools/eco_options.tcl))
 $(call refresh,$(1),fill,$(BUILD)/$(1)/eco.stamp $(call stage_inputs,$(1)) flow/fill.tcl)
 $(call refresh,$(1),final,$(BUILD)/$(1)/fill.stamp $(call stage_inputs,$(1)) flow/final.tcl)
 $(call refresh,$(1),abstract,$(BUILD)/$(1)/final.stamp $(call stage_inputs,$(1)) flow/abstract.tcl)
@@ -268,7 +268,7 @@ ir-maps:
 	  --bin $(if $(filter gacrux_ec,$(level)),2.0,1.0) --zoom $(if $(filter gacrux_ec,$(level)),2,4) --out doc/pictures/ir_$(level)_VSS.png && ) true
 
 # Hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
-# They are release 1.3's, laid out under build/mend.
+# They are release 1.4's, laid out under build/mend.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(BUILD)/mend/gacrux_ec
 HANDOFF_PAIR := $(BUILD)/mend/ec_pair
@@ -294,7 +294,7 @@ signoff:
 # Own checks that keep their rules beside their scripts
 include $(wildcard tests/*/rules.mk)
 
-# Release 1.3, release 1.2's corrections and their mends, laid out by this flow under build/mend
+# Release 1.4, the patched RTL of releases 1.1 to 1.4, laid out by this flow under build/mend
 # The release 1.1 ECO (eco/eco.mk) is not part of the build; it runs at the commit of release 1.1.
 ifndef MEND_LAYOUT
 include mend/mend.mk

@@ -402,10 +402,16 @@ if {$worst < $eco_margin || $misses > 0} {
     }
     set_case_analysis 0 $test_controls
   }
+  # Keep the margin for setup as for hold
+  # Sign-off read the top's input port paths about 3 ps worse than this stage (run 73).
   if {$worst < $eco_margin} {
-    repair_timing -setup -repair_tns 100
+    set eco_hold_options {}
+    if {[file exists tools/eco_options.tcl]} {
+      source tools/eco_options.tcl
+    }
+    repair_timing -setup -setup_margin $eco_margin -repair_tns 100
     unset_case_analysis $test_controls
-    repair_timing -hold -hold_margin $eco_margin
+    repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_margin {*}$eco_hold_options
     set_case_analysis 0 $test_controls
   }
   detailed_placement

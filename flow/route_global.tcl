@@ -61,6 +61,12 @@ set_case_analysis 0 $test_controls
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_incremental.rpt
 
+# Route every net again after the repairs
+# The incremental routes after the hold pass can take a short net near the crowded spine centre on a long detour,
+# which leaves its small driver far too slow. A full route shares the tracks out afresh.
+step "global route after the repairs"
+global_route -congestion_report_file $build/route_global_repaired.rpt
+
 step "global route timing"
 estimate_parasitics -global_routing
 foreach name $repair_corners {
