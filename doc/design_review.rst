@@ -9,7 +9,8 @@ compared with the kit's corners during closure. Rows E1 to E5 come from the
 review of the plan's section on release 1.1, the coefficient clear. Rows F1
 to F4 are faults that release 1.1 showed at its pins with legal input, and
 rows F5 to F7 faults found by working cases through its RTL while they were
-corrected, which release 1.2 still showed at the partition's pins. All fixes
+corrected, which release 1.2 still showed at the partition's pins. Row F8 is
+a fault that release 1.3 showed at the partition's pins. All fixes
 are now in the plan and the specification. The last column gives the result
 of the test or run that covers the row.
 
@@ -406,3 +407,18 @@ of the test or run that covers the row.
        first used frame after the cut checked, and fails on release 1.2's
        (the gated coefficients take one more step); the partition bench
        fails on release 1.2's at every bank count (run 61)
+   * - F8
+     - moderate
+     - Steady adaptation, then ``ADAPT_EN`` cleared so that the write
+       buffers hold rows of earlier frames, and three writes of
+       ``PAIR_CTRL`` at the partition's pins in P - 10, P - 4 and P - 1 that
+       leave ``ADAPT_EN`` clear only in P - 2 to P. The LMS read of row 0 or
+       1 landed while the LMS clock gate was closed, so the buffer kept an
+       older row, and the frame's job wrote it into row 0 or 1.
+     - The LMS clock gate is also open in each cycle in which an LMS read is
+       in a bank's operand stage (Gacrux-EC plan, section Release 1.4).
+     - partition bench case 4 at two, three and four banks (``make
+       mend-partition``, ``make mend-repair-bad``)
+     - case 4 passes on the mended RTL for rows 0 and 1 with either buffer,
+       and fails on release 1.3's at every bank count (at two banks row 0
+       of bank 0 reads 3984 where -16 or -24 is due) (run 73)

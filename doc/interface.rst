@@ -1022,3 +1022,9 @@ describes the RTL with every patch applied.
        ``ENERGY`` not stored for a processed frame, a row write with another
        row's contents, and a cut frame's update written into a gated
        segment
+   * - 1.4
+     - ``repair/rtl.patch``
+     - ``ec_pair``, ``ec_pair_bank``
+     - a row write with another row's contents after ``ADAPT_EN`` was
+       clear only over the LMS read of row 0 or 1, which a failing test
+       showed at the partition's pins (review row F8)

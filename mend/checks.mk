@@ -1,10 +1,10 @@
-# Release 1.3 own checks
+# Own checks of releases 1.3 and 1.4
 
 .PHONY: mend-own-checks mend-slvt mend-slvt-bad mend-scan mend-scan-bad mend-reset-rtl mend-reset mend-reset-bad \
   mend-bist mend-bist-bad mend-power mend-power-bad mend-flat-timing mend-flat-timing-bad mend-floorplan \
   mend-floorplan-bad mend-crossing mend-gating mend-gating-bad mend-policy mend-policy-bad mend-elaborate mend-clear-pin \
   mend-clear-pin-bad mend-fixes mend-fixes-bad mend-banks mend-banks-bad mend-tests mend-tests-bad mend-partition \
-  mend-partition-bad
+  mend-partition-bad mend-repair-bad
 
 MEND_CHECKS := $(MEND)/checks
 MEND_PAIR := $(MEND)/ec_pair
@@ -104,7 +104,7 @@ mend-elaborate: $(MEND)/src.done
 mend-own-checks: mend-slvt mend-slvt-bad mend-scan mend-scan-bad mend-reset mend-reset-bad mend-crossing \
   mend-flat-timing mend-flat-timing-bad mend-bist mend-bist-bad mend-policy mend-policy-bad mend-gating \
   mend-gating-bad mend-power mend-power-bad mend-floorplan mend-floorplan-bad mend-elaborate mend-clear-pin mend-clear-pin-bad \
-  mend-fixes mend-fixes-bad mend-banks mend-banks-bad mend-tests mend-tests-bad mend-partition mend-partition-bad
+  mend-fixes mend-fixes-bad mend-banks mend-banks-bad mend-tests mend-tests-bad mend-partition mend-partition-bad mend-repair-bad
 
 # Coefficient clear at the pins: the bench's bound from the write's last word, and its bad inputs
 mend-clear-pin: $(MEND)/src.done
@@ -131,8 +131,10 @@ mend-tests: $(MEND)/src.done
 mend-tests-bad: $(MEND)/src.done
 	$(MEND_CHECK_ENV) BAD_RELEASE=1.2 BAD_TESTS="$(MEND_TESTS)" tests/fixes/run_bad.sh
 
-# Partition benches of the mends at two, three and four banks, and on release 1.2's RTL where they must fail
+# Partition benches of the mends at two, three and four banks, and on the RTL of the release before each mend
 mend-partition: $(MEND)/src.done
 	$(MEND_CHECK_ENV) tests/mends/run.sh
 mend-partition-bad: $(MEND)/src.done
 	$(MEND_CHECK_ENV) tests/mends/run_bad.sh
+mend-repair-bad: $(MEND)/src.done
+	$(MEND_CHECK_ENV) BAD_RELEASE=1.3 tests/mends/run_bad.sh

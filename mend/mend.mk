@@ -1,12 +1,12 @@
-# Release 1.3: the mends of release 1.2, laid out by a new run of the flow
+# Releases 1.3 and 1.4: the mends of release 1.2 and of release 1.3, laid out by a new run of the flow
 
 include tools/clear.mk
 
 .PHONY: mend-sources mend-layout mend-pair mend-top mend-pictures mend-flow mend-early-pair mend-early-top
 MEND := $(BUILD)/mend
-MEND_PATCHES := eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch mend/rtl.patch mend/tb.patch
+MEND_PATCHES := eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch mend/rtl.patch mend/tb.patch repair/rtl.patch
 
-# Apply release 1.1's patches, release 1.2's corrections and then the mends to a copy of the released RTL and bench
+# Apply release 1.1's patches, release 1.2's corrections, release 1.3's mends and release 1.4's mend to a copy of the released RTL and bench
 $(call refresh,mend,src,$(MEND_PATCHES) $(sort $(wildcard rtl/*.sv tb/*)))
 $(MEND)/src.done: $(MEND)/src.stamp
 	rm -rf $(MEND)/src && mkdir -p $(MEND)/src
@@ -27,7 +27,7 @@ mend-top: mend-pair
 	$(call mend_make,gds-top abstract-gacrux_ec)
 mend-layout: mend-pair mend-top
 
-# Layout pictures of release 1.3 for the documents
+# Layout pictures of release 1.4 for the documents
 mend-pictures: $(MEND)/src.done
 	$(call mend_make,pictures)
 

@@ -11,7 +11,7 @@ source scripts/steps.sh
 step pair_function signoff run signoff/ec_pair.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_pair"
 step top_function signoff run signoff/gacrux_ec.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_top"
 
-# Run the same function checks on release 1.3, the patched RTL and bench
+# Run the same function checks on release 1.4, the patched RTL and bench
 step mend_sources make mend-sources
 step mend_pair_function signoff run signoff/ec_pair_mend.toml --only "${PAIR_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_mend_pair"
 step mend_top_function signoff run signoff/gacrux_ec_mend.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$out/signoff_mend_top"
@@ -29,7 +29,7 @@ step reset make check-reset-rtl
 step gating make gating
 step gating_bad make gating-bad
 
-# Run the same RTL checks on the patched RTL and bench of release 1.3
+# Run the same RTL checks on the patched RTL and bench of release 1.4
 step mend_elaborate make mend-elaborate
 step mend_crossing make mend-crossing
 step mend_reset make mend-reset-rtl
@@ -46,8 +46,9 @@ step mend_tests make mend-tests
 step mend_tests_bad make mend-tests-bad
 step mend_partition make mend-partition
 step mend_partition_bad make mend-partition-bad
+step mend_repair_bad make mend-repair-bad
 
-# Run release 1.3's partition flow through detailed placement, with its equivalence proof and floorplan check
+# Run release 1.4's partition flow through detailed placement, with its equivalence proof and floorplan check
 step pair_flow make mend-flow
 
 # Check constraints and taps before routing

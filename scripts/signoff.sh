@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and sign off release 1.3
+# Build and sign off release 1.4
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,11 +14,11 @@ if [ -n "${RELEASE:-}" ]; then
     run_flag=--release
 fi
 
-# Lay out release 1.3 from its patched RTL, then the hand-off
+# Lay out release 1.4 from its patched RTL, then the hand-off
 step mend_build make mend-layout
 step handoff make handoff
 
-# Run release 1.3's own checks on the patched RTL and bench and the routed netlists, beside the partition's sign-off
+# Run release 1.4's own checks on the patched RTL and bench and the routed netlists, beside the partition's sign-off
 # They only read the built layouts, which are complete by now, and write under build/mend/checks.
 own_checks_mend() {
     source scripts/steps.sh
@@ -52,6 +52,7 @@ own_checks_mend() {
     step mend_tests_bad make mend-tests-bad
     step mend_partition make mend-partition
     step mend_partition_bad make mend-partition-bad
+    step mend_repair_bad make mend-repair-bad
     summary
 }
 own_checks_mend > "$out/own_checks_mend.log" 2>&1 &

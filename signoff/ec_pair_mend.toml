@@ -1,4 +1,4 @@
-# ec_pair partition sign-off, release 1.3: the mends of release 1.2, laid out by a new run
+# ec_pair partition sign-off, release 1.4: the mends of releases 1.2 and 1.3, laid out by a new run
 include = ["signoff/ec_pair.limits.toml", "signoff/ec_pair_power.toml"]
 name = "ec_pair-mend"
 design = "mend/ec_pair.json"

@@ -1,4 +1,4 @@
-# gacrux_ec top-level sign-off, release 1.3: the mends of release 1.2, laid out by a new run
+# gacrux_ec top-level sign-off, release 1.4: the mends of releases 1.2 and 1.3, laid out by a new run
 include = ["signoff/gacrux_ec.limits.toml", "signoff/gacrux_ec_power.toml"]
 name = "gacrux_ec-mend"
 design = "mend/design.json"
@@ -34,7 +34,7 @@ name = "ec_pair"
 lef = "build/mend/ec_pair/ec_pair.lef"
 gds = "build/mend/ec_pair/final.gds"
 lib = { SS = "build/mend/ec_pair/ec_pair_SS.lib", TT = "build/mend/ec_pair/ec_pair_TT.lib", FF = "build/mend/ec_pair/ec_pair_FF.lib" }
-report = "build/signoff/ec_pair-mend/report.json"   # the partition's release 1.3 sign-off run
+report = "build/signoff/ec_pair-mend/report.json"   # the partition's release 1.4 sign-off run
 
 # Resets
 [[crossing]]

@@ -45,17 +45,19 @@ module pair_probe (
   input logic       frame_processed,
   input logic       coef_busy,
   input logic [1:0] energy_busy,
+  input logic [1:0] lms_landing,
   input logic       tx_valid,
   input logic       history_live,
   input logic       lms_clk,
   input logic       datapath_clk
 );
 
-  // Hold the update branch while adaptation is frozen and no update, coefficient access or energy sum runs
+  // Hold the update branch while adaptation is frozen and no update, LMS read, coefficient access or energy sum runs
   held_branch #(.NAME("update branch")) update (
     .clk       (clk),
     .gated_clk (lms_clk),
-    .hold      (reset_n & ~test_mode & ~adapt_enable & ~frame_processed & ~coef_busy & ~(|energy_busy))
+    .hold      (reset_n & ~test_mode & ~adapt_enable & ~frame_processed & ~coef_busy & ~(|energy_busy) &
+                ~(|lms_landing))
   );
 
   // Hold the datapath while the port is quiet and every tap of its history is invalid
@@ -115,6 +117,11 @@ bind ec_pair pair_probe gating (
   .frame_processed (frame_processed),
   .coef_busy       (coef_busy),
   .energy_busy     (energy_busy),
+`ifdef GATING_LMS_LANDING
+  .lms_landing     (lms_landing),
+`else
+  .lms_landing     (2'b00),
+`endif
   .tx_valid        (tx_valid_reg),
   .history_live    (history_live),
   .lms_clk         (lms_clk),

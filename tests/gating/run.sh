@@ -19,11 +19,21 @@ fail() {
 }
 
 # List the sources: the SRAM model, the clock gate's cell, the design, the bench and the probes
+# The probes count an LMS read in the operand stage only in RTL whose banks report it (release 1.4 on).
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | sed "${rtl:+s|^.*/|$rtl/|}")
+pair_source=$(echo "$sources" | grep '/ec_pair\.sv$')
+if [ ! -f "$pair_source" ]; then
+  echo "gating: FAIL, no ec_pair.sv among the sources of $design"
+  exit 1
+fi
 {
+  if grep -q "lms_landing" "$pair_source"; then
+    echo "+define+GATING_LMS_LANDING"
+  fi
   echo sim/fakeram7_fault_pkg.sv
   echo sim/fakeram7_64x256.sv
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | sed "${rtl:+s|^.*/|$rtl/|}"
+  echo "$sources"
   echo "$bench/ec_model_pkg.sv"
   echo "$bench/gacrux_ec_pins.sv"
   echo "$bench/gacrux_ec_tb.sv"

@@ -41,9 +41,11 @@ expect_fail() {
 }
 
 # Hold the update branch's clock gate open
-variant update_open ec_pair.sv \
-  ".enable    (adapt_enable | frame_processed | coef_busy | (|energy_busy) | ~reset_n)," \
-  ".enable    (1'b1),"
+update_enable="adapt_enable | frame_processed | coef_busy | (|energy_busy) | ~reset_n"
+if grep -q "lms_landing" "$rtl/ec_pair.sv"; then
+  update_enable="adapt_enable | frame_processed | coef_busy | (|energy_busy) | (|lms_landing) | ~reset_n"
+fi
+variant update_open ec_pair.sv ".enable    ($update_enable)," ".enable    (1'b1),"
 expect_fail update_open "update branch"
 
 # Hold the datapath's clock gate open

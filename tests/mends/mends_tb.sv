@@ -683,15 +683,147 @@ module mends_tb;
     note($sformatf("case 3: symbol in cycle %0d and the next in %0d, %0d values wrong", symbol, symbol + 5, wrong));
   endtask
 
+  // Case 4: ADAPT_EN cleared over the LMS read of row 0 or 1 and set again before cycle 3
+
+  // Write PAIR_CTRL in cycle at, whose answer comes two cycles later
+  task automatic write_control_at(logic [31:0] data, longint at, string label);
+    bit error;
+    logic [31:0] unused;
+    access(1, 'h000, data, at, error, unused);
+    if (error) fail($sformatf("%s: write of %h to PAIR_CTRL in cycle %0d answered with an error", label, data, at));
+    if (cycle != at + 2)
+      fail($sformatf("%s: write of %h to PAIR_CTRL in cycle %0d answered in cycle %0d", label, data, at, cycle));
+  endtask
+
+  task automatic adapt_gap_round(int row, bit quiet_buffer);
+    int steps[BANKS][TAPS];
+    longint last;
+    longint symbol;
+    int index;
+    int wrong;
+    int stepped_taps;
+    string label;
+    if (quiet_buffer) label = $sformatf("row %0d, buffer of the quiet frame", row);
+    else label = $sformatf("row %0d, buffer of row %0d", row, (row + ROWS - 1) % ROWS);
+
+    reset_partition();
+    write_row_pattern();
+    start_adapting();
+
+    // Stop the port after the frame of the row before, then clear ADAPT_EN
+    // The write takes effect in the cycle after that frame, so no used frame sees ADAPT_EN change. The quiet frame
+    // after it still makes the LMS read of rows 0 and 1 into its write buffer, with a step but without a job, and the
+    // other buffer keeps the row before. Waiting in stop_traffic first would let more quiet frames read the row into
+    // both buffers and hide a stale buffer.
+    while (model_row != row) @(stepped);
+    last = sent_cycle[$];
+    if (cycle != last) bench_fail($sformatf("case 4: the counter reached row %0d outside a symbol", row));
+    steady = 0;
+    next_symbol = NEVER;
+    wait_until(last + 1);
+    set_control(0, 3);
+
+    // Refill the history with ADAPT_EN clear
+    start_traffic();
+    wait_until(next_symbol);
+    if (live_from != sent.size() - 1) bench_fail("case 4: the gap did not invalidate the history");
+    while (sent.size() < live_from + ECHO_TAPS + 4) @(stepped);
+
+    // Place P on the buffer under test
+    // The write buffers alternate every frame, so P an even number of frames after the last adapting frame uses its
+    // buffer, and an odd number that of the quiet frame.
+    symbol = next_symbol + 3 * FRAME;
+    if (((symbol - last) / FRAME) % 2 != quiet_buffer) symbol += FRAME;
+
+    // Set ADAPT_EN from P - 8, clear it in P - 2 to P and set it again from P + 1
+    if (symbol - 10 <= cycle + 1) bench_fail($sformatf("case 4: symbol of cycle %0d chosen too late", symbol));
+    fork
+      begin
+        write_control_at(32'h30001, symbol - 10, label);
+        write_control_at(32'h30000, symbol - 4, label);
+        write_control_at(32'h30001, symbol - 1, label);
+      end
+      begin
+        // Count the row of P in the model, and let the frames after it adapt
+        wait_until(symbol);
+        index = sent.size() - 1;
+        if (sent_cycle[index] != symbol || model_row != row)
+          bench_fail($sformatf("case 4: no symbol in cycle %0d with the counter at row %0d", symbol, row));
+        sent_row[index] = row;
+        model_row = (row + 1) % ROWS;
+        model_adapt = 1;
+      end
+    join
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int j = 0; j < TAPS; j++) steps[bank][j] = lms_step(index, row_segment(row, bank), j);
+
+    // Adapt the other four rows, then stop before the row comes round again
+    wait_until(symbol + 4 * FRAME);
+    stop_traffic();
+    if (sent.size() != index + 5 || model_row != row)
+      bench_fail($sformatf("case 4: the frames after cycle %0d do not process the other four rows", symbol));
+
+    // Check the row against its start value and the step of P
+    wrong = 0;
+    stepped_taps = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int k;
+      k = row_segment(row, bank);
+      for (int j = 0; j < TAPS; j++) begin
+        int value;
+        int moved;
+        read_coefficient(k, j, value);
+        moved = saturate16(model_coef[k][j] + steps[bank][j]);
+        if (value == moved && value != model_coef[k][j]) stepped_taps += 1;
+        if (value != model_coef[k][j] && value != moved) begin
+          wrong += 1;
+          fail($sformatf("%s: COEF[%0d][%0d] (bank %0d) reads %0d, expected %0d or %0d", label, k, j, bank, value,
+                         model_coef[k][j], moved));
+        end
+      end
+    end
+
+    // Check its energies, the earlier ones or those of the row as P read it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int k;
+      int value;
+      int measured;
+      k = row_segment(row, bank);
+      measured = segment_energy(k);
+      read_energy(k, value);
+      if (value != model_energy[k] && value != measured) begin
+        wrong += 1;
+        fail($sformatf("%s: ENERGY[%0d] (bank %0d) reads %h, expected %h or %h", label, k, bank, value,
+                       model_energy[k], measured));
+      end
+    end
+
+    // Compare the other rows with the frames before and after P
+    check_store(label, row, -1, wrong);
+    check_energies(label, row, -1, wrong);
+    note($sformatf("case 4: %s, symbol in cycle %0d, %0d of %0d taps took the step, %0d values wrong", label, symbol,
+                   stepped_taps, BANKS * TAPS, wrong));
+  endtask
+
+  task automatic adapt_gap_case();
+    case_number = 4;
+    note("case 4: PAIR_CTRL written in P - 10, P - 4 and P - 1, ADAPT_EN clear in P - 2 to P only, LMS_SHIFT 3");
+    for (int row = 0; row < 2; row++) begin
+      adapt_gap_round(row, 0);
+      adapt_gap_round(row, 1);
+    end
+  endtask
+
   initial begin
     int chosen;
     void'($urandom(7));
     if (!$value$plusargs("case=%d", chosen)) chosen = 0;
     note($sformatf("mends_tb: ec_pair with BANKS = %0d", BANKS));
-    if (chosen < 0 || chosen > 3) bench_fail($sformatf("no case %0d", chosen));
+    if (chosen < 0 || chosen > 4) bench_fail($sformatf("no case %0d", chosen));
     if (chosen == 0 || chosen == 1) energy_case();
     if (chosen == 0 || chosen == 2) row_write_case();
     if (chosen == 0 || chosen == 3) gated_case();
+    if (chosen == 0 || chosen == 4) adapt_gap_case();
     if (failures == 0) $display("MENDS PASS BANKS %0d", BANKS);
     else $display("MENDS FAIL BANKS %0d, %0d checks failed", BANKS, failures);
     $finish;
