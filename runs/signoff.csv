@@ -69,18 +69,18 @@ ec_pair-mend,bench_idle_to_ns,11730
 ec_pair-mend,bench_lms_residual_db,-9.9
 ec_pair-mend,bench_workload_from_ns,1838
 ec_pair-mend,bench_workload_to_ns,26928
-ec_pair-mend,cell_area_um2,4585.07
+ec_pair-mend,cell_area_um2,4594.92
 ec_pair-mend,core_area_um2,10064.3
 ec_pair-mend,die_area_um2,14090.4
 ec_pair-mend,excepted_endpoints,0
 ec_pair-mend,exceptions,4
-ec_pair-mend,hold_slack_ns,0.008339
+ec_pair-mend,hold_slack_ns,0.010028
 ec_pair-mend,period_ns,0.833333
-ec_pair-mend,power_mw,22.9116
-ec_pair-mend,setup_slack_ns,0.018518
-ec_pair-mend,synth_cells,27858
+ec_pair-mend,power_mw,22.8511
+ec_pair-mend,setup_slack_ns,0.013906
+ec_pair-mend,synth_cells,28013
 ec_pair-mend,timed_endpoints,35797
-ec_pair-mend,wire_length_um,185357
+ec_pair-mend,wire_length_um,187763
 gacrux_ec,bench_cycles_per_sample,6
 gacrux_ec,bench_echo_latency_cycles,13
 gacrux_ec,bench_idle_from_ns,4409
@@ -154,16 +154,16 @@ gacrux_ec-mend,bench_idle_to_ns,11730
 gacrux_ec-mend,bench_lms_residual_db,-9.9
 gacrux_ec-mend,bench_workload_from_ns,1838
 gacrux_ec-mend,bench_workload_to_ns,26928
-gacrux_ec-mend,cell_area_um2,1672.6
+gacrux_ec-mend,cell_area_um2,1758.06
 gacrux_ec-mend,core_area_um2,147055
 gacrux_ec-mend,die_area_um2,147055
 gacrux_ec-mend,excepted_endpoints,132
 gacrux_ec-mend,exceptions,14
-gacrux_ec-mend,hold_slack_ns,0.013383
+gacrux_ec-mend,hold_slack_ns,0.011048
 gacrux_ec-mend,max_delays_ns,0.833333
 gacrux_ec-mend,period_ns,0.833333
-gacrux_ec-mend,power_mw,186.201
-gacrux_ec-mend,setup_slack_ns,0.017622
+gacrux_ec-mend,power_mw,185.821
+gacrux_ec-mend,setup_slack_ns,0.009396
 gacrux_ec-mend,synth_cells,6616
 gacrux_ec-mend,timed_endpoints,18684
-gacrux_ec-mend,wire_length_um,309785
+gacrux_ec-mend,wire_length_um,303916
