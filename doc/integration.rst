@@ -10,9 +10,9 @@ uses M8 and M9 for its supply only. Inside are eight copies of the
 partition ``ec_pair``, each with a core of 141.210 x 96.120 um and two SRAMs,
 since two banks a partition came nearest to the target size. The floorplan,
 the clocking and the grid are derived in Gacrux-EC plan. Every figure on
-this page comes from release 1.3's layout of both levels and run 66, their
-sign-off and own checks with the flow of commit 4e6eeb9 (the partition's
-layout and figures equal run 61's), unless another run is named.
+this page comes from release 1.4's layout of both levels, signed off in run
+73 (the partition) and run 74 (the top and the own checks), unless another
+run is named.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -59,28 +59,28 @@ insertion delay below.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers (sign-off)
-     - 485.6
-     - 359.4
-     - 288.5
+     - 498.8
+     - 373.0
+     - 301.6
    * - ``clk``, earliest to latest register in the Liberty view, sharp edge
-     - 420.9 to 506.9
-     - 309.7 to 384.5
-     - 246.6 to 314.8
+     - 437.8 to 504.3
+     - 323.8 to 375.6
+     - 258.9 to 306.1
    * - ``tck``, mean arrival at the registers (sign-off)
-     - 256.1
-     - 188.5
-     - 151.5
+     - 283.1
+     - 208.5
+     - 167.2
 
 Inside the block, ``clk`` runs down a trunk of three buffers to the spine
 centre and then through one balanced tree to the partitions' clock pins and
 the top's registers. The flow adds delay buffers ahead of the top's registers
 when these lead the partitions' registers by more than 10 ps at SS. Release
-1.3's tree led by 16.7 ps, so one BUFx12 stands ahead of 39 leaf nets and
-clock gates of the top, which left the top's registers 5.2 ps behind the
-partitions'. The registers that serve the ports lie within 34.1 ps of their
-mean at SS and 36.0 ps at FF, against 41.7 ps. The latest is the output
-register of ``ec_sample[84]``, whose leaf buffer the ECO moved up its wire,
-and it also has the worst clock slew at a register, 40.8 ps at TT. ``scan_en``
+1.4's tree led by 18.2 ps, so one BUFx12 stands ahead of 41 leaf nets and
+clock gates of the top, which left the top's registers 4.9 ps behind the
+partitions'. The registers that serve the ports lie within 22.4 ps of their
+mean at SS, 15.9 ps at TT and 13.4 ps at FF, against 41.7 ps. The farthest at
+SS is the east port's valid register, 22.4 ps early. The worst clock slew at
+a register is 30.6 ps at TT, at a spine register of ``ec_valid``. ``scan_en``
 and ``test_mode`` are buffered by separate trees, which keep the slew within
 the limit at all loads.
 
@@ -106,9 +106,9 @@ bump columns.
 The block's IR-drop budget is 3% per rail at 1.25 times its peak power, and
 it is used up inside the block. The chip must therefore hold the bumps at
 the nominal supply, or count any drop outside the block against its own
-budget. The block's sign-off gives 186.2 mW at SS under the peak workload, and
+budget. The block's sign-off gives 185.8 mW at SS under the peak workload, and
 a static drop of 0.94% on VDD and 0.90% on VSS at the top, with 0.268% in each
-partition. The two levels add to 1.21% at the peak.
+partition. The two levels add to 1.20% at the peak.
 
 The abstract (LEF) gives the supply pins as short stubs at the block's edge
 on M1, M2, M6 and M8, and obstructs every layer from M1 to M9 over the whole
@@ -208,7 +208,7 @@ zero, before you rely on the cancelled samples.
 Hand-off views
 --------------
 
-Release 1.3 keeps the pins, the outline and the register map of release 1.1,
+Release 1.4 keeps the pins, the outline and the register map of release 1.1,
 which added ``COEF_CLEAR``. Its RTL changes the partition and, from release
 1.2, the top's BIST start, and both levels were laid out again from it, so
 every view below is new: the GDS, the LEF and Liberty views of both levels,

@@ -950,12 +950,12 @@ Implementation
 
 This page describes the RTL at ``BANKS`` = 2, the count whose trial
 synthesis came nearest to 25,000 cells a partition, so each partition has two
-SRAMs and the block 16. Release 1.3 was signed off in run 66, one whole
-sign-off of both levels with the flow of commit 4e6eeb9, and again in its
-release run 67 from a clean clone of that commit; both built it as below.
+SRAMs and the block 16. Release 1.4 was signed off in runs 73 (the
+partition) and 74 (the top) in the working tree, and again in its release
+run 75 from a clean clone of commit 1820db8; both built it as below.
 The derivations are in Gacrux-EC plan.
 
-.. list-table:: Signed-off implementation, release 1.3
+.. list-table:: Signed-off implementation, release 1.4
    :header-rows: 1
 
    * - item
@@ -968,9 +968,8 @@ The derivations are in Gacrux-EC plan.
        horizontal spine
    * - clock
      - a trunk from the north pin to the spine centre and a balanced tree
-       along the spine. The mean arrival at the registers at SS is 224.1
-       ps in a partition (run 71, on the layout of run 67) and 485.6 ps at
-       the top (run 66).
+       along the spine. The mean arrival at the registers at SS is 223.8
+       ps in a partition (run 73) and 498.8 ps at the top (run 74).
    * - test controls
      - ``scan_en`` and ``test_mode`` buffered by trees built by location at
        both levels
@@ -978,8 +977,8 @@ The derivations are in Gacrux-EC plan.
      - typical view derated by corner, so every figure at an SRAM pin is an
        estimate
    * - IR drop at the peak
-     - 0.94% on VDD and 0.90% on VSS at the top, 0.257% on VDD and 0.268%
-       on VSS in a partition (run 66)
+     - 0.94% on VDD and 0.90% on VSS at the top (run 74), 0.257% on VDD
+       and 0.268% on VSS in a partition (run 73)
    * - timing exceptions
      - case analysis of the test pins and bounds on five synchronizer
        crossings, listed in Gacrux-EC plan, section Timing exceptions

@@ -214,3 +214,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 70,ec_pair,release 1.3 drc with six more window draws (seeds 2 to 7; 92 of 150 windows read in seven draws),,,,,0,,,,,release_1_3.rst
 70,gacrux_ec,release 1.3 drc with two more window draws (seeds 2 and 3; 594 of 1536 windows read in three draws),,,,,0,,,,,release_1_3.rst
 71,ec_pair,signoff --only clocks on the layout of run 67 (15 of 15 items; mean clock arrival 224.1 ps at SS),,,,,,,,,,release_1_3.rst
+72,ec_pair,make mend-layout of the mended RTL (flow's timing after the ECO; the second layout with the full global route after repairs),9.4,0.0,10.5,,,,,,,release_1_4.rst
+72,gacrux_ec,make mend-layout of the mended RTL (first layout stopped at global route at -176.7 ps; the second reached +0.5 ps after the ECO),0.5,0.0,14.0,,,,,,,release_1_4.rst
+73,ec_pair,make signoff in the working tree with the RTL of commit e581779 (SIGNOFF PASS; 28 passed; own checks 29 of 31 on the gating probe's old rule),13.9,0.0,10.0,,0,4594.9,,31378,7.7,release_1_4.rst
+73,gacrux_ec,make signoff in the working tree (slack fails: -2.5 ps at SS on cfg_in_data[17]; run stopped),-2.5,,,,,,,,,release_1_4.rst
+74,gacrux_ec,ECO with setup margin and no hold padding; signoff --record in the working tree (SIGNOFF PASS; 29 passed; port skew 22.4 ps at SS; own checks 31 of 31),9.4,0.0,11.0,,0,1758.1,,11668,6.5,release_1_4.rst
+75,ec_pair,make signoff RELEASE=1 in a clean clone of commit 1820db8 (SIGNOFF PASS; 29 passed; own checks 31 of 31; checksums of run 74),13.9,0.0,10.0,,0,4594.9,,31378,7.7,release_1_4.rst
