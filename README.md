@@ -220,7 +220,7 @@ mend-repair-bad`), release 1.4's partition flow through detailed placement with 
 proof and the floorplan and scan check (`make mend-flow`), and the sign-off
 command's early constraint checks of both release 1.4 levels. CI (`.ci/run`, 30 steps with
 the new `mend-repair-bad`) was started in a clean clone of commit
-@@CICOMMIT@@ and its result is in runs/release_1_4.rst, run 76, if it
+9777737 and its result is in runs/release_1_4.rst, run 76, if it
 ended. CI last passed in full on release 1.3 (29 of 29 steps, commit
 63a0534, run 69); the steps that release 1.4 changed (`mend-gating`,
 `mend-gating-bad`, `gating`, `gating-bad`, `mend-partition`,
