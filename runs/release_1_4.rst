@@ -177,5 +177,9 @@ off the partition under the release bars::
   PASS  record       23 of 23 items passed         (ec_pair-mend)
   SIGNOFF PASS ec_pair-mend: 29 passed
 
-The top's run under the release bars was still running when this record
-was written.
+and then the top::
+
+  PASS  record       24 of 24 items passed         (gacrux_ec-mend)
+  SIGNOFF PASS gacrux_ec-mend: 30 passed
+
+Commit 1820db8 is therefore release 1.4.

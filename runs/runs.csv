@@ -220,3 +220,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cell
 73,gacrux_ec,make signoff in the working tree (slack fails: -2.5 ps at SS on cfg_in_data[17]; run stopped),-2.5,,,,,,,,,release_1_4.rst
 74,gacrux_ec,ECO with setup margin and no hold padding; signoff --record in the working tree (SIGNOFF PASS; 29 passed; port skew 22.4 ps at SS; own checks 31 of 31),9.4,0.0,11.0,,0,1758.1,,11668,6.5,release_1_4.rst
 75,ec_pair,make signoff RELEASE=1 in a clean clone of commit 1820db8 (SIGNOFF PASS; 29 passed; own checks 31 of 31; checksums of run 74),13.9,0.0,10.0,,0,4594.9,,31378,7.7,release_1_4.rst
+75,gacrux_ec,make signoff RELEASE=1 in a clean clone of commit 1820db8 (SIGNOFF PASS; 30 passed; checksums of run 74),9.4,0.0,11.0,,0,1758.1,,11668,6.5,release_1_4.rst

@@ -40,11 +40,8 @@ empty build folder, laid both levels out again with run 74's DEF and GDS
 checksums (partition DEF 815bf42b0b53b62d and GDS d36f80960c47a5f9, top
 DEF a79e36016571a58d and GDS 2c03e1846e98fd39), passed all 31 own checks
 and gave SIGNOFF PASS for the partition under the release bars (29 checks
-passed, the recorded figures matched).
-The top's run under the release bars had not ended when this README was
-last written; runs/release_1_4.rst gives its result if it ended, and until
-then release 1.4 is signed off in runs 73 and 74 but not yet confirmed by
-its release run at the top.
+passed, the recorded figures matched) and for the top (30 checks passed),
+so commit 1820db8 is release 1.4.
 
 Release 1.3 is commit 4e6eeb9 (runs 66 and 67, runs/release_1_3.rst). It
 mended three faults of release 1.2 (review rows F5 to F7), and its make
