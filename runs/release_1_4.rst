@@ -6,7 +6,7 @@ carried another row's contents when ``ADAPT_EN`` was clear only over the
 cycles in which the LMS read of row 0 or 1 reached the update branch. The
 LMS clock gate is now also open in each cycle in which an LMS read is in a
 bank's operand stage. Both levels were laid out again from the mended RTL
-under ``build/mend``. Runs 72 to 76 are described here.
+under ``build/mend``. Runs 72 to 75 are described here.
 
 Run 72: the first layout of the mended RTL
 ------------------------------------------
